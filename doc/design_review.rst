@@ -1,0 +1,163 @@
+==========================
+SVA engine: design review
+==========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below was
+shown with a failing case, and the specification (``doc/plan.rst``) carries
+the fix. The last column names the test or run that covers the finding, and is
+filled in as those land. "Open" means the covering test or run has not run yet.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lockstep advance that waits for framer beats leaves the last ~35
+       beats of a frame in the solver pipelines when no frame follows
+       (S = 32, L = 8, N = 1), so the last strip never swaps and a BIST start
+       waiting for the drain deadlocks.
+     - high
+     - Advance depends only on room in the transpose. Every beat carries a
+       valid bit and a position tag, and the framer sends empty beats.
+     - bench ``test=drain`` (every output beat, last ``out_eol``); goal
+       frame_overhead_cycles from ``test=workload``. Open.
+   * - DR-2
+     - N = 1, S = 256: the last beat of range line j+1 is written to the bank
+       that the first beat of azimuth line j+1 reads in the same cycle. With
+       the macro chosen by the top address bit both land on macro 0.
+     - high
+     - Even beats in macro 0, odd beats in macro 1. The bank line count runs
+       on across frames.
+     - bench ``test=n1`` (S = 32 and 512); RTL assertion in ``sva_linebuf``
+       that no macro gets a read and a write in one cycle. Open.
+   * - DR-3
+     - Advance 1,1,1,0,1,1: read data returned in a stalled cycle is not
+       loaded, and the macro's output is unknown after the idle cycle.
+     - high
+     - A read whose data cannot be taken is repeated at the same address
+       (ce and address held), in the line buffer and the transpose.
+     - bench ``test=stalls``; the bench's macro model returns garbage after
+       an idle cycle. Open.
+   * - DR-4
+     - S written low byte first while a frame starts gives S = 1,248; S
+       applied when frame F+1 enters cuts F's last strip at the transpose.
+     - high
+     - Staged registers copied in one handshake on commit; the configuration
+       travels with the frame in a slot; multi-byte status from a snapshot.
+     - bench ``test=reconfig``. Open.
+   * - DR-5
+     - Core reset alone: a frame started right after reset ran on defaults,
+       and beats were accepted during the synchronizer latency.
+     - medium
+     - Reset defined at the synchronized reset with its latency and minimum
+       length. ``in_ready`` stays low until a copy made after the reset is
+       held.
+     - bench ``test=core_reset``. Open.
+   * - DR-6
+     - Ring reset of one node cuts frames in flight to the next node, which
+       writes a wrong byte or loses the write.
+     - medium
+     - A node discards a frame cut short by a new frame mark or its own
+       reset. After a ring reset the core runs on, and STATUS.RING_RESET is
+       set until the next commit.
+     - bench ``test=ring_reset``. Open.
+   * - DR-7
+     - A carry-propagate subtract of the remainder takes about 410 ps per
+       quotient bit at SS in LVT, so two bits a cycle need SLVT throughout
+       the divider (over 25% of cells at P = 14).
+     - medium
+     - Radix 4 with a carry-save partial remainder and digit selection from
+       a short estimate, corrected to the exact truncated quotient.
+     - solver-level comparison (``tests/solver``); slow-corner timing of the
+       solver and its SLVT share at placement (runs/). Open.
+   * - DR-8
+     - Hold buffers on 1,844 macro input pins (50 ps hold) plus shift-hold
+       buffers would push the placed count past 48,000 when P grows.
+     - medium
+     - Macro clock pins about 40 ps ahead of the launching registers; P set
+       from a projection that counts hold buffers, checked against the first
+       routed run.
+     - runs/ (placed cell count and projection); first routed run. Open.
+   * - DR-9
+     - A BIST start during a 1,024 by 1,024 frame waited about 520,000 cycles
+       for the frame to end.
+     - low
+     - Superseded by SR-2 below: a start is accepted only when the engine is
+       idle and refused otherwise, so it never waits for a frame.
+     - bench ``test=bist`` (refused start, ``bist_cycles`` after idling).
+       Open.
+   * - DR-10
+     - P = 12, g = (0, 30000), s = (1000, -10): a shared normalization shift
+       leaves s with 6 bits and gives w = 0 or 0.49 instead of 0.30.
+     - low
+     - g and s are normalized by their own shifts; the difference is applied
+       to the quotient. Error bound stated in the specification.
+     - model self-test (``model/test_sva_model.py``); directed solver
+       vectors. Open.
+
+Second review
+=============
+
+A second reading of the plan against the requirements raised five more cases.
+Each was settled in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A core reset after line 499 of a 1,024-line frame: the source sends
+       line 500 as the framer's line 0, and every later frame is assembled
+       from two images, because the frame runs on by its counts.
+     - high
+     - ``in_eot`` ends the input frame: a short frame is padded with zero
+       samples, and beats beyond the counts are dropped through the next
+       ``in_eot``. The sink discards its partial frame after a core reset.
+     - bench ``test=core_reset`` and ``test=framing``. Open.
+   * - SR-2
+     - A BIST start after 500 input lines discards the frame, but the source
+       still holds lines 500 to 1,023 and the fabric has half a frame, and
+       nothing tells either of them.
+     - high
+     - A start is accepted only when the engine is idle (no frame open or in
+       flight); otherwise it is refused with ERRORS.BIST_REFUSED. The host
+       clears ENABLE and waits for STATUS.IDLE first.
+     - bench ``test=bist``. Open.
+   * - SR-3
+     - Staged writes are copied after every core reset, so a half-written
+       new set (S = 512 with the old L) reaches the core without a commit.
+     - high
+     - A committed set in the ring domain, loaded only by an accepted commit
+       while no copy is in progress, is what the core is sent.
+     - bench ``test=core_reset``, ``test=reconfig``. Open.
+   * - SR-4
+     - Saturating the normalized quotient at 1 before the shift: g = (-2047,
+       0), s = (8192, 0), wmax = 0.5 gives -1023 instead of 0.
+     - medium
+     - The normalized quotient has two integer bits and is not saturated; the
+       shift is applied first, then the clamp to wmax.
+     - model self-test and solver vectors (directed case). Open.
+   * - SR-5
+     - A five-cycle core reset during a status handshake: the ring never sees
+       the request low, keeps its acknowledge high and captures nothing,
+       while the core takes the old acknowledge for its new request.
+     - medium
+     - The core's acknowledge synchronizers read high during reset, and the
+       core starts no handshake before it has seen the acknowledge low. The
+       minimum core reset is 4 clk cycles.
+     - bench ``test=both_resets`` (reset in each cycle of a transfer) and
+       ``test=core_reset``. Open.

@@ -1,0 +1,389 @@
+===================
+SVA engine: interface
+===================
+
+This document gives what is seen at the ports and the registers of ``sva``:
+the ports, the stream and ring protocols, the register map, and the outcome
+wherever two requests meet on one address or resource. It is complete enough
+to verify the block from.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - south
+     - input beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - south
+     - engine can take a beat (registered)
+   * - ``in_eol``
+     - in
+     - 1
+     - clk
+     - south
+     - last beat of a line
+   * - ``in_eot``
+     - in
+     - 1
+     - clk
+     - south
+     - last beat of the frame
+   * - ``in_data``
+     - in
+     - 64
+     - clk
+     - south
+     - two samples, earlier in bits 31:0
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - output beat valid
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - south
+     - sink can take a beat (registered on entry)
+   * - ``out_eol``
+     - out
+     - 1
+     - clk
+     - south
+     - last beat of a strip
+   * - ``out_eot``
+     - out
+     - 1
+     - clk
+     - south
+     - last beat of a tile
+   * - ``out_data``
+     - out
+     - 64
+     - clk
+     - south
+     - two samples of one column, lower line in bits 31:0
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - ring clock, 100 MHz, asynchronous to clk
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - north
+     - ring beat valid
+   * - ``ring_in_frame``
+     - in
+     - 1
+     - ring_clk
+     - north
+     - first beat of a ring frame
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - north
+     - ring beat
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - north
+     - forwarded beat valid
+   * - ``ring_out_frame``
+     - out
+     - 1
+     - ring_clk
+     - north
+     - forwarded first beat
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk
+     - north
+     - forwarded beat
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - scan test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - north
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - clk
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk
+     - north
+     - scan chain outputs (tied low in the RTL, connected by the flow)
+   * - ``bist_done``
+     - out
+     - 1
+     - clk
+     - north
+     - March C- finished
+   * - ``bist_fail``
+     - out
+     - 1
+     - clk
+     - north
+     - some macro failed (valid with ``bist_done``)
+
+Port timing against the mean clock arrival at the registers: the stream ports
+have 355 ps of input delay and 400 ps of output delay against clk, the ring
+ports 5 ns both ways against ring_clk, and the other pins half a period of
+their mode's clock.
+
+South edge pin order
+--------------------
+
+Both streams connect to the fabric's hardened port, so the south edge follows
+its pin order exactly, west to east: ``in_valid``, ``in_ready``, ``in_eol``,
+``in_eot``, ``in_data[0]`` to ``in_data[63]``, ``out_data[63]`` to
+``out_data[0]``, ``out_eot``, ``out_eol``, ``out_ready``, ``out_valid``. These
+136 pins are on M5 at a pitch of 0.960 um, centred on the edge. All other pins
+are on the north edge.
+
+Streams
+=======
+
+Both streams are valid/ready: a beat moves in a cycle in which valid and ready
+are both high. Valid must not wait for ready, and a beat once offered stays
+until taken.
+
+Input. Lines of S/2 beats in order of sample index, L lines a frame. The
+source sets ``in_eol`` on the last beat of each line and ``in_eot`` on the last
+beat of the frame (together with ``in_eol``). The engine counts by its
+configuration and uses the flags as described in the specification: a
+mismatched ``in_eol`` only sets EOL_MISMATCH, a frame ended early by ``in_eot``
+is padded with zero samples (SHORT_FRAME), and beats beyond the count are
+dropped up to the next ``in_eot`` (LONG_FRAME).
+
+Output. A frame is sent as L/4 strips, each of S/32 tiles of 64 beats, in
+order. Beat b of a tile holds column 32 t + b/2 of the strip, with lines 0 and
+1 of the strip for even b and lines 2 and 3 for odd b, the lower line in bits
+31:0. ``out_eot`` is set on beat 63 of every tile and ``out_eol`` on the last
+beat of every strip. The output carries no frame marker; the sink counts
+strips by the configuration it set.
+
+Register ring
+=============
+
+The ring is 8 bits wide on ring_clk. A ring frame is three beats: hop count,
+command, data. ``ring_in_frame`` is set on the hop-count beat, and
+``ring_in_valid`` marks each beat; beats of a frame may be separated by idle
+cycles. The node forwards every valid beat one cycle later on the
+``ring_out_*`` ports, with the hop count decremented by one (modulo 256).
+
+The node that receives hop count 0 executes the frame: command bit 7 set
+writes the data byte to the register at address bits 6:0; bit 7 clear reads
+that register and forwards the register's value in place of the data byte.
+The two engines of a payload are told apart by their position on the ring.
+
+A frame is discarded (not executed) when a new ``ring_in_frame`` arrives
+before its data beat, or when the node is reset before its data beat; the node
+forwards nothing while in reset and, after a reset, drops beats until the next
+``ring_in_frame``. A host therefore detects a frame that does not come back,
+and retries it.
+
+Register map
+============
+
+Unused addresses read 0 and ignore writes. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - R
+     - 0x5A
+     - identification
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x08
+     - bit 0 ENABLE, bit 1 BYPASS_RANGE, bit 2 BYPASS_AZIMUTH, bit 3 N_IS_2
+       (0: N = 1, 1: N = 2)
+   * - 0x02, 0x03
+     - S_LO, S_HI
+     - RW
+     - 0x00, 0x04
+     - samples per line, 16 bits (1,024)
+   * - 0x04, 0x05
+     - L_LO, L_HI
+     - RW
+     - 0x00, 0x04
+     - lines per frame, 16 bits (1,024)
+   * - 0x06, 0x07
+     - WMAX_R_LO, WMAX_R_HI
+     - RW
+     - 0x00, 0x80
+     - range wmax, unsigned fraction of 2^16 (0.5)
+   * - 0x08, 0x09
+     - WMAX_A_LO, WMAX_A_HI
+     - RW
+     - 0x00, 0x80
+     - azimuth wmax (0.5)
+   * - 0x0A
+     - COMMIT
+     - RW
+     - 0x00
+     - write: bit 0 COMMIT; read: bit 0 PENDING (commit waits for a copy in
+       progress), bit 1 COPYING (a configuration copy is in progress)
+   * - 0x0B
+     - STATUS
+     - R
+     - 0x00
+     - bit 0 CONFIGURED (core holds a copy), bit 1 RING_RESET (set by a ring
+       reset, cleared by an accepted commit), bit 2 REJECTED (last commit had
+       an illegal S or L), bit 3 IDLE (engine idle), bit 4 ENABLED (core's copy
+       has ENABLE)
+   * - 0x0C
+     - ERRORS
+     - R
+     - 0x00
+     - sticky in the core, cleared by an accepted commit and by a core reset:
+       bit 0 EOL_MISMATCH, bit 1 SHORT_FRAME, bit 2 LONG_FRAME, bit 3
+       BIST_REFUSED
+   * - 0x0D, 0x0E
+     - FRAMES_LO, FRAMES_HI
+     - R
+     - 0x00
+     - frames completed at the output since the core reset, 16 bits, wraps
+   * - 0x10
+     - BIST_CTRL
+     - W
+     -
+     - bit 0 START
+   * - 0x11
+     - BIST_STATUS
+     - R
+     - 0x00
+     - bit 0 DONE, bit 1 FAIL, bit 2 RUNNING
+   * - 0x12, 0x13, 0x14
+     - FAIL_MAP_0 to FAIL_MAP_2
+     - R
+     - 0x00
+     - fail map bits 7:0, 15:8 and 17:16: bit 2 bank + half for the line
+       buffer, bit 10 + 4 strip + line for the transpose
+
+Staging and commit. Writes to CTRL, S, L and the wmax registers change only
+the staging registers. A write of 1 to COMMIT checks the staged S and L: S
+must be a multiple of 32 from 32 to 1,024 and L a multiple of 4 from 8 to
+1,024. If they are legal and no configuration copy is in progress, the staged
+set is loaded into the committed set, STATUS.REJECTED and STATUS.RING_RESET
+are cleared and a copy to the core starts. If a copy is in progress, the
+commit is held (COMMIT.PENDING) and is carried out, from the staging registers
+as they are then, when the copy ends. An illegal S or L sets STATUS.REJECTED
+and changes nothing else.
+
+The core takes a copy at its next frame start; the frame in progress keeps
+its own values. A copy that comes from a commit clears the core's sticky
+errors. After every core reset the core is sent the committed set.
+
+Status values come from the core by the status handshake, at most about 6
+ring cycles old. A read of FRAMES_LO takes a snapshot of the 16-bit count and
+FRAMES_HI returns the snapshot; a read of FAIL_MAP_0 likewise takes a snapshot
+of the 18-bit map for FAIL_MAP_1 and FAIL_MAP_2. BIST_STATUS and the fail map
+are the core's, valid once DONE is set.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ring write to a staging register during a frame
+     - only staging changes; frames are unaffected
+   * - commit during a frame
+     - the frame in progress keeps its values; the next frame that starts
+       after the core holds the copy uses the new set
+   * - commit while a copy is in progress
+     - held as COMMIT.PENDING and carried out when the copy ends, with the
+       staging registers as they are then
+   * - two commits before a frame starts
+     - the later one wins
+   * - BIST start during a frame, or with any frame in flight
+     - refused; ERRORS.BIST_REFUSED set; streams unaffected
+   * - BIST start while idle
+     - March C- runs; ``in_ready`` low until ``bist_done``
+   * - BIST start while BIST runs
+     - ignored
+   * - commit while BIST runs
+     - the copy is taken; it applies from the next frame after BIST
+   * - core reset during a ring frame
+     - the ring frame is executed as usual; a status read returns values at
+       most about 6 ring cycles old
+   * - core reset during a configuration or status handshake
+     - the ring completes its side; the core starts again only after it has
+       seen the acknowledge low, and is then sent the committed set
+   * - ring reset during a ring frame
+     - the frame is discarded and not forwarded further; the host retries
+   * - ring reset during a configuration handshake
+     - the core holds either the copy on the bus or, if it had not yet seen
+       the acknowledge, is served the default set after the reset
+   * - ring reset during a status handshake
+     - the core's request is served again after the reset
+   * - both resets together
+     - both domains reset; the core is served the default set (ENABLE clear)
+   * - read and write to one macro in one cycle
+     - cannot occur: even and odd beats use different macros, and an RTL
+       assertion checks it
+   * - in_eot early, late or missing
+     - padding or dropping as above; the engine is back in step at the next
+       ``in_eot``
