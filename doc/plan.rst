@@ -148,12 +148,13 @@ then at most 2^(4-P) \|g\| + 2^-16 \|s\| + 1 LSB on each component, which is
 this bound when \|g\| is much larger than \|s\| and on dark pixels, where a
 shared shift would leave s with a few bits. The model's self-test checks the
 bound over random operands spread across all magnitudes and over the directed
-cases; at P = 10, 12 and 14 the largest observed ratio was about 8.2 2^-P ρ,
-half the bound.
+cases. Over 100,000 random operands at each P the largest observed error was
+9.1, 6.9 and 5.5 times 2^-P ρ at P = 10, 12 and 14, against the bound of 16
+(``model/test_sva_model.py``).
 
-Example (weights at P = 12): g = (0, 30000), s = (1000, -10) gives
-w = 0.29997 exactly; with a shared shift s would keep 6 bits and w would come
-out as 0 or 0.49.
+Example at P = 12: g = (0, 30000) and s = (1000, -10) have the exact weight
+0.29997, and the lane gives W = 19,456 (0.2969), inside the bound. A shift
+shared by g and s would leave s with 6 bits and give 0 or 0.49.
 
 Lane pipeline
 =============
