@@ -10,6 +10,10 @@
     "rtl/sva_bist.sv",
     "rtl/sva_ring.sv",
     "rtl/sva_framer.sv",
+    "rtl/sva_solver_adder.sv",
+    "rtl/sva_solver_csa.sv",
+    "rtl/sva_solver_delay.sv",
+    "rtl/sva_solver_srt_step.sv",
     "rtl/sva_solver_lane.sv",
     "rtl/sva_solver_array.sv",
     "rtl/sva_linebuf.sv",
@@ -18,16 +22,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sva_tb",
-    "files": ["tb/sva_tb_pkg.sv", "tb/sva_tb.sv"],
+    "files": [
+      "tb/sva_tb_pkg.sv",
+      "tb/sva_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -46,9 +73,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/sva_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/sva_func.sdc"]},
-  "goal": {"figure": "frame_overhead_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/sva_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_overhead_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
