@@ -156,8 +156,11 @@ Each was settled in the specification before the RTL was written.
        the request low, keeps its acknowledge high and captures nothing,
        while the core takes the old acknowledge for its new request.
      - medium
-     - The core's acknowledge synchronizers read high during reset, and the
-       core starts no handshake before it has seen the acknowledge low. The
-       minimum core reset is 4 clk cycles.
+     - After a core reset the core keeps its requests low for 48 clk cycles
+       (more than four ring cycles), so the ring sees them low, and starts no
+       handshake before it has seen the acknowledge low. The minimum core
+       reset is 4 clk cycles. The acknowledge rule alone was not enough: a
+       request held in the ring's synchronizer across a short reset let the
+       ring capture a status bus that the core was reloading.
      - bench ``test=both_resets`` (reset in each cycle of a transfer) and
        ``test=core_reset``. Open.

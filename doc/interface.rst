@@ -334,7 +334,7 @@ The core takes a copy at its next frame start; the frame in progress keeps
 its own values. A copy that comes from a commit clears the core's sticky
 errors. After every core reset the core is sent the committed set.
 
-Status values come from the core by the status handshake, at most about 6
+Status values come from the core by the status handshake, at most about 9
 ring cycles old. A read of FRAMES_LO takes a snapshot of the 16-bit count and
 FRAMES_HI returns the snapshot; a read of FAIL_MAP_0 likewise takes a snapshot
 of the 18-bit map for FAIL_MAP_1 and FAIL_MAP_2. BIST_STATUS and the fail map
@@ -368,7 +368,7 @@ Requests that meet
      - the copy is taken; it applies from the next frame after BIST
    * - core reset during a ring frame
      - the ring frame is executed as usual; a status read returns values at
-       most about 6 ring cycles old
+       most about 9 ring cycles old
    * - core reset during a configuration or status handshake
      - the ring completes its side; the core starts again only after it has
        seen the acknowledge low, and is then sent the committed set

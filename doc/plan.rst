@@ -403,11 +403,17 @@ While the core is in reset:
 - the core's side of both handshakes is idle (requests low), and its copies of
   the ring's acknowledges read high.
 
-After the core leaves reset it starts no handshake before it has seen each
-acknowledge low, so a transfer that was in flight when the reset began
-completes on the ring side first. It then asks for a copy of the committed
-configuration, and ``in_ready`` stays low until it holds that copy, typically
-4 to 5 ring_clk cycles (about 50 clk cycles). The first beat that it accepts
+After the core leaves reset it keeps both requests low for 48 clk cycles
+(43 ns, more than four ring_clk cycles), so that the ring has seen each
+request low, and then starts no handshake before it has seen the
+acknowledge low. A transfer that was in flight when the reset began therefore
+completes or ends on the ring side first, and the ring never captures a bus
+that the core is loading again. The acknowledge rule alone is not enough: the
+ring's request synchronizer can hold a request from before a short reset and
+act on it after the core has seen the acknowledge low and reloaded its bus.
+The core then asks for a copy of the committed configuration, and
+``in_ready`` stays low until it holds that copy, about 85 clk cycles after the
+reset ends (up to about 140 while a ring reset is still in progress). The first beat that it accepts
 starts a new frame. If the source was not reset with the core, its partial
 frame is realigned at its next ``in_eot`` as described for the framer. The
 output of a frame that was in flight is lost, and the next output beat is the
@@ -417,8 +423,8 @@ drives the resets arranges.
 
 Minimum length: ``rst_n`` must be held low for at least 4 clk cycles. Two
 cycles are taken by the synchronizer and at least two edges of reset then
-reach every register. No handshake needs a longer reset, because of the
-acknowledge rule above.
+reach every register. No handshake needs a longer reset, because the 48-cycle
+hold after the reset gives the ring time to see the requests low.
 
 Ring reset
 ----------
@@ -499,7 +505,7 @@ cycle later, whenever it sees the acknowledge low. The ring captures the bus
 on the first cycle it sees the request high and raises the acknowledge. The
 core drops the request on seeing the acknowledge, and the ring drops the
 acknowledge on seeing the request low. The status in the ring is at most
-about 6 ring cycles old.
+about 9 ring cycles (90 ns) old.
 
 The bus registers on the sending side have no reset, so a reset of either
 side never changes a bus while the other side may capture it.
