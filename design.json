@@ -79,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/sva_func.sdc"
     ]

@@ -286,9 +286,9 @@ Unused addresses read 0 and ignore writes. Reserved bits read 0.
    * - 0x0B
      - STATUS
      - R
-     - 0x00
-     - bit 0 CONFIGURED (core holds a copy), bit 1 RING_RESET (set by a ring
-       reset, cleared by an accepted commit), bit 2 REJECTED (last commit had
+     - 0x02
+     - bit 0 CONFIGURED (core holds a copy), bit 1 RING_RESET (set by every
+       ring reset, power-up included, cleared by an accepted commit), bit 2 REJECTED (last commit had
        an illegal S or L), bit 3 IDLE (engine idle), bit 4 ENABLED (core's copy
        has ENABLE)
    * - 0x0C
@@ -352,7 +352,9 @@ Requests that meet
      - only staging changes; frames are unaffected
    * - commit during a frame
      - the frame in progress keeps its values; the next frame that starts
-       after the core holds the copy uses the new set
+       after the core holds the copy uses the new set. A frame starts when the
+       framer takes its first beat, which can be later than that beat's
+       acceptance at the port while the skid buffer waits on an advance
    * - commit while a copy is in progress
      - held as COMMIT.PENDING and carried out when the copy ends, with the
        staging registers as they are then

@@ -1,0 +1,1406 @@
+module sva_tb;
+
+  import sva_tb_pkg::*;
+
+  localparam int MAX_BEATS  = 1 << 18;
+  localparam int MAX_FRAMES = 64;
+  localparam int MAX_ERRORS = 20;
+  localparam int ALL_FRAMES = 1 << 30;
+
+  localparam logic [67:0] MISSING = {1'b1, 67'b0};
+
+  localparam int SOURCE_INPUT = 0;
+  localparam int SOURCE_POST  = 1;
+  localparam int SOURCE_PRNG  = 2;
+
+  // CLOCKS
+  real    period_ns = 0.889;
+  int     period_ps = 889;
+  logic   clk       = 1'b0;
+  logic   ring_clk  = 1'b0;
+  longint cycle     = 0;        // clk edges since time zero
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    forever begin
+      #(real'(period_ps / 2) / 1000.0) clk = 1'b1;
+      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an odd offset so that its edges walk across clk.
+  initial begin
+    #3.217;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DUT
+  logic        rst_n          = 1'b0;
+  logic        ring_rst_n     = 1'b0;
+  logic        in_valid       = 1'b0;
+  logic        in_ready;
+  logic        in_eol         = 1'b0;
+  logic        in_eot         = 1'b0;
+  logic [63:0] in_data        = '0;
+  logic        out_valid;
+  logic        out_ready      = 1'b0;
+  logic        out_eol;
+  logic        out_eot;
+  logic [63:0] out_data;
+  logic        ring_in_valid  = 1'b0;
+  logic        ring_in_frame  = 1'b0;
+  logic [7:0]  ring_in_data   = '0;
+  logic        ring_out_valid;
+  logic        ring_out_frame;
+  logic [7:0]  ring_out_data;
+  logic        test_mode      = 1'b0;
+  logic        scan_en        = 1'b0;
+  logic [15:0] scan_in        = '0;
+  logic [15:0] scan_out;
+  logic        bist_done;
+  logic        bist_fail;
+
+  sva dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_eol         (in_eol),
+    .in_eot         (in_eot),
+    .in_data        (in_data),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_eol        (out_eol),
+    .out_eot        (out_eot),
+    .out_data       (out_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_frame  (ring_in_frame),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_frame (ring_out_frame),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail)
+  );
+
+  // VERDICT
+  string test_name   = "";
+  int    error_count = 0;
+
+  function automatic string now();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void finish_test();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s, %0d errors", test_name, error_count);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    error_count++;
+    $display("ERROR %s test=%s: %s", now(), test_name, text);
+    if (error_count >= MAX_ERRORS) finish_test();
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE %s test=%s: %s", now(), test_name, text);
+  endfunction
+
+  // CASE FILES
+  string       case_dir = "";
+  logic [31:0] meta           [0:15];
+  logic [79:0] frame_config   [0:MAX_FRAMES-1];
+  logic [67:0] input_beats    [0:MAX_BEATS-1];
+  logic [67:0] post_beats     [0:MAX_BEATS-1];
+  logic [67:0] expected_beats [0:MAX_BEATS-1];
+  logic [67:0] pre_expected   [0:MAX_BEATS-1];
+  int          frame_count    = 0;
+  int          input_count    = 0;
+  int          expected_count = 0;
+  int          post_count     = 0;
+  int          pre_count      = 0;
+  int          post_frames    = 0;
+  logic [63:0] prng_seed      = '0;
+  logic [63:0] case_checksum  = '0;
+  logic [7:0]  frame_errors   [0:MAX_FRAMES-1];
+
+  task automatic load_case(string name);
+    case_dir = {"tests/cases/", name};
+    foreach (meta[i]) meta[i] = '0;
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    frame_count    = int'(meta[0]);
+    input_count    = int'(meta[1]);
+    expected_count = int'(meta[2]);
+    post_count     = int'(meta[3]);
+    pre_count      = int'(meta[4]);
+    prng_seed      = {meta[5], meta[6]};
+    case_checksum  = {meta[7], meta[8]};
+    post_frames    = int'(meta[9]);
+
+    if (frame_count < 1 || frame_count > MAX_FRAMES || post_frames > frame_count)
+      fail($sformatf("%s/meta.hex: %0d frames, %0d after reset", case_dir, frame_count, post_frames));
+    if (input_count > MAX_BEATS || expected_count > MAX_BEATS || post_count > MAX_BEATS || pre_count > MAX_BEATS)
+      fail($sformatf("%s/meta.hex: beat counts beyond %0d", case_dir, MAX_BEATS));
+    if (error_count != 0) finish_test();
+
+    // Entries never have bit 67 set, so a marker shows where a file fell short
+    foreach (frame_config[i]) frame_config[i] = {1'b1, 79'b0};
+    foreach (input_beats[i]) input_beats[i] = MISSING;
+    foreach (expected_beats[i]) expected_beats[i] = MISSING;
+    foreach (post_beats[i]) post_beats[i] = MISSING;
+    foreach (pre_expected[i]) pre_expected[i] = MISSING;
+
+    $readmemh({case_dir, "/config.hex"}, frame_config);
+    if (prng_seed == 0 && input_count > 0) $readmemh({case_dir, "/input.hex"}, input_beats);
+    if (expected_count > 0) $readmemh({case_dir, "/output.hex"}, expected_beats);
+    if (post_count > 0) $readmemh({case_dir, "/input_post.hex"}, post_beats);
+    if (pre_count > 0) $readmemh({case_dir, "/output_pre.hex"}, pre_expected);
+
+    if (frame_config[frame_count - 1] == {1'b1, 79'b0}
+        || (frame_count < MAX_FRAMES && frame_config[frame_count] != {1'b1, 79'b0}))
+      fail($sformatf("%s/config.hex does not hold %0d lines", case_dir, frame_count));
+    if (prng_seed == 0) check_length("input.hex", input_count, input_count > 0 ? input_beats[input_count - 1] : '0,
+                                     input_beats[input_count]);
+    check_length("output.hex", expected_count, expected_count > 0 ? expected_beats[expected_count - 1] : '0,
+                 expected_beats[expected_count]);
+    check_length("input_post.hex", post_count, post_count > 0 ? post_beats[post_count - 1] : '0,
+                 post_beats[post_count]);
+    check_length("output_pre.hex", pre_count, pre_count > 0 ? pre_expected[pre_count - 1] : '0,
+                 pre_expected[pre_count]);
+
+    for (int k = 0; k < frame_count; k++) begin
+      int samples = config_samples(frame_config[k]);
+      int lines   = config_lines(frame_config[k]);
+      if (samples < 32 || samples > 1024 || samples % 32 != 0 || lines < 8 || lines > 1024 || lines % 4 != 0
+          || !frame_config[k][72])
+        fail($sformatf("%s/config.hex line %0d holds no legal enabled frame: %h", case_dir, k, frame_config[k]));
+      frame_errors[k] = '0;
+    end
+    if (error_count != 0) finish_test();
+
+    note($sformatf("%s: %0d frames, %0d input beats, %0d expected beats, %0d after reset, seed %h",
+                   case_dir, frame_count, input_count, expected_count, post_count, prng_seed));
+  endtask
+
+  function automatic void check_length(string file, int count, logic [67:0] last, logic [67:0] beyond);
+    if (last == MISSING || (count < MAX_BEATS && beyond != MISSING))
+      fail($sformatf("%s/%s does not hold the %0d lines that meta.hex gives", case_dir, file, count));
+  endfunction
+
+  function automatic int frame_beats(int frame);
+    return config_samples(frame_config[frame]) * config_lines(frame_config[frame]) / 2;
+  endfunction
+
+  // Walk the input flags against the counts as the framer does, and note the
+  // sticky errors that each frame must raise.
+  function automatic int predict_errors(int kind, int count, int first_frame);
+    int   frame    = first_frame;
+    int   position = 0;
+    bit   dropping = 1'b0;
+    logic [67:0] beat;
+
+    for (int index = 0; index < count; index++) begin
+      int per_line;
+      int total;
+      bit eot;
+      bit eol;
+
+      beat = (kind == SOURCE_POST) ? post_beats[index] : input_beats[index];
+      eot  = beat[65];
+      eol  = beat[64];
+      if (frame >= frame_count) return frame;
+      per_line = config_samples(frame_config[frame]) / 2;
+      total    = frame_beats(frame);
+
+      if (dropping) begin
+        if (eot) begin
+          dropping = 1'b0;
+          frame++;
+          position = 0;
+        end
+        continue;
+      end
+
+      if (eol != (position % per_line == per_line - 1))
+        frame_errors[frame] |= ERROR_EOL_MISMATCH;
+
+      if (position == total - 1) begin
+        if (eot) begin
+          frame++;
+          position = 0;
+        end else begin
+          frame_errors[frame] |= ERROR_LONG_FRAME;
+          dropping = 1'b1;
+        end
+      end else if (eot) begin
+        frame_errors[frame] |= ERROR_SHORT_FRAME;
+        frame++;
+        position = 0;
+      end else begin
+        position++;
+      end
+    end
+    return frame;
+  endfunction
+
+  // CORE RESET MONITOR
+  int reset_low_edges  = 0;
+  int reset_high_edges = 99;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_low_edges  <= reset_low_edges + 1;
+      reset_high_edges <= 0;
+    end else begin
+      reset_high_edges <= reset_high_edges + 1;
+      if (reset_high_edges >= 2) reset_low_edges <= 0;
+    end
+  end
+
+  // The synchronized reset follows the pin by two edges, so the outputs are
+  // judged from the third edge after the fall to the second after the rise.
+  always @(negedge clk) begin
+    if (reset_low_edges >= 3 && reset_high_edges <= 2) begin
+      if (in_ready)  fail("in_ready high during core reset");
+      if (out_valid) fail("out_valid high during core reset");
+      if (bist_done || bist_fail) fail("bist_done or bist_fail high during core reset");
+    end
+  end
+
+  task automatic core_reset_pulse(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // BIST MONITOR
+  logic   bist_done_last  = 1'b0;
+  longint bist_done_cycle = 0;
+  int     bist_done_rises = 0;
+  int     bist_done_falls = 0;
+
+  always @(negedge clk) begin
+    if (bist_done && !bist_done_last) begin
+      bist_done_cycle = cycle;
+      bist_done_rises++;
+    end
+    if (!bist_done && bist_done_last) bist_done_falls++;
+    bist_done_last = bist_done;
+  end
+
+  // SOURCE
+  int       frames_started   = 0;     // frames whose first beat was accepted
+  int       frames_ended     = 0;     // frames whose last source beat was accepted
+  int       config_ready     = 0;     // frames whose configuration the core holds
+  int       beats_accepted   = 0;
+  int       frame_accepted   = 0;     // beats taken of the latest frame
+  longint   first_beat_cycle [0:MAX_FRAMES-1];
+  bit       source_stop      = 1'b0;
+  int       gap_percent      = 0;
+  bit       long_gaps        = 1'b0;
+  int       config_waits     = 0;
+
+  task automatic source_run(int kind, int count, int first_frame, int repeats);
+    logic [67:0] beat;
+    logic [63:0] state    = prng_seed;
+    int          frame    = first_frame;
+    int          position = 0;
+    bit          starting = 1'b1;
+
+    for (int index = 0; index < count * repeats; index++) begin
+      if (kind == SOURCE_PRNG) begin
+        int per_line = config_samples(frame_config[frame]) / 2;
+        state = xorshift(state);
+        beat  = {2'b00, position == frame_beats(frame) - 1, position % per_line == per_line - 1, state};
+        position = (position == frame_beats(frame) - 1) ? 0 : position + 1;
+      end else if (kind == SOURCE_POST) begin
+        beat = post_beats[index % count];
+      end else begin
+        beat = input_beats[index % count];
+      end
+
+      // Frame start waits for its configuration
+      if (starting && config_ready <= frame) begin
+        config_waits++;
+        in_valid = 1'b0;
+        while (config_ready <= frame && !source_stop) @(negedge clk);
+      end
+
+      // Gaps
+      if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+        in_valid = 1'b0;
+        repeat ($urandom_range(3, 1)) @(negedge clk);
+      end
+      if (long_gaps && $urandom_range(999) < 3) begin
+        in_valid = 1'b0;
+        repeat ($urandom_range(300, 20)) @(negedge clk);
+      end
+      if (source_stop) break;
+
+      // Offer until taken
+      in_valid = 1'b1;
+      in_eot   = beat[65];
+      in_eol   = beat[64];
+      in_data  = beat[63:0];
+      while (!in_ready && !source_stop) @(negedge clk);
+      if (source_stop) break;
+
+      beats_accepted++;
+      frame_accepted++;
+      if (starting) begin
+        if (frame < MAX_FRAMES) first_beat_cycle[frame] = cycle;
+        frames_started = frame + 1;
+        frame_accepted = 1;
+      end
+      starting = beat[65];
+      if (beat[65]) begin
+        frames_ended = frame + 1;
+        frame++;
+      end
+      @(negedge clk);
+    end
+    in_valid = 1'b0;
+    in_eol   = 1'b0;
+    in_eot   = 1'b0;
+  endtask
+
+  // SINK
+  bit          sink_armed       = 1'b0;
+  bit          sink_ignore      = 1'b0;
+  bit          sink_use_pre     = 1'b0;
+  bit          sink_sum_check   = 1'b0;
+  int          sink_index       = 0;
+  int          sink_total       = 0;
+  int          sink_exact       = 0;
+  int          sink_modulo      = 1;
+  int          sink_frame       = 0;
+  int          sink_position    = 0;
+  int          sink_frames_done = 0;
+  logic [79:0] sink_config      [0:MAX_FRAMES-1];
+  int          sink_config_count = 1;
+  logic [63:0] sink_checksum    = '0;
+  bit          sink_live        = 1'b0;
+  int          sink_tail        = 400;
+  int          stall_mode       = 0;
+  int          stall_left       = 0;
+
+  task automatic sink_arm(bit use_pre, int total, int exact, int modulo, int first_config, int configs, bit sum_check);
+    sink_use_pre      = use_pre;
+    sink_total        = total;
+    sink_exact        = exact;
+    sink_modulo       = (modulo > 0) ? modulo : 1;
+    sink_sum_check    = sum_check;
+    sink_index        = 0;
+    sink_frame        = 0;
+    sink_position     = 0;
+    sink_frames_done  = 0;
+    sink_checksum     = '0;
+    sink_config_count = configs;
+    for (int k = 0; k < configs; k++) sink_config[k] = frame_config[first_config + k];
+    sink_armed        = 1'b1;
+  endtask
+
+  function automatic void sink_take();
+    logic [79:0] word;
+    logic [67:0] expected;
+    int          samples;
+    bit          eot_expected;
+    bit          eol_expected;
+
+    if (sink_ignore) return;
+    if (!sink_armed || sink_index >= sink_total) begin
+      fail($sformatf("output beat %0d beyond the %0d expected: data %h eol %b eot %b",
+                     sink_index, sink_total, out_data, out_eol, out_eot));
+      sink_index++;
+      return;
+    end
+
+    // Tile and strip flags from the frame's own S
+    word         = sink_config[sink_frame < sink_config_count ? sink_frame : sink_config_count - 1];
+    samples      = config_samples(word);
+    eot_expected = (sink_position % 64) == 63;
+    eol_expected = (sink_position % (2 * samples)) == 2 * samples - 1;
+    if (out_eot != eot_expected || out_eol != eol_expected)
+      fail($sformatf("output beat %0d (frame %0d beat %0d): flags eol %b eot %b, expected eol %b eot %b",
+                     sink_index, sink_frame, sink_position, out_eol, out_eot, eol_expected, eot_expected));
+
+    if (sink_index < sink_exact) begin
+      expected = sink_use_pre ? pre_expected[sink_index % sink_modulo] : expected_beats[sink_index % sink_modulo];
+      if (out_data != expected[63:0] || out_eol != expected[65] || out_eot != expected[64])
+        fail($sformatf("output beat %0d (frame %0d beat %0d): got %h eol %b eot %b, expected %h eol %b eot %b",
+                       sink_index, sink_frame, sink_position, out_data, out_eol, out_eot,
+                       expected[63:0], expected[65], expected[64]));
+    end
+
+    sink_checksum = rotate_left(sink_checksum) ^ out_data;
+    sink_index++;
+    sink_position++;
+    if (sink_position == samples * config_lines(word) / 2) begin
+      sink_position = 0;
+      sink_frame++;
+      sink_frames_done++;
+    end
+  endfunction
+
+  // Stall modes: 0 always ready, 1 one-cycle and long random stalls. The sink
+  // stays off until the first reset has acted, because a gate netlist starts
+  // from random register values.
+  always @(negedge clk) begin
+    if (!sink_live) begin
+      out_ready = 1'b0;
+    end else if (stall_mode == 0) begin
+      out_ready = 1'b1;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      out_ready = 1'b0;
+    end else if ($urandom_range(999) < 4) begin
+      stall_left = $urandom_range(600, 30);
+      out_ready  = 1'b0;
+    end else begin
+      out_ready = $urandom_range(99) >= 25;
+    end
+    if (out_valid && out_ready) sink_take();
+  end
+
+  task automatic sink_wait(int limit_cycles, string what);
+    longint start = cycle;
+    while (sink_index < sink_total && cycle - start < limit_cycles) @(negedge clk);
+    if (sink_index < sink_total) begin
+      fail($sformatf("%s: %0d of %0d output beats after %0d cycles", what, sink_index, sink_total, limit_cycles));
+      return;
+    end
+    if (sink_sum_check && sink_checksum != case_checksum)
+      fail($sformatf("%s: output checksum %h, expected %h", what, sink_checksum, case_checksum));
+    // Anything beyond the count is caught by sink_take
+    repeat (sink_tail) @(negedge clk);
+  endtask
+
+  // RING CHECKER
+  int         ring_position  = 3;        // beat of the current input ring frame
+  logic [7:0] ring_hop       = '0;
+  logic [7:0] ring_command   = '0;
+  bit         ring_dropping  = 1'b0;
+  bit         ring_check_on  = 1'b0;
+  int         ring_returns   = 0;        // executed frames whose data beat came back
+  int         ring_forwards  = 0;        // frames for other nodes that came back
+  logic [7:0] ring_result    = '0;
+  logic [7:0] ring_forward_hop = '0;
+  longint     ring_data_cycle = 0;       // clk count when the last data beat was sampled
+  bit         ring_busy      = 1'b0;
+
+  int         ring_beat;
+  bit         ring_forward;
+
+  // The inputs change 1 ns after the falling edge, so at the falling edge they
+  // still show the beat sampled on the last rising edge.
+  always @(negedge ring_clk) begin
+    if (ring_check_on) begin
+      ring_beat    = ring_in_frame ? 0 : ring_position + 1;
+      ring_forward = ring_in_valid && ring_rst_n && !(ring_dropping && !ring_in_frame);
+
+      if (!ring_forward) begin
+        if (ring_out_valid)
+          fail($sformatf("ring beat %h (frame %b) came out with nothing to forward", ring_out_data, ring_out_frame));
+      end else if (!ring_out_valid || ring_out_frame != ring_in_frame) begin
+        fail($sformatf("ring beat %h (frame %b) not forwarded a cycle later: valid %b frame %b",
+                       ring_in_data, ring_in_frame, ring_out_valid, ring_out_frame));
+      end else begin
+        case (ring_beat)
+          0: begin
+            if (ring_out_data != ring_in_data - 8'd1)
+              fail($sformatf("hop count %0d forwarded as %0d", ring_in_data, ring_out_data));
+            ring_forward_hop = ring_out_data;
+          end
+          2: begin
+            if (ring_hop == 8'd0 && !ring_command[7]) begin
+              ring_result = ring_out_data;
+            end else if (ring_out_data != ring_in_data) begin
+              fail($sformatf("data beat %h forwarded as %h (hop %0d, command %h)",
+                             ring_in_data, ring_out_data, ring_hop, ring_command));
+            end
+            if (ring_hop == 8'd0) ring_returns++;
+            else ring_forwards++;
+          end
+          default: begin
+            if (ring_out_data != ring_in_data)
+              fail($sformatf("ring beat %0d of a frame: %h forwarded as %h", ring_beat, ring_in_data, ring_out_data));
+          end
+        endcase
+      end
+
+      if (ring_forward) begin
+        if (ring_beat == 0) ring_hop = ring_in_data;
+        if (ring_beat == 1) ring_command = ring_in_data;
+        ring_position = ring_beat;
+        ring_dropping = 1'b0;
+      end
+    end
+  end
+
+  // RING HOST
+  task automatic ring_acquire();
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1'b1;
+  endtask
+
+  task automatic ring_drive(bit valid, bit frame, logic [7:0] data);
+    @(negedge ring_clk);
+    #1;
+    ring_in_valid = valid;
+    ring_in_frame = frame;
+    ring_in_data  = data;
+  endtask
+
+  task automatic ring_transfer(logic [7:0] hop, logic [7:0] command, logic [7:0] data, int gap,
+                               output logic [7:0] result);
+    int returns  = ring_returns;
+    int forwards = ring_forwards;
+
+    ring_drive(1'b1, 1'b1, hop);
+    repeat (gap) ring_drive(1'b0, 1'b0, 8'h00);
+    ring_drive(1'b1, 1'b0, command);
+    repeat (gap) ring_drive(1'b0, 1'b0, 8'h00);
+    ring_drive(1'b1, 1'b0, data);
+    @(posedge ring_clk);
+    ring_data_cycle = cycle;
+    ring_drive(1'b0, 1'b0, 8'h00);
+
+    result = ring_result;
+    if (hop == 8'd0 && ring_returns != returns + 1)
+      fail($sformatf("ring frame (hop 0, command %h, data %h) did not come back", command, data));
+    if (hop != 8'd0 && ring_forwards != forwards + 1)
+      fail($sformatf("ring frame (hop %0d, command %h, data %h) was not forwarded", hop, command, data));
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [7:0] value);
+    logic [7:0] result;
+    ring_acquire();
+    ring_transfer(8'd0, 8'h80 | address, value, 0, result);
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [7:0] value);
+    ring_acquire();
+    ring_transfer(8'd0, address, 8'h00, 0, value);
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_expect(logic [7:0] address, logic [7:0] mask, logic [7:0] expected, string what);
+    logic [7:0] value;
+    ring_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+  endtask
+
+  task automatic ring_poll(logic [7:0] address, logic [7:0] mask, logic [7:0] expected, int reads, string what);
+    logic [7:0] value;
+    for (int attempt = 0; attempt < reads; attempt++) begin
+      ring_read(address, value);
+      if ((value & mask) == (expected & mask)) return;
+    end
+    fail($sformatf("%s: register %h still %h after %0d reads, expected %h under mask %h",
+                   what, address, value, reads, expected, mask));
+  endtask
+
+  // Waits for the status handshake to bring fresh core values to the ring
+  task automatic ring_settle(int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_reset_pulse(int cycles);
+    @(negedge ring_clk);
+    #1;
+    ring_rst_n    = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_frame = 1'b0;
+    ring_dropping = 1'b1;
+    ring_position = 3;
+    repeat (cycles) @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    reset_staging();
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // CONFIGURATION
+  logic [7:0]  staged [1:9];
+  logic [79:0] committed_config  = '0;
+  bit          committed_in_core = 1'b0;
+  int          last_commit_frame = -1;
+  int          commits           = 0;
+
+  function automatic void reset_staging();
+    for (int address = 1; address <= 9; address++) staged[address] = STAGING_DEFAULT[address];
+    committed_in_core = 1'b0;
+  endfunction
+
+  task automatic wait_copy_done(string what);
+    ring_poll(REG_COMMIT, 8'h03, 8'h00, 40, what);
+  endtask
+
+  task automatic stage(logic [79:0] word, bit every);
+    for (int address = 1; address <= 9; address++) begin
+      if (every || staged[address] != config_byte(word, address)) begin
+        ring_write(8'(address), config_byte(word, address));
+        staged[address] = config_byte(word, address);
+      end
+    end
+  endtask
+
+  task automatic commit_config(logic [79:0] word);
+    stage(word, 1'b0);
+    ring_write(REG_COMMIT, 8'h01);
+    wait_copy_done($sformatf("commit of %h", word));
+    committed_config  = word;
+    committed_in_core = 1'b1;
+    commits++;
+  endtask
+
+  // Commits only when the core does not hold the set already
+  task automatic apply_config(logic [79:0] word, output bit committed);
+    committed = 1'b0;
+    if (committed_in_core && word == committed_config) return;
+    commit_config(word);
+    committed = 1'b1;
+  endtask
+
+  // A frame starts when the framer takes its first beat, which can sit in the
+  // two-entry skid buffer while the transpose holds advance low. Once four
+  // beats of the frame are accepted, the first has surely been taken.
+  task automatic wait_frame_open(int frame);
+    while (frames_started <= frame || (frames_started == frame + 1 && frame_accepted < 4 && frames_ended <= frame))
+      @(negedge clk);
+  endtask
+
+  // Frame k+1's set goes in right after frame k has started
+  task automatic commit_early(int first_frame, int last_frame);
+    bit committed;
+    for (int frame = first_frame; frame < last_frame - 1; frame++) begin
+      wait_frame_open(frame);
+      apply_config(frame_config[frame + 1], committed);
+      if (committed) last_commit_frame = frame;
+      config_ready = frame + 2;
+    end
+  endtask
+
+  // Frame k+1's set goes in once frame k is sent and its errors are read back
+  task automatic commit_late(int first_frame, int last_frame);
+    logic [7:0] errors = '0;
+    bit         committed;
+    for (int frame = first_frame; frame < last_frame; frame++) begin
+      while (frames_ended <= frame) @(negedge ring_clk);
+      ring_settle(30);
+      errors |= frame_errors[frame];
+      ring_expect(REG_ERRORS, 8'hFF, errors, $sformatf("ERRORS after frame %0d", frame));
+      if (frame + 1 < last_frame) begin
+        apply_config(frame_config[frame + 1], committed);
+        if (committed) begin
+          errors = '0;
+          last_commit_frame = frame;
+        end
+        config_ready = frame + 2;
+      end
+    end
+  endtask
+
+  // STREAM HELPERS
+  function automatic void reset_stream();
+    frames_started = 0;
+    frames_ended   = 0;
+    config_ready   = 0;
+    beats_accepted = 0;
+    frame_accepted = 0;
+    source_stop    = 1'b0;
+    config_waits   = 0;
+  endfunction
+
+  function automatic int total_output(int first_frame, int frames);
+    int total = 0;
+    for (int k = first_frame; k < first_frame + frames; k++) total += frame_beats(k);
+    return total;
+  endfunction
+
+  // Errors seen after the last commit whose copy surely landed before the frame
+  task automatic check_errors(int first_frame, int last_frame);
+    logic [7:0] certain = '0;
+    logic [7:0] maybe   = '0;
+    logic [7:0] value;
+    for (int k = first_frame; k < last_frame; k++) begin
+      if (k > last_commit_frame) certain |= frame_errors[k];
+      else if (k == last_commit_frame) maybe |= frame_errors[k];
+    end
+    ring_read(REG_ERRORS, value);
+    if ((value & ~maybe) != (certain & ~maybe))
+      fail($sformatf("ERRORS reads %h, expected %h (bits %h either way)", value, certain, maybe));
+  endtask
+
+  task automatic check_frames(int expected, string what);
+    logic [7:0] low;
+    logic [7:0] high;
+    ring_read(REG_FRAMES_LO, low);
+    ring_read(REG_FRAMES_HI, high);
+    if ({high, low} != 16'(expected))
+      fail($sformatf("%s: FRAMES reads %0d, expected %0d", what, {high, low}, expected));
+  endtask
+
+  task automatic init_engine();
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    ring_check_on = 1'b0;
+    reset_staging();
+    repeat (6) @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    ring_dropping = 1'b0;
+    ring_check_on = 1'b1;
+    sink_live     = 1'b1;
+    ring_settle(20);
+  endtask
+
+  // Sends the case's frames from the start of the input and checks them
+  task automatic run_case(bit late, int limit_cycles);
+    int  total = total_output(0, frame_count);
+    bit  committed;
+    if (prng_seed == 0 && predict_errors(SOURCE_INPUT, input_count, 0) != frame_count)
+      fail("input.hex does not close the frames of config.hex");
+
+    reset_stream();
+    sink_arm(1'b0, total, (prng_seed != 0) ? expected_count : total, total, 0, frame_count, 1'b1);
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+
+    @(negedge clk);
+    fork
+      source_run(prng_seed != 0 ? SOURCE_PRNG : SOURCE_INPUT, prng_seed != 0 ? total : input_count, 0, 1);
+      if (late) commit_late(0, frame_count);
+      else commit_early(0, frame_count);
+    join
+    sink_wait(limit_cycles, "frames of the case");
+    if (sink_frames_done != frame_count)
+      fail($sformatf("%0d frames came out, expected %0d", sink_frames_done, frame_count));
+  endtask
+
+  task automatic final_checks(int frames_since_reset, int first_frame, int last_frame);
+    ring_settle(20);
+    check_frames(frames_since_reset, "after the last frame");
+    check_errors(first_frame, last_frame);
+    ring_expect(REG_STATUS, STATUS_CONFIGURED | STATUS_IDLE | STATUS_REJECTED,
+                STATUS_CONFIGURED | STATUS_IDLE, "STATUS after the last frame");
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    load_case("workload");
+    init_engine();
+    run_case(1'b0, 1_200_000);
+    if (frame_count >= 2) begin
+      $display("FIGURE frame_cycles %0d", first_beat_cycle[1] - first_beat_cycle[0]);
+      $display("FIGURE frame_lines %0d", config_lines(frame_config[0]));
+      $display("FIGURE line_samples %0d", config_samples(frame_config[0]));
+      $display("FIGURE oversampling %0d", config_oversampling(frame_config[0]));
+      if (first_beat_cycle[1] - first_beat_cycle[0] != (config_lines(frame_config[0]) + config_oversampling(frame_config[0]))
+                                                        * config_samples(frame_config[0]) / 2)
+        note("the frame period differs from (L + N) S / 2");
+    end else begin
+      fail("the workload needs two frames to measure the frame period");
+    end
+    final_checks(frame_count, 0, frame_count);
+  endtask
+
+  task automatic test_plain(string name, bit late);
+    load_case(name);
+    init_engine();
+    run_case(late, 400_000);
+    if (config_waits > 1) note($sformatf("the source waited for a configuration at %0d frame starts", config_waits - 1));
+    final_checks(frame_count, 0, frame_count);
+  endtask
+
+  task automatic test_stalls();
+    int unsigned seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    load_case("stalls");
+    init_engine();
+    stall_mode  = 1;
+    gap_percent = 15;
+    long_gaps   = 1'b1;
+    run_case(1'b0, 600_000);
+    final_checks(frame_count, 0, frame_count);
+  endtask
+
+  task automatic test_reconfig();
+    load_case("reconfig");
+    init_engine();
+    run_case(1'b0, 600_000);
+    if (config_waits > 1)
+      fail($sformatf("frames were not back to back: the source waited for a commit at %0d frame starts",
+                     config_waits - 1));
+    if (commits < 2) fail($sformatf("only %0d commits: the case does not reconfigure", commits));
+    final_checks(frame_count, 0, frame_count);
+  endtask
+
+  task automatic test_drain();
+    load_case("drain");
+    init_engine();
+    run_case(1'b0, 100_000);
+    repeat (2000) @(negedge clk);
+    final_checks(frame_count, 0, frame_count);
+    ring_expect(REG_STATUS, STATUS_IDLE, STATUS_IDLE, "STATUS.IDLE after the drain");
+    if (out_valid || in_ready !== 1'b1)
+      fail($sformatf("after the drain out_valid %b in_ready %b, expected 0 and 1", out_valid, in_ready));
+  endtask
+
+  task automatic test_core_reset();
+    int pre_frames;
+    int low_cycles;
+    bit committed;
+    bit streaming;
+
+    load_case("core_reset");
+    pre_frames = frame_count - post_frames;
+    if (post_count == 0 || post_frames == 0 || pre_count == 0 || pre_frames < 1)
+      fail("core_reset case has no input_post.hex, output_pre.hex or frames after the reset");
+    if (error_count != 0) finish_test();
+    if (predict_errors(SOURCE_POST, post_count, pre_frames) != frame_count)
+      fail("input_post.hex does not close the frames of config.hex");
+    init_engine();
+
+    // Before the reset
+    reset_stream();
+    sink_arm(1'b1, pre_count, pre_count, pre_count, 0, pre_frames, 1'b0);
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_INPUT, input_count, 0, 1);
+      commit_early(0, pre_frames + 1);
+    join
+    for (int wait_cycles = 0; wait_cycles < 1000 && sink_index < 16; wait_cycles++) @(negedge clk);
+    streaming = out_valid;
+    note($sformatf("core reset after %0d of %0d output beats, out_valid %b", sink_index, pre_count, streaming));
+
+    // Minimum reset, next beat offered at once
+    core_reset_pulse(4);
+    sink_arm(1'b0, expected_count, expected_count, expected_count, pre_frames, post_frames, 1'b1);
+    low_cycles = 0;
+    fork
+      source_run(SOURCE_POST, post_count, pre_frames, 1);
+      commit_early(pre_frames, frame_count);
+      begin
+        while (!in_ready && low_cycles < 20_000) begin
+          @(negedge clk);
+          low_cycles++;
+        end
+      end
+    join
+    note($sformatf("in_ready rose %0d cycles after rst_n", low_cycles));
+    if (low_cycles < 20)
+      fail($sformatf("in_ready rose %0d cycles after rst_n, before a configuration copy can be held", low_cycles));
+    sink_wait(200_000, "frames after the core reset");
+    final_checks(post_frames, pre_frames, frame_count);
+  endtask
+
+  task automatic test_ring_reset();
+    logic [79:0] last_config;
+    int          half_beats;
+    bit          committed;
+
+    load_case("ring_reset");
+    init_engine();
+    void'(predict_errors(SOURCE_INPUT, input_count, 0));
+    last_config = frame_config[frame_count - 1];
+    half_beats  = frame_beats(0) / 2;
+
+    reset_stream();
+    sink_arm(1'b0, total_output(0, frame_count), total_output(0, frame_count), expected_count, 0, frame_count, 1'b1);
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_INPUT, input_count, 0, 1);
+      commit_early(0, frame_count);
+      begin
+        while (config_ready < frame_count || beats_accepted < half_beats) @(negedge ring_clk);
+        if (frames_ended == frame_count) fail("the input ended before the ring reset");
+
+        // Ring frame cut after its command beat
+        ring_acquire();
+        ring_drive(1'b1, 1'b1, 8'd0);
+        ring_drive(1'b1, 1'b0, 8'h80 | REG_CTRL);
+        ring_reset_pulse(4);
+        ring_drive(1'b1, 1'b0, 8'h00);
+        ring_drive(1'b0, 1'b0, 8'h00);
+        ring_busy = 1'b0;
+        note($sformatf("ring reset at input beat %0d", beats_accepted));
+
+        // Retry, status, then a commit clears RING_RESET
+        ring_expect(REG_CTRL, 8'hFF, STAGING_DEFAULT[1], "CTRL after the cut write");
+        ring_write(REG_CTRL, config_byte(last_config, 1));
+        ring_expect(REG_CTRL, 8'hFF, config_byte(last_config, 1), "CTRL after the retried write");
+        staged[1] = config_byte(last_config, 1);
+        ring_settle(10);
+        ring_expect(REG_STATUS, 8'hFF & ~STATUS_IDLE, STATUS_CONFIGURED | STATUS_RING_RESET | STATUS_ENABLED,
+                    "STATUS after the ring reset");
+        commit_config(last_config);
+        ring_settle(10);
+        ring_expect(REG_STATUS, STATUS_RING_RESET | STATUS_REJECTED | STATUS_ENABLED | STATUS_CONFIGURED,
+                    STATUS_ENABLED | STATUS_CONFIGURED, "STATUS after the commit");
+      end
+    join
+    sink_wait(200_000, "frames across the ring reset");
+    final_checks(frame_count, 0, frame_count);
+  endtask
+
+  // Both pins fall together and rise in either order. The ring checker rests
+  // meanwhile, because the pins may change between ring edges.
+  task automatic both_reset_pulse(int hold_ring_cycles, bit ring_first, int skew_ns);
+    ring_check_on = 1'b0;
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_frame = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    for (int count = 3; count < hold_ring_cycles; count++) begin
+      if (ring_out_valid) fail("ring_out_valid high during ring reset");
+      @(negedge ring_clk);
+    end
+    if (ring_first) begin
+      ring_rst_n = 1'b1;
+      #(skew_ns * 1.0);
+      @(negedge clk);
+      rst_n = 1'b1;
+    end else begin
+      @(negedge clk);
+      rst_n = 1'b1;
+      #(skew_ns * 1.0);
+      ring_rst_n = 1'b1;
+    end
+    reset_staging();
+    committed_config = '0;
+    repeat (4) @(negedge ring_clk);
+    ring_position = 3;
+    ring_dropping = 1'b1;
+    ring_check_on = 1'b1;
+  endtask
+
+  // After both resets the core holds the default set, so in_ready stays low
+  task automatic check_default_state(string what);
+    for (int count = 0; count < 400; count++) begin
+      @(negedge clk);
+      if (in_ready) begin
+        fail($sformatf("%s: in_ready high after both resets", what));
+        break;
+      end
+    end
+    ring_settle(10);
+    ring_expect(REG_STATUS, STATUS_CONFIGURED | STATUS_ENABLED | STATUS_REJECTED | STATUS_IDLE,
+                STATUS_CONFIGURED | STATUS_IDLE, what);
+    ring_expect(REG_CTRL, 8'hFF, STAGING_DEFAULT[1], {what, ", CTRL"});
+    ring_expect(REG_ERRORS, 8'hFF, 8'h00, {what, ", ERRORS"});
+  endtask
+
+  // The frame of input_post.hex with its own set, committed afresh
+  task automatic run_one_frame(string what, output int copy_cycles);
+    int     frame = frame_count - post_frames;
+    longint start;
+    reset_stream();
+    sink_arm(1'b0, expected_count, expected_count, expected_count, frame, post_frames, 1'b1);
+    stage(frame_config[frame], 1'b0);
+    ring_write(REG_COMMIT, 8'h01);
+    start = ring_data_cycle;
+    while (!in_ready && cycle - start < 5000) @(negedge clk);
+    copy_cycles = int'(cycle - start);
+    wait_copy_done({what, ", commit"});
+    committed_config  = frame_config[frame];
+    committed_in_core = 1'b1;
+    config_ready      = frame_count;
+    @(negedge clk);
+    source_run(SOURCE_POST, post_count, frame, 1);
+    sink_wait(20_000, what);
+  endtask
+
+  task automatic test_both_resets();
+    int unsigned seed = 1;
+    int          copy_cycles;
+    int          ignored;
+    bit          committed;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    load_case("both_resets");
+    if (post_count == 0 || post_frames == 0)
+      fail("both_resets case has no input_post.hex or frames after the reset");
+    if (error_count != 0) finish_test();
+    init_engine();
+
+    // Random state: traffic, stalls and a ring frame cut short
+    reset_stream();
+    sink_ignore = 1'b1;
+    stall_mode  = 1;
+    gap_percent = 10;
+    apply_config(frame_config[0], committed);
+    config_ready = ALL_FRAMES;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_INPUT, input_count, 0, 1000);
+      begin
+        repeat ($urandom_range(3000, 50)) @(negedge clk);
+        ring_acquire();
+        ring_drive(1'b1, 1'b1, 8'd0);
+        if ($urandom_range(1)) ring_drive(1'b1, 1'b0, 8'h80 | REG_CTRL);
+        repeat ($urandom_range(11)) @(negedge clk);
+        source_stop = 1'b1;
+        both_reset_pulse(4 + $urandom_range(4), $urandom_range(1), $urandom_range(40));
+        ring_busy = 1'b0;
+      end
+    join
+    sink_ignore = 1'b0;
+    stall_mode  = 0;
+    gap_percent = 0;
+    check_default_state("after both resets from a random state");
+    run_one_frame("frame after both resets", copy_cycles);
+    note($sformatf("copy of a commit to in_ready: %0d cycles", copy_cycles));
+
+    // Step the resets across a commit's copy and its handshake, one clk cycle at a time
+    sink_tail = 100;
+    for (int offset = 0; offset <= copy_cycles + 50; offset++) begin
+      longint start   = 0;
+      bit     sampled = 1'b0;
+      stage(frame_config[frame_count - post_frames], 1'b0);
+      ring_acquire();
+      fork
+        begin
+          ring_drive(1'b1, 1'b1, 8'd0);
+          ring_drive(1'b1, 1'b0, 8'h80 | REG_COMMIT);
+          ring_drive(1'b1, 1'b0, 8'h01);
+          @(posedge ring_clk);
+          start   = cycle;
+          sampled = 1'b1;
+          if (offset > 6) ring_drive(1'b0, 1'b0, 8'h00);
+        end
+        begin
+          while (!sampled) @(negedge clk);
+          while (cycle < start + offset) @(negedge clk);
+          both_reset_pulse(4, offset % 2 == 1, offset % 7);
+        end
+      join
+      ring_busy = 1'b0;
+      check_default_state($sformatf("both resets %0d cycles after a commit", offset));
+      run_one_frame($sformatf("frame after both resets at offset %0d", offset), ignored);
+    end
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] value;
+    logic [7:0] pattern [1:9];
+    logic [79:0] word;
+    bit         committed;
+    int         total;
+
+    load_case("ring");
+    init_engine();
+
+    // Identity and defaults
+    ring_expect(REG_ID, 8'hFF, ID_VALUE, "ID");
+    for (int address = 1; address <= 9; address++)
+      ring_expect(8'(address), 8'hFF, STAGING_DEFAULT[address], "staging default");
+    ring_expect(REG_COMMIT, 8'hFF, 8'h00, "COMMIT at rest");
+    ring_expect(REG_STATUS, 8'hFF & ~STATUS_RING_RESET, STATUS_CONFIGURED | STATUS_IDLE, "STATUS at rest");
+    ring_expect(REG_ERRORS, 8'hFF, 8'h00, "ERRORS at rest");
+    check_frames(0, "at rest");
+    ring_expect(REG_BIST_STATUS, 8'hFF, 8'h00, "BIST_STATUS at rest");
+    ring_expect(REG_FAIL_MAP_0, 8'hFF, 8'h00, "FAIL_MAP_0 at rest");
+    ring_expect(REG_FAIL_MAP_1, 8'hFF, 8'h00, "FAIL_MAP_1 at rest");
+    ring_expect(REG_FAIL_MAP_2, 8'hFF, 8'h00, "FAIL_MAP_2 at rest");
+
+    // Unused addresses and read-only registers
+    ring_write(8'h0F, 8'hA5);
+    ring_expect(8'h0F, 8'hFF, 8'h00, "unused 0x0F after a write");
+    ring_write(8'h15, 8'h3C);
+    ring_expect(8'h15, 8'hFF, 8'h00, "unused 0x15 after a write");
+    ring_write(8'h7F, 8'hFF);
+    ring_expect(8'h7F, 8'hFF, 8'h00, "unused 0x7F after a write");
+    ring_write(REG_ID, 8'h00);
+    ring_expect(REG_ID, 8'hFF, ID_VALUE, "ID after a write");
+    ring_write(REG_ERRORS, 8'hFF);
+    ring_expect(REG_ERRORS, 8'hFF, 8'h00, "ERRORS after a write");
+
+    // Staging read-back, reserved CTRL bits read 0
+    pattern = '{8'hFF, 8'h5A, 8'hA5, 8'h3C, 8'hC3, 8'h96, 8'h69, 8'h0F, 8'hF0};
+    for (int address = 1; address <= 9; address++) ring_write(8'(address), pattern[address]);
+    for (int address = 1; address <= 9; address++)
+      ring_expect(8'(address), 8'hFF, (address == 1) ? 8'h0F : pattern[address], "staging read-back");
+    for (int address = 1; address <= 9; address++) staged[address] = (address == 1) ? 8'h0F : pattern[address];
+    ring_expect(REG_COMMIT, 8'hFF, 8'h00, "COMMIT after staging writes");
+
+    // Illegal S or L is rejected and changes nothing
+    for (int trial = 0; trial < 10; trial++) begin
+      logic [15:0] samples;
+      logic [15:0] lines;
+      case (trial)
+        0: begin samples = 16'd0;    lines = 16'd8;    end
+        1: begin samples = 16'd16;   lines = 16'd8;    end
+        2: begin samples = 16'd48;   lines = 16'd8;    end
+        3: begin samples = 16'd1056; lines = 16'd8;    end
+        4: begin samples = 16'h8020; lines = 16'd8;    end
+        5: begin samples = 16'd32;   lines = 16'd0;    end
+        6: begin samples = 16'd32;   lines = 16'd4;    end
+        7: begin samples = 16'd32;   lines = 16'd10;   end
+        8: begin samples = 16'd32;   lines = 16'd1028; end
+        default: begin samples = 16'd1024; lines = 16'h8008; end
+      endcase
+      word = {8'h09, samples, lines, 16'h8000, 16'h8000, 8'h00};
+      stage(word, 1'b0);
+      ring_write(REG_COMMIT, 8'h01);
+      ring_expect(REG_COMMIT, 8'h03, 8'h00, "COMMIT after an illegal commit");
+      ring_settle(10);
+      ring_expect(REG_STATUS, STATUS_REJECTED | STATUS_ENABLED, STATUS_REJECTED,
+                  $sformatf("STATUS after a commit of S %0d L %0d", samples, lines));
+      if (in_ready) fail($sformatf("in_ready high after an illegal commit of S %0d L %0d", samples, lines));
+    end
+
+    // Largest legal set clears REJECTED
+    word = {8'h00, 16'd1024, 16'd1024, 16'h1234, 16'h4321, 8'h00};
+    commit_config(word);
+    ring_settle(10);
+    ring_expect(REG_STATUS, STATUS_REJECTED | STATUS_ENABLED | STATUS_CONFIGURED, STATUS_CONFIGURED,
+                "STATUS after a legal commit");
+
+    // Forwarding to other hops, with idle cycles inside frames
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [7:0] hop = (trial % 3 == 0) ? 8'd1 : (trial % 3 == 1) ? 8'd2 : 8'd255;
+      ring_acquire();
+      ring_transfer(hop, (trial < 3) ? (8'h80 | REG_CTRL) : REG_ID, 8'h0E, trial % 3, value);
+      ring_busy = 1'b0;
+      if (ring_forward_hop != hop - 8'd1)
+        fail($sformatf("hop %0d came back as %0d", hop, ring_forward_hop));
+    end
+    ring_expect(REG_CTRL, 8'hFF, 8'h00, "CTRL after frames for other hops");
+
+    // Executed frame with gaps, and a frame cut by the next frame start
+    ring_acquire();
+    ring_transfer(8'd0, 8'h80 | REG_L_LO, 8'h44, 2, value);
+    ring_busy = 1'b0;
+    ring_expect(REG_L_LO, 8'hFF, 8'h44, "L_LO after a write with gaps");
+    ring_acquire();
+    ring_drive(1'b1, 1'b1, 8'd0);
+    ring_drive(1'b1, 1'b0, 8'h80 | REG_L_LO);
+    ring_transfer(8'd0, REG_L_LO, 8'h00, 0, value);
+    ring_busy = 1'b0;
+    if (value != 8'h44) fail($sformatf("L_LO reads %h after a cut frame, expected 44", value));
+    staged[4] = 8'h44;
+
+    // FAIL_MAP snapshot across two BIST runs
+    bist_run_stuck("g_transpose[2].", 77, 1'b1, 18'h01000, "snapshot run A");
+    bist_run_stuck("g_transpose[7].", 5, 1'b0, 18'h20000, "snapshot run B", 1'b0);
+    ring_expect(REG_FAIL_MAP_1, 8'hFF, 8'h10, "FAIL_MAP_1 from the snapshot of run A");
+    ring_expect(REG_FAIL_MAP_2, 8'hFF, 8'h00, "FAIL_MAP_2 from the snapshot of run A");
+    ring_expect(REG_FAIL_MAP_0, 8'hFF, 8'h00, "FAIL_MAP_0 of run B");
+    ring_expect(REG_FAIL_MAP_1, 8'hFF, 8'h00, "FAIL_MAP_1 of run B");
+    ring_expect(REG_FAIL_MAP_2, 8'hFF, 8'h02, "FAIL_MAP_2 of run B");
+
+    // 256 frames: FRAMES_HI returns the snapshot taken by FRAMES_LO
+    reset_stream();
+    total = 256 * frame_beats(0);
+    sink_arm(1'b0, total, total, expected_count, 0, 1, 1'b0);
+    apply_config(frame_config[0], committed);
+    config_ready = ALL_FRAMES;
+    @(negedge clk);
+    source_run(SOURCE_INPUT, input_count, 0, 255);
+    while (sink_frames_done < 255) @(negedge clk);
+    ring_settle(20);
+    ring_expect(REG_FRAMES_LO, 8'hFF, 8'hFF, "FRAMES_LO after 255 frames");
+    @(negedge clk);
+    source_run(SOURCE_INPUT, input_count, 0, 1);
+    sink_wait(50_000, "256 frames");
+    ring_settle(20);
+    ring_expect(REG_FRAMES_HI, 8'hFF, 8'h00, "FRAMES_HI from the snapshot at 255");
+    check_frames(256, "after 256 frames");
+    ring_expect(REG_ERRORS, 8'hFF, 8'h00, "ERRORS after 256 frames");
+  endtask
+
+  // One BIST run while idle, with or without a stuck read bit
+  task automatic bist_run_stuck(string macro_path, int bit_index, bit value, logic [17:0] map, string what,
+                                bit read_map = 1'b1);
+    longint start;
+    stuck_instance = macro_path;
+    stuck_bit      = bit_index;
+    stuck_value    = value;
+    stuck_enable   = macro_path.len() > 0;
+    bist_run(map, what, read_map, start);
+    stuck_enable   = 1'b0;
+  endtask
+
+  task automatic bist_run(logic [17:0] map, string what, bit read_map, output longint start);
+    int falls    = bist_done_falls;
+    int rises    = bist_done_rises;
+    bit was_done = bist_done;
+    ring_write(REG_BIST_CTRL, 8'h01);
+    start = ring_data_cycle;
+    while (bist_done_rises == rises && cycle - start < 20_000) @(negedge clk);
+    if (bist_done_rises == rises) begin
+      fail($sformatf("%s: no bist_done within 20000 cycles", what));
+      return;
+    end
+    if (was_done && bist_done_falls == falls) fail($sformatf("%s: bist_done did not fall at the start", what));
+    if (bist_fail != (map != 0)) fail($sformatf("%s: bist_fail %b with fail map %h", what, bist_fail, map));
+    ring_settle(10);
+    ring_expect(REG_BIST_STATUS, 8'hFF, (map != 0) ? (BIST_DONE | BIST_FAIL) : BIST_DONE, {what, ", BIST_STATUS"});
+    if (!read_map) return;
+    ring_expect(REG_FAIL_MAP_0, 8'hFF, map[7:0], {what, ", FAIL_MAP_0"});
+    ring_expect(REG_FAIL_MAP_1, 8'hFF, map[15:8], {what, ", FAIL_MAP_1"});
+    ring_expect(REG_FAIL_MAP_2, 8'hFF, {6'b0, map[17:16]}, {what, ", FAIL_MAP_2"});
+  endtask
+
+  task automatic test_bist();
+    longint start;
+    longint cycles;
+    longint second_cycles;
+    bit     committed;
+    int     rises;
+    int     ready_high;
+    int     index;
+
+    load_case("bist");
+    init_engine();
+    void'(predict_errors(SOURCE_INPUT, input_count, 0));
+    apply_config(frame_config[0], committed);
+    for (int count = 0; count < 2000 && !in_ready; count++) @(negedge clk);
+    if (!in_ready) fail("in_ready low with the configuration held");
+
+    // Pass while idle, with in_ready low throughout
+    rises = bist_done_rises;
+    ring_write(REG_BIST_CTRL, 8'h01);
+    start = ring_data_cycle;
+    ready_high = 0;
+    fork
+      begin
+        ring_settle(60);
+        ring_expect(REG_BIST_STATUS, BIST_RUNNING | BIST_DONE, BIST_RUNNING, "BIST_STATUS while running");
+      end
+      begin
+        repeat (100) @(negedge clk);
+        while (bist_done_rises == rises && cycle - start < 20_000) begin
+          @(negedge clk);
+          if (in_ready && !bist_done) ready_high++;
+        end
+      end
+    join
+    if (bist_done_rises == rises) fail("no bist_done within 20000 cycles");
+    cycles = bist_done_cycle - start;
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles > 6000) fail($sformatf("BIST took %0d cycles, over 6000", cycles));
+    if (cycles < 2560) fail($sformatf("BIST took %0d cycles, fewer than March C- needs", cycles));
+    if (ready_high > 0) fail($sformatf("in_ready high in %0d cycles while BIST ran", ready_high));
+    if (bist_fail) fail("bist_fail with no fault");
+    ring_settle(10);
+    ring_expect(REG_BIST_STATUS, 8'hFF, BIST_DONE, "BIST_STATUS after a pass");
+    ring_expect(REG_FAIL_MAP_0, 8'hFF, 8'h00, "FAIL_MAP_0 after a pass");
+    ring_expect(REG_FAIL_MAP_1, 8'hFF, 8'h00, "FAIL_MAP_1 after a pass");
+    ring_expect(REG_FAIL_MAP_2, 8'hFF, 8'h00, "FAIL_MAP_2 after a pass");
+    ring_expect(REG_ERRORS, 8'hFF, 8'h00, "ERRORS after a pass");
+    for (int count = 0; count < 2000 && !in_ready; count++) @(negedge clk);
+    if (!in_ready) fail("in_ready low after BIST");
+
+    // A second start while BIST runs is ignored. The copy of a start can land
+    // up to about two ring cycles later than before, hence the slack.
+    rises = bist_done_rises;
+    ring_write(REG_BIST_CTRL, 8'h01);
+    start = ring_data_cycle;
+    ring_settle(60);
+    ring_write(REG_BIST_CTRL, 8'h01);
+    while (bist_done_rises == rises && cycle - start < 20_000) @(negedge clk);
+    second_cycles = bist_done_cycle - start;
+    repeat (3500) @(negedge clk);
+    if (bist_done_rises != rises + 1 || !bist_done || second_cycles > cycles + 30)
+      fail($sformatf("a start while BIST ran was not ignored: %0d cycles against %0d, %0d bist_done rises",
+                     second_cycles, cycles, bist_done_rises - rises));
+
+    // Stuck bits in a line-buffer and a transpose macro
+    index = $urandom_range(9);
+    bist_run_stuck($sformatf("g_linebuf[%0d].", index), $urandom_range(63), $urandom_range(1),
+                   18'(1) << index, "stuck line-buffer bit");
+    index = $urandom_range(7);
+    bist_run_stuck($sformatf("g_transpose[%0d].", index), $urandom_range(127), $urandom_range(1),
+                   18'(1) << (10 + index), "stuck transpose bit");
+
+    // A start during a frame is refused and leaves the frame alone
+    reset_stream();
+    sink_arm(1'b0, frame_beats(0), frame_beats(0), expected_count, 0, 1, 1'b1);
+    config_ready = 1;
+    rises = bist_done_rises;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_INPUT, input_count, 0, 1);
+      begin
+        wait_frame_open(0);
+        ring_write(REG_BIST_CTRL, 8'h01);
+      end
+    join
+    sink_wait(50_000, "frame with a refused BIST start");
+    ring_settle(10);
+    ring_expect(REG_ERRORS, 8'hFF, ERROR_BIST_REFUSED | frame_errors[0], "ERRORS after a start during a frame");
+    if (bist_done_rises != rises || !bist_done || !bist_fail)
+      fail("the refused start changed bist_done or bist_fail");
+
+    // BIST after idling, then a frame
+    ring_expect(REG_STATUS, STATUS_IDLE, STATUS_IDLE, "STATUS.IDLE before BIST");
+    bist_run_stuck("", 0, 1'b0, '0, "BIST after a frame");
+    reset_stream();
+    sink_arm(1'b0, frame_beats(0), frame_beats(0), expected_count, 0, 1, 1'b1);
+    config_ready = 1;
+    @(negedge clk);
+    source_run(SOURCE_INPUT, input_count, 0, 1);
+    sink_wait(50_000, "frame after BIST");
+    ring_settle(20);
+    check_frames(2, "after BIST");
+  endtask
+
+  // WATCHDOG AND MAIN
+  initial begin
+    longint limit_ns = 400_000;
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "workload") limit_ns = 1_500_000;
+    if (test_name == "both_resets") limit_ns = 900_000;
+    #(limit_ns * 1.0);
+    fail($sformatf("watchdog: no verdict after %0d ns", limit_ns));
+    finish_test();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload":    test_workload();
+      "n1":          test_plain("n1", 1'b0);
+      "stalls":      test_stalls();
+      "reconfig":    test_reconfig();
+      "drain":       test_drain();
+      "core_reset":  test_core_reset();
+      "ring_reset":  test_ring_reset();
+      "both_resets": test_both_resets();
+      "ring":        test_ring();
+      "bist":        test_bist();
+      "framing":     test_plain("framing", 1'b1);
+      default:       fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
