@@ -272,9 +272,14 @@ A frame runs in three phases at the range output:
   lines of flush positions (valid low, flagged as flush, lines L to L+N-1)
   and takes no input beat during those N S / 2 advances.
 
-With the source always valid and the sink always ready, a frame takes exactly
-(L + N) S / 2 cycles from its first accepted input beat to the first accepted
-input beat of the next frame: 524,288 cycles plus N lines for 1,024 by 1,024.
+With the source always valid and the sink always ready, a frame that follows
+another frame of the same width and N takes exactly (L + N) S / 2 cycles from
+its first accepted input beat to the first accepted input beat of the next
+frame: 524,288 cycles plus N lines for 1,024 by 1,024. The skid buffer takes
+the next frame's first beats while the framer sends flush positions, so a
+frame that starts from an idle source (its first beat not waiting in the skid
+buffer) shows L S / 2 at the port for its own interval, and the flush time
+appears in the next one.
 A frame that follows one with a larger S can be held by the transpose for up
 to 2 (S_previous - S) cycles at its first strip, because the ping-pong strips
 then drain slower than they fill.
@@ -306,7 +311,14 @@ banks that the flush of the last one still reads.
 
 Reads are issued one advance ahead of the range output they meet, from the
 tag of the beat one stage before the range output, so the write of beat m and
-the reads for beat m+1 share a cycle. At a line boundary with N = 1 the last
+the reads for beat m+1 share a cycle. The read request is loaded into the
+macro input registers on an advance and its data leaves the macro after the
+next edge, so the data is taken into the azimuth triplet register two
+advances after the read was loaded, and b (line j+N) is taken from the
+registered write data. If advance is low between those two advances, the next
+read has already replaced the request, so two 64-bit hold registers capture
+the read data on the edge after every advance, and a 2:1 mux in front of the
+triplet's g and a takes the held copy after a stall. At a line boundary with N = 1 the last
 beat of range line j+1 is written while the first beat of azimuth line j+1 is
 read from the same bank. The last beat of a line is odd and the first is even,
 because S/2 is even, so the two accesses fall on different macros. The RTL
@@ -314,12 +326,13 @@ asserts that no macro is asked for a read and a write in one cycle.
 
 Macro inputs (``ce``, ``we``, address, write data) come straight from
 registers that load on the advance, through the collar's input mux. Read data
-is valid in the cycle after the read and unknown after an idle cycle. A read
-whose data cannot be taken because advance is low is repeated: the registers
-that drive ``ce`` and the address hold, so the macro reads the same word on
-every edge until the data is taken. The azimuth read path, from the macro's
-clock through the collar bypass mux and the 10:1 bank mux to the azimuth
-triplet register, is one cycle.
+is valid in the cycle after the read and unknown after an idle cycle. While
+advance is low the registers that drive ``ce`` and the address hold, so the
+macro reads the same word on every edge, and the hold registers keep the
+data of the read before it. The azimuth read path, from the macro's clock
+through the collar bypass mux, the 10:1 bank mux (AND-OR with registered
+one-hot selects) and the 2:1 hold mux to the azimuth triplet register, is one
+cycle.
 
 The azimuth triplet for beat m of line j is g from the bank of line j, a from
 the bank of line j-N and b from the range output (line j+N), with the edge
@@ -615,8 +628,9 @@ The testbench (``tb/``) is self-checking against the model's vectors
    * - Run
      - Covers
    * - ``test=workload``
-     - N = 2, S = L = 1,024 workload with the sink always ready; prints the
-       frame period and gives the activity for power
+     - N = 2, S = L = 1,024 workload with the sink always ready, between two
+       short frames of the same width; prints the frame period of the
+       full-size frame and gives the activity for power
    * - ``test=n1``
      - N = 1 at S = 32 and S = 512 against the model (bank collisions at line
        ends)

@@ -162,7 +162,10 @@ def simple_case(rng, configs, **frame_options):
 # STREAM CASES
 
 def case_workload():
-    configs = [model.make_config(1024, 1024, 2), model.make_config(32, 8, 2)]
+    # A short frame of the same width goes first, so that the full-size frame
+    # follows another frame in steady state rather than an idle source.
+    configs = [model.make_config(1024, 8, 2), model.make_config(1024, 1024, 2),
+               model.make_config(1024, 8, 2)]
     state = WORKLOAD_SEED
     beats = []
     for config in configs:
@@ -208,8 +211,10 @@ def case_core_reset(rng):
     first = frame_beats(random_frame(rng, 128, 16, 2))
     second = frame_beats(random_frame(rng, 128, 16, 2))
 
-    # The cut falls mid-line, so the realigned frame is short and its eol flags are off the counts
-    cut = 5 * 64 + 23
+    # The cut falls mid-line after the first strip has started to leave, so the
+    # reset meets a streaming output. The realigned frame is short and its eol
+    # flags are off the counts.
+    cut = 9 * 64 + 23
     post = first[cut:] + second
     output = run(post, [config, config], ("EOL_MISMATCH", "SHORT_FRAME"))
     pre_output = run(first, [config])

@@ -807,19 +807,24 @@ module sva_tb;
 
   // TESTS
   task automatic test_workload();
+    longint interval;
     load_case("workload");
     init_engine();
     run_case(1'b0, 1_200_000);
-    if (frame_count >= 2) begin
-      $display("FIGURE frame_cycles %0d", first_beat_cycle[1] - first_beat_cycle[0]);
-      $display("FIGURE frame_lines %0d", config_lines(frame_config[0]));
-      $display("FIGURE line_samples %0d", config_samples(frame_config[0]));
-      $display("FIGURE oversampling %0d", config_oversampling(frame_config[0]));
-      if (first_beat_cycle[1] - first_beat_cycle[0] != (config_lines(frame_config[0]) + config_oversampling(frame_config[0]))
-                                                        * config_samples(frame_config[0]) / 2)
-        note("the frame period differs from (L + N) S / 2");
+
+    // Frame 1 is the full-size frame. Frame 0 goes ahead of it so that the
+    // interval is taken between two frames in steady state, not from idle.
+    if (frame_count >= 3) begin
+      interval = first_beat_cycle[2] - first_beat_cycle[1];
+      $display("FIGURE frame_cycles %0d", interval);
+      $display("FIGURE frame_lines %0d", config_lines(frame_config[1]));
+      $display("FIGURE line_samples %0d", config_samples(frame_config[1]));
+      $display("FIGURE oversampling %0d", config_oversampling(frame_config[1]));
+      if (interval != (config_lines(frame_config[1]) + config_oversampling(frame_config[1]))
+                      * config_samples(frame_config[1]) / 2)
+        fail("the frame period differs from (L + N) S / 2");
     end else begin
-      fail("the workload needs two frames to measure the frame period");
+      fail("the workload needs three frames to measure the frame period");
     end
     final_checks(frame_count, 0, frame_count);
   endtask
