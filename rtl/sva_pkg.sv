@@ -1,7 +1,7 @@
 // Shared types and sizes of the SVA engine.
 package sva_pkg;
 
-  localparam int OPERAND_BITS = 12;   // P, the solver operand precision
+  localparam int OPERAND_BITS = 10;   // P, the solver operand precision
   localparam int MAX_SAMPLES  = 1024;
   localparam int MAX_LINES    = 1024;
   localparam int SLOTS        = 4;
