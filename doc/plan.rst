@@ -543,7 +543,8 @@ goes out of step. To run BIST during traffic, the host clears CTRL.ENABLE
 While BIST runs, ``in_ready`` is low and no frame starts. ``bist_cycles``
 counts core cycles from the cycle the core captures the start to the rise of
 ``bist_done``. ``bist_done`` stays high, and ``bist_fail`` shows whether any
-macro failed, until the next accepted start or core reset. The 18-bit fail
+macro failed, until the next accepted start or core reset. Both are low while
+BIST runs. The 18-bit fail
 map (bit i for line-buffer macro i = 2 bank + half, bits 10 + i for transpose
 macro i = 4 strip + line) is read on the ring.
 

@@ -25,3 +25,9 @@ sdc = ["constraints/sva_mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sva_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; scan_en only opens the clock gates for shift"
