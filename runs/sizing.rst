@@ -1,0 +1,82 @@
+====================================
+Run: first synthesis and the choice of P
+====================================
+
+We synthesized the whole RTL with the flow's synthesis stage (``make synth``,
+``flow/synth.tcl``, LVT cells, SS Liberty, abc at 889 ps) at P = 12, the
+plan's starting value, and again at P = 10. The P = 12 run is the RTL of
+commit e05eb4b; the P = 10 run differs only in ``OPERAND_BITS`` (commit
+f6bd8d2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - Cells
+     - Flops
+     - Clock gates
+     - Assign buffers
+     - Area incl. macros (um2)
+   * - 12
+     - 67,818
+     - 13,769
+     - 29
+     - 3,939
+     - 27,462
+   * - 10
+     - 61,081
+     - 12,566
+     - 29
+     - 3,555
+     - 26,518
+
+The solver arrays dominate: about 23,500 cells and 4,600 flops each at P = 12,
+and about 19,600 cells and 3,900 flops at P = 10 (array synthesized alone).
+Most of a lane's flops carry g and s (66 bits) through the 13 stages to the
+final multiply and add. The collars' scan bypass registers add 1,664 flops.
+
+Projection of placed cells
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - Synthesized
+     - Repair (about 5%)
+     - Clock tree
+     - Hold buffers
+     - Projected placed
+   * - 10
+     - 61,081
+     - 3,000
+     - 450
+     - 3,400
+     - about 68,000
+   * - 12
+     - 67,818
+     - 3,400
+     - 500
+     - 3,700
+     - about 75,400
+   * - 14
+     - about 76,000
+     - 3,800
+     - 550
+     - 4,000
+     - about 84,000
+
+Hold buffers are estimated from the plan's figure of about 3,000 shift-hold
+buffers for 11,000 flops, scaled by the flop count, with the macro clock pins
+placed early so that the macro inputs need few. The P = 14 row scales the
+array-alone counts.
+
+Decision
+========
+
+P = 10, the value that comes nearest the planned 48,000 placed cells. Even at
+P = 10 the projection is about 40% above the plan's figure, because the plan's
+estimate of 32,000 synthesized cells did not count the lanes' carried operands
+nor the collars' bypass registers. The error bound at P = 10 is
+\|g\| / 64 + 2 LSB on the output (doc/plan.rst, "Error bound"). The count is to
+be checked once against the first routed run before RTL freeze.
