@@ -7,6 +7,8 @@ module sva_tb;
   localparam int MAX_ERRORS = 20;
   localparam int ALL_FRAMES = 1 << 30;
 
+  localparam int BIST_CLEAR_CYCLES = 80;    // ring data beat to both BIST outputs low
+
   localparam logic [67:0] MISSING = {1'b1, 67'b0};
 
   localparam int SOURCE_INPUT = 0;
@@ -18,13 +20,14 @@ module sva_tb;
   int     period_ps = 889;
   logic   clk       = 1'b0;
   logic   ring_clk  = 1'b0;
+  bit     clk_stop  = 1'b0;     // holds clk low, edges stay on the period grid
   longint cycle     = 0;        // clk edges since time zero
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     forever begin
-      #(real'(period_ps / 2) / 1000.0) clk = 1'b1;
+      #(real'(period_ps / 2) / 1000.0) clk = !clk_stop;
       #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
     end
   end
@@ -397,6 +400,7 @@ module sva_tb;
   int          sink_tail        = 400;
   int          stall_mode       = 0;
   int          stall_left       = 0;
+  bit          sink_hold_last   = 1'b0;   // leave the last expected beat at the port
 
   task automatic sink_arm(bit use_pre, int total, int exact, int modulo, int first_config, int configs, bit sum_check);
     sink_use_pre      = use_pre;
@@ -461,6 +465,8 @@ module sva_tb;
   // from random register values.
   always @(negedge clk) begin
     if (!sink_live) begin
+      out_ready = 1'b0;
+    end else if (sink_hold_last && sink_armed && sink_index == sink_total - 1) begin
       out_ready = 1'b0;
     end else if (stall_mode == 0) begin
       out_ready = 1'b1;
@@ -1116,6 +1122,8 @@ module sva_tb;
     logic [7:0] value;
     logic [7:0] pattern [1:9];
     logic [79:0] word;
+    logic [79:0] other;
+    logic [79:0] illegal;
     bit         committed;
     int         total;
 
@@ -1239,6 +1247,69 @@ module sva_tb;
     ring_expect(REG_FRAMES_HI, 8'hFF, 8'h00, "FRAMES_HI from the snapshot at 255");
     check_frames(256, "after 256 frames");
     ring_expect(REG_ERRORS, 8'hFF, 8'h00, "ERRORS after 256 frames");
+
+    // Commit while a copy is held, then a frame with the set of the second commit
+    word = frame_config[0];
+    other = word;
+    other[71:56] = 16'd64;
+    other[39:24] = 16'h1234;
+    commit_during_copy(other, word, word, "second commit legal");
+    ring_expect(REG_STATUS, STATUS_REJECTED, 8'h00, "STATUS.REJECTED after the held commit");
+    ring_one_frame("frame after the held commit");
+
+    // The held commit takes the staging as it is when the copy ends, here an
+    // illegal S, so the core keeps the set of the first commit.
+    illegal = other;
+    illegal[71:56] = 16'd48;
+    commit_during_copy(word, other, illegal, "staging illegal at the end of the copy");
+    ring_expect(REG_STATUS, STATUS_REJECTED, STATUS_REJECTED, "STATUS.REJECTED after the held commit");
+    ring_one_frame("frame after the rejected held commit");
+    check_frames(258, "after the held commits");
+  endtask
+
+  // Stopping clk keeps the core from capturing the bus, so the copy stays in
+  // progress for as long as the ring needs. The ring clock runs on.
+  task automatic commit_during_copy(logic [79:0] first, logic [79:0] second, logic [79:0] final_staging,
+                                    string what);
+    stage(first, 1'b0);
+    ring_write(REG_COMMIT, 8'h01);
+
+    // About 20 ns after the data beat the core has surely raised its request
+    while (cycle < ring_data_cycle + 23) @(negedge clk);
+    clk_stop = 1'b1;
+    ring_settle(6);
+    ring_expect(REG_COMMIT, 8'h03, 8'h02, {what, ", COMMIT with the copy held"});
+    stage(second, 1'b0);
+    ring_write(REG_COMMIT, 8'h01);
+    ring_expect(REG_COMMIT, 8'h03, 8'h03, {what, ", COMMIT after a commit during the copy"});
+    stage(final_staging, 1'b0);
+    ring_expect(REG_COMMIT, 8'h03, 8'h03, {what, ", COMMIT before clk restarts"});
+    clk_stop = 1'b0;
+    wait_copy_done({what, ", held commit"});
+
+    // COMMIT reads 0 for a few ring cycles between the held copy's end and
+    // the bus load of the next one, so look again once that gap is over.
+    ring_settle(10);
+    wait_copy_done({what, ", copy of the held commit"});
+    committed_config  = word_legal(final_staging) ? final_staging : first;
+    committed_in_core = 1'b1;
+  endtask
+
+  function automatic bit word_legal(logic [79:0] word);
+    int samples = config_samples(word);
+    int lines   = config_lines(word);
+    return samples >= 32 && samples <= 1024 && samples % 32 == 0 && lines >= 8 && lines <= 1024 && lines % 4 == 0;
+  endfunction
+
+  // The ring case's frame with the set that the core already holds
+  task automatic ring_one_frame(string what);
+    note(what);
+    reset_stream();
+    sink_arm(1'b0, frame_beats(0), frame_beats(0), expected_count, 0, 1, 1'b1);
+    config_ready = 1;
+    @(negedge clk);
+    source_run(SOURCE_INPUT, input_count, 0, 1);
+    sink_wait(20_000, what);
   endtask
 
   // One BIST run while idle, with or without a stuck read bit
@@ -1253,18 +1324,39 @@ module sva_tb;
     stuck_enable   = 1'b0;
   endtask
 
+  // The start reaches the core with a configuration copy about five ring
+  // cycles after its data beat. From then on bist_done and bist_fail must both
+  // stay low until bist_done rises.
   task automatic bist_run(logic [17:0] map, string what, bit read_map, output longint start);
-    int falls    = bist_done_falls;
-    int rises    = bist_done_rises;
-    bit was_done = bist_done;
+    int     rises       = bist_done_rises;
+    bit     cleared     = 1'b0;
+    bit     rose        = 1'b0;
+    longint clear_cycle = 0;
+    int     fail_high   = 0;
     ring_write(REG_BIST_CTRL, 8'h01);
     start = ring_data_cycle;
-    while (bist_done_rises == rises && cycle - start < 20_000) @(negedge clk);
-    if (bist_done_rises == rises) begin
+    while (bist_done_rises == rises && cycle - start < 20_000) begin
+      @(negedge clk);
+      if (!cleared) begin
+        if (!bist_done && !bist_fail) begin
+          cleared     = 1'b1;
+          clear_cycle = cycle;
+        end
+      end else if (bist_done) begin
+        rose = 1'b1;
+        break;
+      end else if (bist_fail) begin
+        fail_high++;
+      end
+    end
+    if (!rose && bist_done_rises == rises) begin
       fail($sformatf("%s: no bist_done within 20000 cycles", what));
       return;
     end
-    if (was_done && bist_done_falls == falls) fail($sformatf("%s: bist_done did not fall at the start", what));
+    if (!cleared || clear_cycle - start > BIST_CLEAR_CYCLES)
+      fail($sformatf("%s: bist_done and bist_fail were not both low within %0d cycles of the start",
+                     what, BIST_CLEAR_CYCLES));
+    if (fail_high > 0) fail($sformatf("%s: bist_fail high in %0d cycles while BIST ran", what, fail_high));
     if (bist_fail != (map != 0)) fail($sformatf("%s: bist_fail %b with fail map %h", what, bist_fail, map));
     ring_settle(10);
     ring_expect(REG_BIST_STATUS, 8'hFF, (map != 0) ? (BIST_DONE | BIST_FAIL) : BIST_DONE, {what, ", BIST_STATUS"});
@@ -1274,14 +1366,41 @@ module sva_tb;
     ring_expect(REG_FAIL_MAP_2, 8'hFF, {6'b0, map[17:16]}, {what, ", FAIL_MAP_2"});
   endtask
 
+  // A start that reaches the core after the last output beat is accepted, so
+  // the sink keeps that beat at the port until every start has been copied.
+  task automatic bist_start_during_drain(int total, output int starts);
+    starts = 0;
+    sink_hold_last = 1'b1;
+    while (frames_ended == 0) @(negedge ring_clk);
+    while (sink_index < total - 1 || starts < 4) begin
+      ring_write(REG_BIST_CTRL, 8'h01);
+      starts++;
+      if (starts % 4 == 0)
+        ring_expect(REG_BIST_STATUS, BIST_RUNNING, 8'h00, $sformatf("BIST_STATUS after %0d refused starts", starts));
+    end
+    repeat (4) ring_write(REG_BIST_CTRL, 8'h01);
+    starts += 4;
+    ring_settle(40);
+    if (sink_index != total - 1 || !out_valid)
+      fail($sformatf("%0d of %0d output beats taken, out_valid %b, while the last beat was held",
+                     sink_index, total, out_valid));
+    ring_expect(REG_BIST_STATUS, 8'hFF, BIST_DONE | BIST_FAIL, "BIST_STATUS after the refused starts");
+    ring_expect(REG_ERRORS, 8'hFF, ERROR_BIST_REFUSED, "ERRORS after the refused starts");
+    ring_expect(REG_STATUS, STATUS_IDLE, 8'h00, "STATUS.IDLE with the last beat held");
+    sink_hold_last = 1'b0;
+  endtask
+
   task automatic test_bist();
     longint start;
     longint cycles;
     longint second_cycles;
     bit     committed;
     int     rises;
+    int     falls;
     int     ready_high;
     int     index;
+    int     total;
+    int     starts;
 
     load_case("bist");
     init_engine();
@@ -1365,7 +1484,28 @@ module sva_tb;
     if (bist_done_rises != rises || !bist_done || !bist_fail)
       fail("the refused start changed bist_done or bist_fail");
 
+    // Starts all through the drain of a long frame
+    load_case("workload");
+    total = frame_beats(0);
+    reset_stream();
+    sink_arm(1'b0, total, total, expected_count, 0, 1, 1'b0);
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+    rises = bist_done_rises;
+    falls = bist_done_falls;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_PRNG, total, 0, 1);
+      bist_start_during_drain(total, starts);
+    join
+    sink_wait(50_000, "frame with BIST starts during its drain");
+    note($sformatf("%0d BIST starts during the drain of a %0d-beat frame", starts, total));
+    if (bist_done_rises != rises || bist_done_falls != falls || !bist_done || !bist_fail)
+      fail("a start during the drain changed bist_done or bist_fail");
+
     // BIST after idling, then a frame
+    load_case("bist");
+    apply_config(frame_config[0], committed);
     ring_expect(REG_STATUS, STATUS_IDLE, STATUS_IDLE, "STATUS.IDLE before BIST");
     bist_run_stuck("", 0, 1'b0, '0, "BIST after a frame");
     reset_stream();
@@ -1375,7 +1515,7 @@ module sva_tb;
     source_run(SOURCE_INPUT, input_count, 0, 1);
     sink_wait(50_000, "frame after BIST");
     ring_settle(20);
-    check_frames(2, "after BIST");
+    check_frames(3, "after BIST");
   endtask
 
   // WATCHDOG AND MAIN
