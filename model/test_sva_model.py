@@ -518,3 +518,15 @@ def test_case_data_hits_every_branch(axis):
                 count_branches(triplets, config["wmax_azimuth"], counts)
     print(axis, counts)
     assert all(counts.values()), counts
+
+
+@pytest.mark.parametrize("P", [10, 12, 14])
+def test_normalized_quotient_above_one_is_not_saturated(P):
+    # The normalized ratio is 2047/1024, near 2, with a shift difference of
+    # 3. Saturating it at 1 before the shift would give w = 0.125 and y = -1023.
+    g, a, b = (-2047, 0), (4096, 0), (4096, 0)
+    terms = model.weight_terms(g, (8192, 0), P)
+    assert terms["q"] > 1 << P
+    W = model.weight(g, (8192, 0), 0x8000, P)
+    assert abs(W - 0x3FF8) <= 16
+    assert model.solve(g, a, b, 0x8000, P) in ((0, 0), (-1, 0), (1, 0))
