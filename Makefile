@@ -1,0 +1,127 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+RTL_FILES ?= $(wildcard rtl/*.sv)
+FLOW_SDC ?= constraints/sva_flow.sdc
+FLOW_BUILD ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG ?= signoff/sva.toml
+
+export THREADS RTL_FILES FLOW_SDC FLOW_BUILD FLOW_HOME CHECK_SDC
+
+B := $(FLOW_BUILD)
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+# A stage reruns when the content of its scripts or inputs, or its variables, change.
+define stamp
+	@mkdir -p $(B)/logs $(B)/reports
+	@{ echo '$(2)'; md5sum $(1) /dev/null; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Warnings that a name matched nothing are errors here.
+define run_openroad
+	$(OPENROAD) $(1) 2>&1 | tee $(B)/logs/$(2).log
+	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(B)/logs/$(2).log; then \
+	  echo "$(2): a constraint or name matched nothing"; exit 1; fi
+endef
+
+.PHONY: all synth floorplan scan pdn place image check-place check-place-negative \
+	check-sdc check-sdc-file check-sdc-negative early clean-flow FORCE
+
+all: place
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+scan: $(B)/3_scan.odb
+pdn: $(B)/4_pdn.odb
+place: $(B)/5_place.odb $(B)/5_place.png
+
+# SYNTHESIS
+$(B)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl $(FLOW_COMMON),$(RTL_FILES))
+
+$(B)/1_synth.v: $(B)/1_synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "RTL_FILES is empty"; exit 1; }
+	yosys -q -l $(B)/logs/1_synth.log -c flow/synth.tcl
+	@grep -E 'cells$$|DFF|SDFH' $(B)/reports/1_synth_stat.rpt
+
+# FLOORPLAN
+$(B)/2_floorplan.stamp: FORCE
+	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON))
+
+$(B)/2_floorplan.odb: $(B)/1_synth.v $(B)/2_floorplan.stamp
+	$(call run_openroad,flow/floorplan.tcl,2_floorplan)
+
+# SCAN SWAP
+$(B)/3_scan.stamp: FORCE
+	$(call stamp,flow/scan.tcl $(FLOW_COMMON))
+
+$(B)/3_scan.odb: $(B)/2_floorplan.odb $(B)/3_scan.stamp
+	$(call run_openroad,flow/scan.tcl,3_scan)
+
+# POWER GRID
+$(B)/4_pdn.stamp: FORCE
+	$(call stamp,flow/pdn.tcl $(FLOW_COMMON))
+
+$(B)/4_pdn.odb: $(B)/3_scan.odb $(B)/4_pdn.stamp
+	$(call run_openroad,flow/pdn.tcl,4_pdn)
+
+# PLACEMENT
+$(B)/5_place.stamp: FORCE
+	$(call stamp,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) constraints/sva_common.sdc constraints/sva_budgets.sdc,$(FLOW_SDC))
+
+$(B)/5_place.odb: $(B)/4_pdn.odb $(B)/5_place.stamp
+	$(call run_openroad,flow/place.tcl,5_place)
+
+$(B)/5_place.png: $(B)/5_place.odb flow/image.py
+	klayout -zz -r flow/image.py -rd def_file=$(B)/5_place.def -rd image=$@ \
+	  -rd lef_files="$$(tclsh <<< 'source flow/common.tcl; puts $$lef_files')"
+
+image: $(B)/5_place.png
+
+# CHECKS
+check-place: $(B)/5_place.odb
+	CHECK_DESIGN=$(B)/5_place.odb CHECK_FLOORPLAN=$(B)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_place.log
+
+# Two south pins swapped must fail the check.
+check-place-negative: $(B)/5_place.odb
+	python3 scripts/swap_south_pins.py $(B)/5_place.def $(B)/bad_south_pins.def in_data[3] in_data[4]
+	! CHECK_DESIGN=$(B)/bad_south_pins.def CHECK_FLOORPLAN=$(B)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_place_negative.log
+	grep -q 'FAIL south pin 7 is in_data\[4\], not in_data\[3\]' $(B)/logs/check_place_negative.log
+
+# Each mode SDC and the flow SDC on the placed design, one session each
+SDC_MODES := func mbist shift flow
+
+check-sdc: $(B)/5_place.odb
+	@for mode in $(SDC_MODES); do \
+	  $(MAKE) --no-print-directory check-sdc-file CHECK_SDC=constraints/sva_$$mode.sdc SDC_LOG=check_sdc_$$mode; done
+
+check-sdc-file:
+	CHECK_DESIGN=$(B)/5_place.odb $(OPENROAD) scripts/check_sdc.tcl 2>&1 | tee $(B)/logs/$(SDC_LOG).log
+	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(B)/logs/$(SDC_LOG).log; then \
+	  echo "$(CHECK_SDC): a name matched nothing"; exit 1; fi
+
+# A misspelt port, and outputs left without a budget, must each fail the check.
+check-sdc-negative: $(B)/5_place.odb
+	sed -e 's/get_ports test_mode/get_ports test_mod/' -e 's#\[file dirname \[info script\]\]#constraints#' \
+	  constraints/sva_func.sdc > $(B)/bad_name.sdc
+	! $(MAKE) --no-print-directory check-sdc-file CHECK_SDC=$(B)/bad_name.sdc SDC_LOG=check_sdc_bad_name
+	grep -E "port 'test_mod' not found" $(B)/logs/check_sdc_bad_name.log
+	sed -e '/fabric_outputs$$/d' constraints/sva_budgets.sdc > $(B)/bad_budgets.sdc
+	sed -e 's#\[file join \[file dirname \[info script\]\] sva_budgets.sdc\]#$(B)/bad_budgets.sdc#' \
+	  -e 's#\[file dirname \[info script\]\]#constraints#' constraints/sva_func.sdc > $(B)/bad_budget.sdc
+	! $(MAKE) --no-print-directory check-sdc-file CHECK_SDC=$(B)/bad_budget.sdc SDC_LOG=check_sdc_bad_budget
+	grep -E '^[0-9]+ unconstrained endpoints' $(B)/logs/check_sdc_bad_budget.log
+
+early: $(B)/5_place.odb
+	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) does not exist yet"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/5_place.odb --out $(B)/early
+
+clean-flow:
+	rm -rf $(B)

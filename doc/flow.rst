@@ -1,0 +1,288 @@
+Physical flow
+=============
+
+The block is built flat with our own Yosys and OpenROAD Tcl, one script per
+stage under ``flow/``. Each stage reads the previous checkpoint and writes its
+own file under ``build/flow/``. Every number that sizes the floorplan, the grid
+or the placement is in ``flow/settings.tcl``, and the constraints are in
+``constraints/``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Output
+   * - Synthesis
+     - ``flow/synth.tcl``
+     - ``1_synth.v``, ``reports/1_synth_stat.rpt``
+   * - Floorplan
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``, ``reports/2_floorplan.rpt``
+   * - Scan swap
+     - ``flow/scan.tcl``
+     - ``3_scan.odb``, ``reports/3_scan.rpt``
+   * - Power grid
+     - ``flow/pdn.tcl``
+     - ``4_pdn.odb``
+   * - Placement
+     - ``flow/place.tcl``
+     - ``5_place.odb``, ``5_place.def``, ``5_place.png``, ``reports/5_place*.rpt``
+
+``make place`` runs all of them. A stage is rerun when the content of its
+scripts, its settings or its make variables changes, not only their dates.
+Tool threads follow ``THREADS`` (default 8). The RTL comes from ``RTL_FILES``,
+which defaults to every ``rtl/*.sv`` with ``sva`` as the top.
+
+Synthesis
+---------
+
+We synthesize at the slow corner (SS, the platform's WC) with LVT as the first
+Vt and RVT loaded beside it. The hierarchy is kept until the flops are mapped,
+so that every flop carries its register name (``u_bist.select_q$_SDFFE_PP0P_``).
+Flattened earlier, a register is named after whichever alias sorts first, which
+for the BIST select is a collar port.
+
+Flops are mapped to the DFFHQN family only. ``DFFHQx4`` and every other flop
+without a scan twin are on the don't-use list. Clock gates are the
+``ICGx1_ASAP7_75t_R`` instances of ``sva_clock_gate``. ABC maps at the 889 ps
+target with no adder map, so FAx1 and HAxp5 are never used.
+
+Floorplan
+---------
+
+The die is twice as wide as it is tall. With a core margin *m* of 4.32 um on
+each side and a core area *A*, the die height *H* follows from
+(2H - 2m)(H - 2m) = A, rounded to whole rows of 0.27 um. *A* is the cell area of
+the synthesized netlist plus the macro area, divided by 0.54.
+
+The macro area is 10 x 16.72 x 42.00 + 8 x 16.72 x 84.00 = 18,258 um2. The macro
+row needs 5 x 16.72 + 2 x 9 = 101.6 um for the line buffers and
+8 x 16.72 + 4 x 9 = 169.8 um for the transpose memories. The floorplan stage
+stops if the core leaves less than 30 um for the middle gap or less than 60 um
+for the south band (about 64 um is planned).
+
+The 18 macros stand in one row along the north edge of the core, 84 um tall:
+
+- Line-buffer banks 0 to 4 at the west. Each bank is a column of two 256x64
+  macros, half 0 below half 1, so the even beats sit next to the azimuth array.
+- Transpose macros k = 0 to 7 at the east, strip A (k = 0 to 3) west of strip B.
+- Columns are mirrored in pairs. An even column is MY, with its pins on the
+  east edge, and the odd column east of it keeps R0, with its pins on the west
+  edge. The two pin edges face each other across a 9 um channel that holds the
+  collars and the first bank mux. The back edges abut.
+- Bank 4 has no partner and faces the middle gap, where the ring interface
+  and the BIST controller are placed.
+- The outer columns are flush with the core edges, so that no short row is
+  left between a macro and the core boundary.
+
+The scripts find the macros by master and by name, which may include the
+collar's generate block (``u_bist.g_linebuf[0].u_collar.g_narrow.u_sram.u_ram``).
+Macro origins are on the site grid in x and on the 48 nm M4 track grid in y, so
+the macro pins land on tracks. Each macro has a 1 um halo, and rows are cut
+around macro and halo. The rows left in a channel are 7 um long. In ASAP7 the
+endcap is the tap cell, so every channel row starts with a tap. The floorplan
+script still looks for rows with no tap and adds one, and it reports how many.
+
+The south band under the macros holds the framer and range array over the
+input pins, the azimuth array under the banks and the transpose sequencer over
+the output pins.
+
+Pins
+----
+
+All pins are on M5. The south edge carries the fabric interface, 136 pins at a
+pitch of 0.960 um, centred on the die, in this order from west to east:
+``in_valid``, ``in_ready``, ``in_eol``, ``in_eot``, ``in_data[0]`` to
+``in_data[63]``, ``out_data[63]`` to ``out_data[0]``, ``out_eot``, ``out_eol``,
+``out_ready``, ``out_valid``.
+
+The north edge carries four groups at the same pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Centred over
+   * - Scan in
+     - ``scan_in[0]`` to ``scan_in[15]``
+     - the line buffers
+   * - Ring
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``ring_out_*``
+     - the middle gap
+   * - Core
+     - ``test_mode``, ``scan_en``, ``clk``, ``rst_n``, ``bist_done``, ``bist_fail``
+     - 8 um east of the die centre
+   * - Scan out
+     - ``scan_out[0]`` to ``scan_out[15]``
+     - the transpose memories
+
+Scan
+----
+
+``scan_replace`` crashes on ASAP7, so ``flow/scan.tcl`` rebuilds every DFFHQNx1
+to x3 as SDFHx1 to x3 with the same name and nets. SE is connected to
+``scan_en``. Until the chains are stitched, SI is looped to the flop's own QN,
+which needs no tie cells. The 16 chains, stitched by location after global
+placement and balanced within 10%, are not built yet.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps over core and macros
+     - 0.120
+     - 5.4
+   * - M6
+     - horizontal straps over core and macros
+     - 0.288
+     - 5.4
+   * - M8
+     - horizontal mesh over the die
+     - 1.6
+     - 20
+   * - M9
+     - vertical mesh over the die, block supply pins
+     - 1.6
+     - 20
+
+M7 carries signals only. M6 and M8 both run east-west, so M8 is joined to the
+M5 straps by via stacks through M6 and M7, with a cut pitch of 0.078 um to keep
+V6 spacing. M8 to M9 vias use a cut pitch of 0.114 um. The macros' supply bars
+are on M4 and are joined to the M5 straps by a macro grid. M8 and M9 have no
+resistance in the platform, so the flow gives them 8.4e-3 and 8.9e-3 ohm per
+square. The stage fails if any instance has a supply pin without a net, and it
+runs ``check_power_grid`` on VDD and VSS.
+
+Placement
+---------
+
+Placement is timed at the slow corner only (SS Liberty, LVT and RVT, with the
+typical-only memory views), with the scan flops and the clock gate in place.
+It reads ``sva_flow.sdc``, which has the functional clocks and budgets but no
+case analysis. With ``scan_en`` held at 0, ``repair_design`` leaves the scan
+enable net unbuffered (``runs/skeleton_place.rst``). Left free, it gets its
+buffer tree, and the shift and BIST collar paths are repaired along with the
+functional ones. The stage runs timing-driven global placement,
+``repair_design``, ``repair_timing -setup`` and detailed placement, then
+``check_placement``. Signals may use M2 to M7 and clocks M4 to M7. Before the
+tree, ``at_mean_arrival`` gives plain ``-clock`` budgets.
+
+Constraints
+-----------
+
+There is one SDC per mode, and ``sva_flow.sdc`` for the flow itself.
+``sva_common.sdc`` holds the clocks, uncertainty, derates and port loads.
+``sva_budgets.sdc`` holds the functional port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk (ps)
+     - ring_clk (ps)
+     - Case analysis
+   * - func
+     - 889
+     - 10,000
+     - test_mode 0, scan_en 0, ``u_bist.select_q`` 0
+   * - mbist
+     - 889
+     - 10,000
+     - test_mode 0, scan_en 0, ``u_bist.select_q`` 1
+   * - shift
+     - 10,000
+     - 10,000
+     - test_mode 1, scan_en 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max (ps)
+     - Output max (ps)
+   * - ``in_*``, ``out_*``
+     - clk
+     - 355
+     - 400
+   * - ``ring_*``
+     - ring_clk
+     - 5,000
+     - 5,000
+   * - ``rst_n``, test, scan and BIST pins
+     - clk
+     - half the period
+     - half the period
+   * - every port in shift mode
+     - clk or ring_clk
+     - 5,000
+     - 5,000
+
+Every minimum delay is 0. Uncertainty is 27 ps for setup and 8 ps for hold.
+Cells and nets are derated by 5% early and late, and the two memories by 10%
+because they have a typical view only. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and every port carries 4 fF.
+
+The select register has only QN, so the case analysis is placed on its QN pin
+with the opposite value.
+
+The flow SDC has no case analysis. ``scan_en`` and ``test_mode`` only change
+in shift mode, where the clocks run at 10 ns and these pins have 5 ns, so the
+flow SDC bounds their fan-out with ``set_max_delay 5000`` rather than half of
+the functional period. The crossings between ``ring_clk`` and ``clk``
+(toggle handshakes through ``sva_sync``, buses held stable under a four-phase
+handshake) are not constrained yet. They will get ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold`` once their register names
+are known.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+   * - ``make check-place``
+     - ``scripts/check_floorplan.tcl`` on the placed design: utilization at the
+       floorplan within 54% +- 1 point, macro halos, rows outside the keep-outs,
+       macro order, orientation and 9 um +- 0.5 channels, pin edges, south order
+       and pitch, every flop a scan flop, SLVT share, chain balance once
+       stitched, routing layers
+   * - ``make check-place-negative``
+     - the same check on a DEF with ``in_data[3]`` and ``in_data[4]`` swapped,
+       which must fail at south pin 7
+   * - ``make check-sdc``
+     - each mode SDC and the flow SDC on the placed design: no name that
+       matches nothing and a clean ``check_setup``
+   * - ``make check-sdc-negative``
+     - the functional SDC with ``test_mode`` misspelt, and again with the
+       fabric outputs left without a budget, each of which must fail
+   * - ``make early``
+     - ``signoff run --early`` on the placed database
+
+Every OpenROAD stage also fails if its log has an STA warning that a name was
+not found.
+
+OpenSTA gives no clock edge to a register behind an ICG that case analysis
+holds. In shift mode SE is at 1, and sign-off still times those registers. In
+func and mbist the collar bypass gates have ENA and SE at 0, so their
+registers are stopped on purpose. ``scripts/check_sdc.tcl`` counts the
+endpoints that are untimed only for either reason and prints them as notes.
+Any other unconstrained endpoint fails.
