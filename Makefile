@@ -90,7 +90,7 @@ check-place: $(B)/5_place.odb
 
 # Two south pins swapped must fail the check.
 check-place-negative: $(B)/5_place.odb
-	python3 scripts/swap_south_pins.py $(B)/5_place.def $(B)/bad_south_pins.def in_data[3] in_data[4]
+	$(PYTHON) scripts/swap_south_pins.py $(B)/5_place.def $(B)/bad_south_pins.def in_data[3] in_data[4]
 	! CHECK_DESIGN=$(B)/bad_south_pins.def CHECK_FLOORPLAN=$(B)/2_floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_place_negative.log
 	grep -q 'FAIL south pin 7 is in_data\[4\], not in_data\[3\]' $(B)/logs/check_place_negative.log
@@ -125,3 +125,26 @@ early: $(B)/5_place.odb
 
 clean-flow:
 	rm -rf $(B)
+
+# TESTS
+PYTHON ?= /usr/bin/python3
+SIGNOFF_JOBS ?= 6
+
+.PHONY: ci cases cases-check test-model test-solver function
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+cases-check:
+	$(PYTHON) model/make_cases.py --check
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+test-solver:
+	SOLVER_BUILD_DIR=build/solver tests/solver/run.sh
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+ci: test-model cases-check test-solver function place check-place check-place-negative check-sdc check-sdc-negative early
