@@ -85,3 +85,49 @@ Not done
 - Hold, the fast corner, the clock tree and scan stitching.
 - The via cut pitches above M5 were not checked against the DRC deck, and no
   IR drop analysis was run.
+
+Rerun with the crossings bounded
+--------------------------------
+
+The crossing exceptions were then added to ``constraints/sva_common.sdc``
+(commit 33135a9) and only the placement stage reran, since the content stamps
+of the earlier stages did not change. Same tree otherwise, ``make place``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Rerun
+   * - Worst setup slack, all paths
+     - -124.1 ps
+     - +10.5 ps
+   * - TNS
+     - -8,687.1 ps
+     - 0
+   * - Placed cells (no taps, no macros)
+     - 62,020
+     - 61,926
+   * - Timing repair buffers
+     -
+     - 4,266
+   * - Design area
+     - 28,263 um2 (57%)
+     - 28,256 um2 (57%)
+
+The ten worst crossing paths have 787 to 794 ps of slack against their
+889 ps bounds and about 4.9 ns against the 5 ns bounds on the held buses.
+No cell is SLVT: the flow maps to LVT and RVT only. ``make check-place``,
+``check-place-negative``, ``check-sdc`` and ``check-sdc-negative`` behaved as
+before, and the early sign-off passed every check it runs::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 12 s
+    PASS  exceptions   3 of 3 items passed, 76 s
+    PASS  constrained  26 of 26 items passed, 76 s
+    PASS  sdc          30 of 30 items passed, 76 s
+    figures: timed_endpoints=74085 exceptions=14 excepted_endpoints=642 max_delays_ns=5.889
+    SIGNOFF PARTIAL sva (not signed off): 5 passed
+
+Not checked at this stage: hold (no clock tree), the fast corner, routing
+congestion, the scan chains (not stitched) and the drop on the grid.

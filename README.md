@@ -1,0 +1,90 @@
+# sva: spatially variant apodization engine
+
+`sva` suppresses sidelobes in focused SAR imagery for a spaceborne payload
+processor. It takes complex samples at two per cycle on a 1.125 GHz core clock,
+runs a range pass along each line and an azimuth pass across lines (each pass
+solves the SVA weight w = -Re(g s*)/|s|^2 in closed form, clamps it to
+[0, wmax] and outputs g + w s), and sends the result to the frame-buffer fabric
+as azimuth-major tiles of 4 lines by 32 samples. Configuration and status
+travel on the payload's 8-bit register ring at 100 MHz. It is one flat ASAP7
+block with 18 SRAM macros (10 fakeram_256x64 line-buffer macros, 8
+fakeram_256x128 transpose macros), built from hand-written SystemVerilog with
+the project's own Yosys and OpenROAD scripts.
+
+![Placed design](runs/placed.png)
+
+The picture is the placed design (`make place`, commit 5d13867): the macro
+row along the north, line-buffer banks at the west and transpose strips at the
+east, collars in the channels between facing pin edges, and the solver arrays
+in the south band over the stream pins.
+
+**Status: not signed off.** The design is placed; clock tree, routing, GDS and
+the full sign-off run are not done yet. The function groups of sign-off
+(`lock`, `design`, `bench`, `coverage`, `mutants`) pass, and the early
+sign-off on the placed database gives SIGNOFF PARTIAL with every check it runs
+passing.
+
+## Targets and measured results
+
+Figures are from commit 5d13867 unless noted. Timing at placement is at the
+slow corner (SS, 0.63 V, 100 C) with placement parasitics, ideal clocks, 5%
+derate, 10% on the macros and 27 ps uncertainty; the macros have a typical
+Liberty view only, so any figure through them is an estimate.
+
+| Target | Required | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock | 889 ps | worst setup slack +10.5 ps, TNS 0 (placed, ideal clocks) | `make place`, runs/rtl_place.rst | open until routed |
+| Ring clock | 10 ns, asynchronous | worst setup slack +4,344 ps (placed) | `make place` | open until routed |
+| Hold at SS and FF | 8 ps uncertainty | not measured (no clock tree yet) | | open |
+| Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | bench `test=workload` | met |
+| MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done` | bench `test=bist` | met |
+| Lane latency | at most 18 cycles | 15 at P = 10 (16 at P = 12) | `rtl/sva_solver_array.sv` | met |
+| Utilization | 54% at floorplan, 2:1 outline | 54.08%, die 328.32 x 164.16 um | `make floorplan` | met |
+| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked | `make check-place` | met |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make place` | met at placement |
+| Scan | 16 chains within 10% | every flop a scan flop (12,566); chains not stitched | `make place` | open |
+| Functional SRAM paths | at least 45 ps slack with collars | not measured | | open |
+| Static IR drop | 3% per rail | not measured | | open |
+| Cells | about 48,000 placed (estimate) | 61,926 placed without taps; 61,081 synthesized | runs/sizing.rst | over, see below |
+| Sign-off | SIGNOFF PASS | function groups pass; early PARTIAL | `make ci` | open |
+
+The cell count is about 30% over the plan's estimate even at the smallest
+operand precision, P = 10, chosen because it comes nearest; runs/sizing.rst
+gives the count at P = 10 and 12 and the projection.
+
+## Using it
+
+Tools the project needs, all installed on the build machine: `signoff` (the
+project's sign-off: only SIGNOFF PASS is signed off), Yosys with `read_slang`,
+OpenROAD and OpenSTA, Verilator, KLayout, Python 3 with pytest (CI installs
+Debian's `python3-pytest`), and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7`.
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's self-test (`model/test_sva_model.py`), checks that the
+committed cases regenerate exactly, the solver-level comparison
+(`tests/solver/run.sh`), `signoff run signoff/sva.toml --only
+lock,design,bench,mutants`, the flow through placement, the floorplan and SDC
+checks with their negative cases, and `signoff run --early` on the placed
+database.
+
+Other targets: `make cases` regenerates `tests/cases/` from the model;
+`make synth floorplan scan pdn place` run the flow stages into `build/flow/`
+(`THREADS` pins the thread count, 8 by default).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | `plan.rst` (the specification and plan), `interface.rst` (ports, ring, registers), `design_review.rst`, `flow.rst` |
+| `rtl/` | the SystemVerilog, one module per file |
+| `tb/` | the top-level testbench and the macro models |
+| `model/` | the bit-exact Python model, its self-test and the case generator |
+| `tests/` | generated cases (`tests/cases/`) and the solver-level comparison (`tests/solver/`) |
+| `constraints/` | one SDC per mode (`func`, `mbist`, `shift`) and the flow's SDC |
+| `flow/`, `scripts/` | flow stages and own checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run records and the table of runs |
