@@ -290,6 +290,26 @@ module sva_tb;
     rst_n = 1'b1;
   endtask
 
+  // RING RESET MONITOR
+  int ring_reset_low_edges  = 0;
+  int ring_reset_high_edges = 99;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_low_edges  <= ring_reset_low_edges + 1;
+      ring_reset_high_edges <= 0;
+    end else begin
+      ring_reset_high_edges <= ring_reset_high_edges + 1;
+      if (ring_reset_high_edges >= 2) ring_reset_low_edges <= 0;
+    end
+  end
+
+  // Judged like the core outputs, so beats may be offered all through a reset
+  always @(negedge ring_clk) begin
+    if (ring_reset_low_edges >= 3 && ring_reset_high_edges <= 2 && ring_out_valid)
+      fail($sformatf("ring_out_valid high during ring reset (data %h)", ring_out_data));
+  end
+
   // BIST MONITOR
   logic   bist_done_last  = 1'b0;
   longint bist_done_cycle = 0;
@@ -879,10 +899,11 @@ module sva_tb;
   endtask
 
   task automatic test_core_reset();
-    int pre_frames;
-    int low_cycles;
-    bit committed;
-    bit streaming;
+    int          pre_frames;
+    int          low_cycles;
+    bit          committed;
+    bit          streaming;
+    logic [79:0] uncommitted;
 
     load_case("core_reset");
     pre_frames = frame_count - post_frames;
@@ -901,7 +922,16 @@ module sva_tb;
     @(negedge clk);
     fork
       source_run(SOURCE_INPUT, input_count, 0, 1);
-      commit_early(0, pre_frames + 1);
+      begin
+        commit_early(0, pre_frames + 1);
+
+        // The reset must send the committed set, not these staged S and L
+        uncommitted = frame_config[pre_frames];
+        uncommitted[71:56] = (config_samples(uncommitted) == 64) ? 16'd128 : 16'd64;
+        uncommitted[55:40] = (config_lines(uncommitted) == 8) ? 16'd16 : 16'd8;
+        stage(uncommitted, 1'b0);
+        ring_expect(REG_S_LO, 8'hFF, config_byte(uncommitted, REG_S_LO), "S_LO staged without a commit");
+      end
     join
     for (int wait_cycles = 0; wait_cycles < 1000 && sink_index < 16; wait_cycles++) @(negedge clk);
     streaming = out_valid;
@@ -1116,6 +1146,277 @@ module sva_tb;
       check_default_state($sformatf("both resets %0d cycles after a commit", offset));
       run_one_frame($sformatf("frame after both resets at offset %0d", offset), ignored);
     end
+
+    // Each reset alone, stepped across the transfers between the clocks
+    reset_steps();
+  endtask
+
+  // RESET STEPS
+  // The drain and both_resets frames share S and L but not N, so the steps
+  // commit them in turn and a stale set shows in the output.
+  localparam int SHORT_BEATS  = 128;
+  localparam int WAKE_CYCLES  = 48;     // request hold after a core reset
+  localparam int READY_LIMIT  = 1000;
+  localparam int COPY_STEPS   = 130;    // clk cycles from the COMMIT data beat
+  localparam int STATUS_FIRST = 40;     // clk cycles from the reference reset
+  localparam int STATUS_LAST  = 200;
+  localparam int RING_STEPS   = 12;     // ring_clk cycles from the COMMIT data beat
+  localparam int RING_PHASES  = 4;
+
+  logic [79:0] short_config     [0:1];
+  logic [67:0] short_input      [0:1][0:SHORT_BEATS-1];
+  logic [67:0] short_output     [0:1][0:SHORT_BEATS-1];
+  logic [63:0] short_checksum   [0:1];
+  int          short_in_core    = 0;
+  int          ready_cycles_min = READY_LIMIT;
+  int          ready_cycles_max = 0;
+
+  task automatic load_short(int index, string name);
+    bit post;
+    load_case(name);
+    post = post_frames == 1;
+    if ((post ? post_count : input_count) != SHORT_BEATS || expected_count != SHORT_BEATS
+        || frame_count != (post ? 2 : 1) || frame_beats(frame_count - 1) != SHORT_BEATS)
+      fail($sformatf("%s holds no single frame of %0d beats", case_dir, SHORT_BEATS));
+    if (error_count != 0) finish_test();
+    short_config[index]   = frame_config[frame_count - 1];
+    short_checksum[index] = case_checksum;
+    for (int k = 0; k < SHORT_BEATS; k++) begin
+      short_input[index][k]  = post ? post_beats[k] : input_beats[k];
+      short_output[index][k] = expected_beats[k];
+    end
+  endtask
+
+  function automatic void use_short(int index);
+    frame_count     = 1;
+    input_count     = SHORT_BEATS;
+    expected_count  = SHORT_BEATS;
+    frame_config[0] = short_config[index];
+    case_checksum   = short_checksum[index];
+    for (int k = 0; k < SHORT_BEATS; k++) begin
+      input_beats[k]    = short_input[index][k];
+      expected_beats[k] = short_output[index][k];
+    end
+  endfunction
+
+  // Called on a falling clk edge. The first beat is offered at once and waits
+  // for in_ready.
+  task automatic short_frame(int index, string what);
+    use_short(index);
+    reset_stream();
+    sink_arm(1'b0, SHORT_BEATS, SHORT_BEATS, SHORT_BEATS, 0, 1, 1'b1);
+    config_ready = 1;
+    source_run(SOURCE_INPUT, SHORT_BEATS, 0, 1);
+    sink_wait(20_000, what);
+  endtask
+
+  // Called as rst_n rises. The core raises no request for 48 cycles after its
+  // synchronized reset falls, two edges after the pin. The acknowledge then
+  // takes at least 20 ns, two ring edges to see the request and one ring
+  // cycle from the bus load.
+  task automatic watch_ready(string what);
+    int low_cycles = 0;
+    int least      = WAKE_CYCLES + 2 + $rtoi(20.0 / period_ns);
+    while (!in_ready && low_cycles < READY_LIMIT) begin
+      @(negedge clk);
+      low_cycles++;
+    end
+    if (!in_ready) begin
+      fail($sformatf("%s: in_ready still low %0d cycles after rst_n rose", what, READY_LIMIT));
+      source_stop = 1'b1;
+    end else if (low_cycles < least) begin
+      fail($sformatf("%s: in_ready rose %0d cycles after rst_n, before a copy can follow the %0d-cycle request hold",
+                     what, low_cycles, WAKE_CYCLES));
+    end
+    if (low_cycles < ready_cycles_min) ready_cycles_min = low_cycles;
+    if (low_cycles > ready_cycles_max) ready_cycles_max = low_cycles;
+  endtask
+
+  // A core reset leaves the ring alone, so the set just committed must be in force
+  task automatic after_core_reset(int index, string what);
+    fork
+      short_frame(index, what);
+      watch_ready(what);
+    join
+    short_in_core     = index;
+    committed_config  = short_config[index];
+    committed_in_core = 1'b1;
+    ring_settle(10);
+    check_frames(1, what);
+    wait_copy_done(what);
+  endtask
+
+  task automatic core_step_copy(int offset);
+    int         next      = 1 - short_in_core;
+    longint     last_beat = ring_data_cycle;
+    logic [7:0] result;
+    string      what      = $sformatf("core reset %0d cycles after a commit", offset);
+
+    stage(short_config[next], 1'b0);
+    ring_acquire();
+    fork
+      begin
+        ring_transfer(8'd0, 8'h80 | REG_COMMIT, 8'h01, 0, result);
+        ring_busy = 1'b0;
+      end
+      begin
+        while (ring_data_cycle == last_beat) @(negedge clk);
+        while (cycle < ring_data_cycle + offset) @(negedge clk);
+        core_reset_pulse(4);
+        after_core_reset(next, what);
+      end
+    join
+  endtask
+
+  // The reference reset starts the request hold, then the status transfers
+  // that follow it run at a fixed distance from its rise.
+  task automatic core_step_status(int offset);
+    int    next = 1 - short_in_core;
+    string what = $sformatf("core reset %0d cycles after a core reset", offset);
+
+    commit_config(short_config[next]);
+    core_reset_pulse(4);
+    repeat (offset) @(negedge clk);
+    core_reset_pulse(4);
+    after_core_reset(next, what);
+  endtask
+
+  // RING CAPTURE
+  bit         ring_capture_on    = 1'b0;
+  int         ring_capture_count = 0;
+  logic [8:0] ring_capture [0:7];
+
+  always @(negedge ring_clk) begin
+    if (ring_capture_on && ring_out_valid) begin
+      if (ring_capture_count < 8) ring_capture[ring_capture_count] = {ring_out_frame, ring_out_data};
+      ring_capture_count++;
+    end
+  end
+
+  task automatic ring_step(int offset, int phase, output bit new_set, output bit executed);
+    int         next  = 1 - short_in_core;
+    logic [7:0] value = config_byte(short_config[next], REG_CTRL);
+    logic [7:0] status;
+    string      what  = $sformatf("ring reset %0d ring cycles after a commit, phase %0d", offset, phase);
+
+    stage(short_config[next], 1'b0);
+    ring_settle(phase);
+    ring_write(REG_COMMIT, 8'h01);
+
+    // Reset with a frame for the next node offered throughout
+    ring_acquire();
+    ring_check_on = 1'b0;
+    repeat (offset) @(negedge ring_clk);
+    if (offset > 0) #1;
+    ring_rst_n = 1'b0;
+    for (int index = 0; index < 4; index++) begin
+      ring_in_valid = 1'b1;
+      ring_in_frame = index % 3 == 0;
+      ring_in_data  = (index % 3 == 0) ? 8'd1 : (index % 3 == 1) ? (8'h80 | REG_CTRL) : 8'h0E;
+      @(negedge ring_clk);
+      #1;
+    end
+    ring_rst_n    = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_frame = 1'b0;
+
+    // Write to CTRL started in the phase-th cycle after the rise
+    ring_capture_count = 0;
+    ring_capture_on    = 1'b1;
+    repeat (phase) begin
+      @(negedge ring_clk);
+      #1;
+    end
+    for (int index = 0; index < 4; index++) begin
+      ring_in_valid = index < 3;
+      ring_in_frame = index == 0;
+      ring_in_data  = (index == 0) ? 8'd0 : (index == 1) ? (8'h80 | REG_CTRL) : (index == 2) ? value : 8'h00;
+      @(negedge ring_clk);
+      #1;
+    end
+    ring_capture_on = 1'b0;
+    ring_position   = 3;
+    ring_dropping   = 1'b1;
+    ring_check_on   = 1'b1;
+    ring_busy       = 1'b0;
+
+    // A cut frame leaves no beat behind, an executed one comes back whole
+    executed = ring_capture_count == 3 && ring_capture[0] == {1'b1, 8'hFF}
+            && ring_capture[1] == {1'b0, 8'h80 | REG_CTRL} && ring_capture[2] == {1'b0, value};
+    if (ring_capture_count != 0 && !executed)
+      fail($sformatf("%s: %0d beats of the write after the reset came back, first %h", what,
+                     ring_capture_count, ring_capture[0]));
+    if (executed) ring_expect(REG_CTRL, 8'hFF, value, {what, ", CTRL after the write that came back"});
+    else ring_expect(REG_CTRL, 8'hFF, STAGING_DEFAULT[1], {what, ", CTRL after the cut write"});
+    ring_write(REG_CTRL, value);
+    ring_expect(REG_CTRL, 8'hFF, value, {what, ", CTRL after the retry"});
+    reset_staging();
+    staged[1] = value;
+
+    // The core holds the copy from the bus or is served the default set
+    ring_settle(20);
+    ring_read(REG_STATUS, status);
+    if ((status & (STATUS_CONFIGURED | STATUS_RING_RESET | STATUS_REJECTED)) != (STATUS_CONFIGURED | STATUS_RING_RESET))
+      fail($sformatf("%s: STATUS reads %h, expected CONFIGURED and RING_RESET", what, status));
+    new_set = (status & STATUS_ENABLED) != 0;
+    if (new_set) begin
+      for (int count = 0; count < 200 && !in_ready; count++) @(negedge clk);
+      if (!in_ready) fail($sformatf("%s: STATUS.ENABLED set but in_ready low", what));
+      @(negedge clk);
+      short_frame(next, {what, ", frame with the copy from the bus"});
+    end else begin
+      for (int count = 0; count < 200; count++) begin
+        @(negedge clk);
+        if (in_ready) begin
+          fail($sformatf("%s: STATUS.ENABLED clear but in_ready high", what));
+          break;
+        end
+      end
+    end
+
+    // Commit again
+    commit_config(short_config[next]);
+    ring_settle(10);
+    ring_expect(REG_STATUS, STATUS_CONFIGURED | STATUS_RING_RESET | STATUS_REJECTED | STATUS_ENABLED,
+                STATUS_CONFIGURED | STATUS_ENABLED, {what, ", STATUS after the new commit"});
+    @(negedge clk);
+    short_frame(next, {what, ", frame after the new commit"});
+    short_in_core = next;
+  endtask
+
+  task automatic reset_steps();
+    int    counts [0:1];
+    bit    new_set;
+    bit    executed;
+    string outcome;
+
+    load_short(0, "drain");
+    load_short(1, "both_resets");
+    if (short_config[0] == short_config[1]) fail("the two short frames have the same set");
+    sink_tail = 100;
+    commit_config(short_config[0]);
+    short_in_core = 0;
+    @(negedge clk);
+    short_frame(0, "first short frame");
+
+    for (int offset = 0; offset <= COPY_STEPS; offset++) core_step_copy(offset);
+    for (int offset = STATUS_FIRST; offset <= STATUS_LAST; offset++) core_step_status(offset);
+    note($sformatf("in_ready rose %0d to %0d cycles after a core reset", ready_cycles_min, ready_cycles_max));
+
+    counts = '{0, 0};
+    for (int offset = 0; offset < RING_STEPS; offset++) begin
+      for (int phase = 0; phase < RING_PHASES; phase++) begin
+        ring_step(offset, phase, new_set, executed);
+        counts[new_set]++;
+        outcome = "default set";
+        if (new_set) outcome = "new set";
+        if (executed) outcome = {outcome, ", write after the reset executed"};
+        else outcome = {outcome, ", write after the reset cut"};
+        note($sformatf("ring reset %0d cycles after a commit, phase %0d: %s", offset, phase, outcome));
+      end
+    end
+    note($sformatf("after a ring reset the core held the new set %0d times and the default set %0d times",
+                   counts[1], counts[0]));
   endtask
 
   task automatic test_ring();
@@ -1523,7 +1824,7 @@ module sva_tb;
     longint limit_ns = 400_000;
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "workload") limit_ns = 1_500_000;
-    if (test_name == "both_resets") limit_ns = 900_000;
+    if (test_name == "both_resets") limit_ns = 2_000_000;
     #(limit_ns * 1.0);
     fail($sformatf("watchdog: no verdict after %0d ns", limit_ns));
     finish_test();
