@@ -6,7 +6,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown with a failing case, and the specification (``doc/plan.rst``) carries
 the fix. The last column names the test or run that covers the finding, and is
-filled in as those land. "Open" means the covering test or run has not run yet.
+filled in as those land. "Passes" names the commit at which the covering test
+last passed in ``signoff run signoff/sva.toml --only design,bench``; "open"
+means the covering test or run has not run yet.
 
 Findings
 ========
@@ -29,7 +31,8 @@ Findings
      - Advance depends only on room in the transpose. Every beat carries a
        valid bit and a position tag, and the framer sends empty beats.
      - bench ``test=drain`` (every output beat, last ``out_eol``); goal
-       frame_overhead_cycles from ``test=workload``. Open.
+       frame_overhead_cycles from ``test=workload`` (0 cycles). Passes at
+       50d35e3.
    * - DR-2
      - N = 1, S = 256: the last beat of range line j+1 is written to the bank
        that the first beat of azimuth line j+1 reads in the same cycle. With
@@ -38,7 +41,8 @@ Findings
      - Even beats in macro 0, odd beats in macro 1. The bank line count runs
        on across frames.
      - bench ``test=n1`` (S = 32 and 512); RTL assertion in ``sva_linebuf``
-       that no macro gets a read and a write in one cycle. Open.
+       that no macro gets a read and a write in one cycle (never fired).
+       Passes at 50d35e3.
    * - DR-3
      - Advance 1,1,1,0,1,1: read data returned in a stalled cycle is not
        loaded, and the macro's output is unknown after the idle cycle.
@@ -46,14 +50,14 @@ Findings
      - A read whose data cannot be taken is repeated at the same address
        (ce and address held), in the line buffer and the transpose.
      - bench ``test=stalls``; the bench's macro model returns garbage after
-       an idle cycle. Open.
+       an idle cycle. Passes at 50d35e3.
    * - DR-4
      - S written low byte first while a frame starts gives S = 1,248; S
        applied when frame F+1 enters cuts F's last strip at the transpose.
      - high
      - Staged registers copied in one handshake on commit; the configuration
        travels with the frame in a slot; multi-byte status from a snapshot.
-     - bench ``test=reconfig``. Open.
+     - bench ``test=reconfig``. Passes at 50d35e3.
    * - DR-5
      - Core reset alone: a frame started right after reset ran on defaults,
        and beats were accepted during the synchronizer latency.
@@ -61,7 +65,8 @@ Findings
      - Reset defined at the synchronized reset with its latency and minimum
        length. ``in_ready`` stays low until a copy made after the reset is
        held.
-     - bench ``test=core_reset``. Open.
+     - bench ``test=core_reset``; core reset alone stepped across a copy in
+       ``test=both_resets``. Passes at 50d35e3.
    * - DR-6
      - Ring reset of one node cuts frames in flight to the next node, which
        writes a wrong byte or loses the write.
@@ -69,7 +74,8 @@ Findings
      - A node discards a frame cut short by a new frame mark or its own
        reset. After a ring reset the core runs on, and STATUS.RING_RESET is
        set until the next commit.
-     - bench ``test=ring_reset``. Open.
+     - bench ``test=ring_reset``; ring reset alone stepped across a copy in
+       ``test=both_resets``. Passes at 50d35e3.
    * - DR-7
      - A carry-propagate subtract of the remainder takes about 410 ps per
        quotient bit at SS in LVT, so two bits a cycle need SLVT throughout
@@ -78,7 +84,9 @@ Findings
      - Radix 4 with a carry-save partial remainder and digit selection from
        a short estimate, corrected to the exact truncated quotient.
      - solver-level comparison (``tests/solver``); slow-corner timing of the
-       solver and its SLVT share at placement (runs/). Open.
+       solver and its SLVT share at placement (runs/). The comparison passes
+       at P = 10, 12 and 14; placed worst setup slack +10.5 ps with no SLVT
+       cell (runs/rtl_place.rst, commit 33135a9).
    * - DR-8
      - Hold buffers on 1,844 macro input pins (50 ps hold) plus shift-hold
        buffers would push the placed count past 48,000 when P grows.
@@ -86,15 +94,16 @@ Findings
      - Macro clock pins about 40 ps ahead of the launching registers; P set
        from a projection that counts hold buffers, checked against the first
        routed run.
-     - runs/ (placed cell count and projection); first routed run. Open.
+     - runs/sizing.rst (synthesized count and projection; 61,926 cells
+       placed); the hold-buffer count of the first routed run. Open.
    * - DR-9
      - A BIST start during a 1,024 by 1,024 frame waited about 520,000 cycles
        for the frame to end.
      - low
      - Superseded by SR-2 below: a start is accepted only when the engine is
        idle and refused otherwise, so it never waits for a frame.
-     - bench ``test=bist`` (refused start, ``bist_cycles`` after idling).
-       Open.
+     - bench ``test=bist`` (starts refused while a frame drains,
+       ``bist_cycles`` 2,613 after idling). Passes at 50d35e3.
    * - DR-10
      - P = 12, g = (0, 30000), s = (1000, -10): a shared normalization shift
        leaves s with 6 bits and gives w = 0 or 0.49 instead of 0.30.
@@ -102,7 +111,7 @@ Findings
      - g and s are normalized by their own shifts; the difference is applied
        to the quotient. Error bound stated in the specification.
      - model self-test (``model/test_sva_model.py``); directed solver
-       vectors. Open.
+       vectors. Passes at 50d35e3.
 
 Second review
 =============
@@ -127,7 +136,7 @@ Each was settled in the specification before the RTL was written.
      - ``in_eot`` ends the input frame: a short frame is padded with zero
        samples, and beats beyond the counts are dropped through the next
        ``in_eot``. The sink discards its partial frame after a core reset.
-     - bench ``test=core_reset`` and ``test=framing``. Open.
+     - bench ``test=core_reset`` and ``test=framing``. Passes at 50d35e3.
    * - SR-2
      - A BIST start after 500 input lines discards the frame, but the source
        still holds lines 500 to 1,023 and the fabric has half a frame, and
@@ -136,21 +145,23 @@ Each was settled in the specification before the RTL was written.
      - A start is accepted only when the engine is idle (no frame open or in
        flight); otherwise it is refused with ERRORS.BIST_REFUSED. The host
        clears ENABLE and waits for STATUS.IDLE first.
-     - bench ``test=bist``. Open.
+     - bench ``test=bist``. Passes at 50d35e3.
    * - SR-3
      - Staged writes are copied after every core reset, so a half-written
        new set (S = 512 with the old L) reaches the core without a commit.
      - high
      - A committed set in the ring domain, loaded only by an accepted commit
        while no copy is in progress, is what the core is sent.
-     - bench ``test=core_reset``, ``test=reconfig``. Open.
+     - bench ``test=core_reset`` (uncommitted S and L staged before the
+       reset), ``test=reconfig``. Passes at 50d35e3.
    * - SR-4
      - Saturating the normalized quotient at 1 before the shift: g = (-2047,
        0), s = (8192, 0), wmax = 0.5 gives -1023 instead of 0.
      - medium
      - The normalized quotient has two integer bits and is not saturated; the
        shift is applied first, then the clamp to wmax.
-     - model self-test and solver vectors (directed case). Open.
+     - model self-test and solver vectors (directed case
+       g = (-2047, 0), s = (8192, 0)). Passes at 50d35e3.
    * - SR-5
      - A five-cycle core reset during a status handshake: the ring never sees
        the request low, keeps its acknowledge high and captures nothing,
@@ -163,4 +174,4 @@ Each was settled in the specification before the RTL was written.
        request held in the ring's synchronizer across a short reset let the
        ring capture a status bus that the core was reloading.
      - bench ``test=both_resets`` (reset in each cycle of a transfer) and
-       ``test=core_reset``. Open.
+       ``test=core_reset``. Passes at 50d35e3.
