@@ -31,3 +31,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_en only opens the clock gates for shift"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch between the ring_clk flops and the clk flops where one scan chain holds both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request_q*", "u_ring.status_request_q*", "u_ring.config_ack_q*", "u_ring.status_ack_q*", "u_ring.update_pending_q*"]
+reason = "single-bit handshake levels into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_bus_q*", "u_ring.status_bus_q*"]
+reason = "buses held stable under the four-phase handshake and taken on the synchronized acknowledge or request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
