@@ -40,9 +40,12 @@ module sva_solver_array #(
       tag_q[stage] <= tag_q[stage-1];
     end
 
+    // Both flag bits (valid and flush) are cleared, because a flush position
+    // left from power-up would make the line buffer rotate its banks.
     if (rst) begin
       for (int stage = 1; stage <= LATENCY; stage++) begin
         tag_q[stage][TAG_BITS-1] <= 1'b0;
+        tag_q[stage][TAG_BITS-2] <= 1'b0;
       end
     end
   end

@@ -324,8 +324,14 @@ module sva_transpose (
     .gated_clk   (skid_clk)
   );
 
+  // The flags are cleared in reset so that they are never unknown while
+  // out_valid is low.
   always_ff @(posedge out_clk) begin
-    if (skid_valid_q) begin
+    if (rst) begin
+      out_eol_q  <= 1'b0;
+      out_eot_q  <= 1'b0;
+      out_done_q <= 1'b0;
+    end else if (skid_valid_q) begin
       out_data_q <= skid_data_q;
       out_eol_q  <= skid_eol_q;
       out_eot_q  <= skid_eot_q;
