@@ -52,6 +52,21 @@ The cell count is about 30% over the plan's estimate even at the smallest
 operand precision, P = 10, chosen because it comes nearest; runs/sizing.rst
 gives the count at P = 10 and 12 and the projection.
 
+## Known weaknesses
+
+- Three mutants of the sign-off draw survive the bench (27 of 30 caught, 1
+  proved equivalent; 20 of 20 in control logic). Two change no port value by
+  our reading of the RTL: an inverted test enable of a collar's bypass clock
+  gate only clocks a register that is read in test mode alone, and an inverted
+  BIST background register in one collar inverts both the written and the
+  expected data. The third, a carry term of the range lane's rounding adder
+  stuck at 0, has not been analysed to the end.
+- No bench run uses `test_mode` or `scan_en`; the collar bypass is exercised
+  only by the scan shift script, and the two lines that drive it are the only
+  RTL lines the bench leaves uncovered.
+- Figures through the macros rest on their typical-only Liberty view and are
+  estimates.
+
 ## Using it
 
 Tools the project needs, all installed on the build machine: `signoff` (the
@@ -67,7 +82,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's self-test (`model/test_sva_model.py`), checks that the
 committed cases regenerate exactly, the solver-level comparison
 (`tests/solver/run.sh`), `signoff run signoff/sva.toml --only
-lock,design,bench,mutants`, the flow through placement, the floorplan and SDC
+lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and SDC
 checks with their negative cases, and `signoff run --early` on the placed
 database.
 
