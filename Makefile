@@ -7,13 +7,15 @@ RTL_FILES ?= $(wildcard rtl/*.sv)
 FLOW_SDC ?= constraints/sva_flow.sdc
 FLOW_BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
+SCAN_SDC ?= constraints/sva_scan.sdc
 SIGNOFF_CONFIG ?= signoff/sva.toml
 
-export THREADS RTL_FILES FLOW_SDC FLOW_BUILD FLOW_HOME CHECK_SDC
+export THREADS RTL_FILES FLOW_SDC SCAN_SDC FLOW_BUILD FLOW_HOME CHECK_SDC
 
 B := $(FLOW_BUILD)
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
 
 # A stage reruns when the content of its scripts or inputs, or its variables, change.
 define stamp
@@ -22,15 +24,17 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Warnings that a name matched nothing are errors here.
+# Warnings that a name matched nothing are errors here. STA-1111 is not one
+# of them: it says that a fast view has an arc that the slow view lacks.
 define run_openroad
 	$(OPENROAD) $(1) 2>&1 | tee $(B)/logs/$(2).log
-	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(B)/logs/$(2).log; then \
+	@if grep -E '\[WARNING STA-[0-9]+\].*not found' $(B)/logs/$(2).log | grep -v 'STA-1111'; then \
 	  echo "$(2): a constraint or name matched nothing"; exit 1; fi
 endef
 
-.PHONY: all synth floorplan scan pdn place image check-place check-place-negative \
-	check-sdc check-sdc-file check-sdc-negative early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts global-route route gds eco image check-place \
+	check-place-negative check-stitch check-stitch-negative check-sdc check-sdc-file check-sdc-negative early \
+	signoff-full clean-flow FORCE
 
 all: place
 
@@ -39,6 +43,12 @@ floorplan: $(B)/2_floorplan.odb
 scan: $(B)/3_scan.odb
 pdn: $(B)/4_pdn.odb
 place: $(B)/5_place.odb $(B)/5_place.png
+stitch: $(B)/6_stitch.odb
+cts: $(B)/7_cts.odb
+global-route: $(B)/8_global_route.odb
+route: $(B)/8_route.odb
+gds: $(B)/final.gds
+eco: $(B)/9_eco.odb
 
 # SYNTHESIS
 $(B)/1_synth.stamp: FORCE
@@ -83,6 +93,52 @@ $(B)/5_place.png: $(B)/5_place.odb flow/image.py
 
 image: $(B)/5_place.png
 
+# SCAN CHAINS
+$(B)/6_stitch.stamp: FORCE
+	$(call stamp,flow/stitch.tcl $(BACKEND_COMMON))
+
+$(B)/6_stitch.odb: $(B)/5_place.odb $(B)/6_stitch.stamp
+	$(call run_openroad,flow/stitch.tcl,6_stitch)
+
+# CLOCK TREE
+LATE_SDC := $(FLOW_SDC) constraints/sva_common.sdc constraints/sva_budgets.sdc $(SCAN_SDC)
+
+$(B)/7_cts.stamp: FORCE
+	$(call stamp,flow/cts.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC))
+
+$(B)/7_cts.odb: $(B)/6_stitch.odb $(B)/7_cts.stamp
+	$(call run_openroad,flow/cts.tcl,7_cts)
+
+# ROUTING
+# The route stage also writes final.odb, final.def and final.v. The eco
+# stage rewrites them when it changes anything.
+$(B)/8_global_route.stamp: FORCE
+	$(call stamp,flow/global_route.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC))
+
+$(B)/8_global_route.odb: $(B)/7_cts.odb $(B)/8_global_route.stamp
+	$(call run_openroad,flow/global_route.tcl,8_global_route)
+
+$(B)/8_route.stamp: FORCE
+	$(call stamp,flow/route.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC))
+
+$(B)/8_route.odb: $(B)/8_global_route.odb $(B)/8_route.stamp
+	$(call run_openroad,flow/route.tcl,8_route)
+
+$(B)/final.def: $(B)/8_route.odb
+
+$(B)/final.gds: $(B)/final.def flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(B)/final.def -rd gds_file=$@ \
+	  -rd lef_files="$$(tclsh <<< 'source flow/common.tcl; puts $$lef_files')" \
+	  -rd gds_files="$$(tclsh <<< 'source flow/backend.tcl; puts $$gds_files')" \
+	  -rd layer_map=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt 2>&1 | tee $(B)/logs/final_gds.log
+
+# ECO
+$(B)/9_eco.stamp: FORCE
+	$(call stamp,flow/eco.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC))
+
+$(B)/9_eco.odb: $(B)/8_route.odb $(B)/9_eco.stamp
+	$(call run_openroad,flow/eco.tcl,9_eco)
+
 # CHECKS
 check-place: $(B)/5_place.odb
 	CHECK_DESIGN=$(B)/5_place.odb CHECK_FLOORPLAN=$(B)/2_floorplan.odb \
@@ -119,9 +175,29 @@ check-sdc-negative: $(B)/5_place.odb
 	! $(MAKE) --no-print-directory check-sdc-file CHECK_SDC=$(B)/bad_budget.sdc SDC_LOG=check_sdc_bad_budget
 	grep -E '^[0-9]+ unconstrained endpoints' $(B)/logs/check_sdc_bad_budget.log
 
+# The chain walk of check_floorplan.tcl on the stitched design
+check-stitch: $(B)/6_stitch.odb
+	CHECK_DESIGN=$(B)/6_stitch.odb CHECK_FLOORPLAN=$(B)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_stitch.log
+
+# A chain cut in the middle must fail the same check.
+check-stitch-negative: $(B)/6_stitch.odb
+	CHECK_DESIGN=$(B)/6_stitch.odb BAD_DESIGN=$(B)/bad_chain.odb $(OPENROAD) scripts/break_chain.tcl
+	! CHECK_DESIGN=$(B)/bad_chain.odb CHECK_FLOORPLAN=$(B)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_stitch_negative.log
+	grep -qE 'FAIL [0-9]+ of [0-9]+ scan flops on the 16 chains' $(B)/logs/check_stitch_negative.log
+
 early: $(B)/5_place.odb
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) does not exist yet"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/5_place.odb --out $(B)/early
+
+# Full sign-off on the routed block, with a scratch configuration that
+# carries the flow's additions
+SIGNOFF_FULL_CONFIG ?= $(B)/sva_signoff.toml
+
+signoff-full: $(B)/final.gds
+	cat $(SIGNOFF_CONFIG) $(B)/signoff_additions.toml > $(SIGNOFF_FULL_CONFIG)
+	signoff run $(SIGNOFF_FULL_CONFIG) -j 8 --out $(B)/signoff_full
 
 clean-flow:
 	rm -rf $(B)
@@ -145,6 +221,9 @@ test-solver:
 	SOLVER_BUILD_DIR=build/solver tests/solver/run.sh
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-ci: test-model cases-check test-solver function place check-place check-place-negative check-sdc check-sdc-negative early
+ci: test-model cases-check test-solver function place check-place check-place-negative check-sdc check-sdc-negative early \
+	own-reset own-reset-negative own-slvt own-slvt-negative own-sram own-sram-negative
+
+include mk/own_checks.mk

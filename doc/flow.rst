@@ -31,8 +31,30 @@ Stages
    * - Placement
      - ``flow/place.tcl``
      - ``5_place.odb``, ``5_place.def``, ``5_place.png``, ``reports/5_place*.rpt``
+   * - Scan chains
+     - ``flow/stitch.tcl``
+     - ``6_stitch.odb``, ``scan_chains.txt``, ``reports/6_stitch.rpt``
+   * - Clock tree
+     - ``flow/cts.tcl``
+     - ``7_cts.odb``, ``reports/7_cts*.rpt``
+   * - Global routing
+     - ``flow/global_route.tcl``
+     - ``8_global_route.odb``, ``reports/8_global_route*.rpt``
+   * - Detailed routing
+     - ``flow/route.tcl``
+     - ``8_route.odb``, ``final.odb``, ``final.def``, ``final.v``,
+       ``reports/8_route*.rpt``
+   * - Stream
+     - ``flow/stream.py``
+     - ``final.gds``
+   * - ECO
+     - ``flow/eco.tcl``
+     - ``9_eco.odb``, and ``final.*`` again when it changes anything
 
-``make place`` runs all of them. A stage is rerun when the content of its
+``make place`` runs the first five, ``make route`` runs on to the routed
+database and ``make gds`` streams it. The scripts from the scan chains on
+share ``flow/backend.tcl``, which holds their settings, so that a change there
+does not rerun synthesis and placement. A stage is rerun when the content of its
 scripts, its settings or its make variables changes, not only their dates.
 Tool threads follow ``THREADS`` (default 8). The RTL comes from ``RTL_FILES``,
 which defaults to every ``rtl/*.sv`` with ``sva`` as the top.
@@ -127,8 +149,32 @@ Scan
 ``scan_replace`` crashes on ASAP7, so ``flow/scan.tcl`` rebuilds every DFFHQNx1
 to x3 as SDFHx1 to x3 with the same name and nets. SE is connected to
 ``scan_en``. Until the chains are stitched, SI is looped to the flop's own QN,
-which needs no tie cells. The 16 chains, stitched by location after global
-placement and balanced within 10%, are not built yet.
+which needs no tie cells.
+
+``flow/stitch.tcl`` builds the 16 chains on the placed design. The flops are
+ordered along a snake that runs up one 10 um column of the core and down the
+next, from west to east, and the order is cut into 16 runs of equal length.
+The flops are found by tracing each clock pin back through the clock gates to
+its port:
+
+- The 282 ``ring_clk`` flops head the chain whose stripe holds their centroid
+  (chain 6). A lockup latch (``scan_lockup_latch``, DLLx1, transparent low on
+  ``ring_clk``) follows the last of them, and the chain goes on into ``clk``
+  flops.
+- Each synchronizer's first stage is followed in its chain by its own second
+  stage, so no chain ends on a first stage and its scan path leads only to
+  the next stage of the same synchronizer.
+- Every chain starts at a ``BUFx2`` from ``scan_in[i]`` and ends at a
+  ``BUFx2`` that drives ``scan_out[i]``. The RTL's tie cell on ``scan_out[i]``
+  is removed.
+
+Every SDFH stores its SI value and passes it on inverted from QN, so the
+chains invert. The flop in position *k* of a chain (counting flops only)
+holds ``scan_in`` XOR (*k* mod 2), and ``scan_out`` is ``scan_in`` inverted
+when the chain has an odd number of flops. The latch does not invert.
+``scan_chains.txt`` lists each chain in shift order, one cell a line, with
+the chain, the position, the instance, its clock and whether it holds the
+inverted value. The scan shift simulation must read it from there.
 
 Power grid
 ----------
@@ -182,6 +228,89 @@ functional ones. The stage runs timing-driven global placement,
 ``repair_design``, ``repair_timing -setup`` and detailed placement, then
 ``check_placement``. Signals may use M2 to M7 and clocks M4 to M7. Before the
 tree, ``at_mean_arrival`` gives plain ``-clock`` budgets.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the trees of ``clk`` and ``ring_clk`` and repairs
+timing with the slow (SS) and fast (FF) Liberty loaded together, the memories'
+typical view standing in both. Clock wire is priced at M5 (19 ohm/um)
+instead of the platform's 51 ohm/um, and the tree uses ``BUFx12`` under a
+``BUFx16f`` root. We keep the builder's own sink clustering. Clusters of 20
+flops within 40 um gave 313 ps of skew on ``clk`` against 117 ps.
+
+The builder balances the 29 gated branches only roughly, and their means
+spread over about 90 ps. The stage therefore measures the mean latency of
+the flops behind every ICG at the slow corner, and puts ``BUFx2`` (RVT)
+delay buffers at the clock pin of each ICG whose branch is early on the
+ungated flops, one buffer a round, until every branch is within 7.5 ps of
+that target or later.
+
+The 18 memory clock pins are taken off ``clk`` before the tree is built, so
+that the builder does not give them a tree of their own. Afterwards every
+memory gets a ``BUFx4`` at its clock pin, fed from the nearest net of the
+ungated ``clk`` tree that arrives at least 100 ps before the memory's target.
+The target is the mean clock arrival at the registers that launch the
+memory's inputs, less 40 ps. ``BUFx2`` delay buffers are then added in front
+of the pin, one a round, while the memory is still more than 7.5 ps ahead of
+its target. The lead costs the memory inputs 40 ps of setup slack, of which
+they have over 200 ps, and gives their 50 ps hold requirement that much.
+
+After the tree the stage sets ``::clock_tree_built``, reads the SDCs again,
+so that the port budgets count from the mean arrival, and propagates the
+clocks. It then runs ``repair_design``, ``repair_timing -setup`` and
+``repair_timing -hold`` with a hold margin of 10 ps, and detailed placement.
+``reports/7_cts_tree.rpt`` gives the latency of every group of flops and each
+memory's lead, and ``reports/7_cts.rpt`` the slack at each corner.
+
+Routing
+-------
+
+``flow/global_route.tcl`` and ``flow/route.tcl`` route signals on M2 to M7
+and clocks on M4 to M7. M1 is used for pin access only, as the platform
+does, and M8 and M9 carry the supply mesh alone. Global routing runs with the platform's layer adjustment
+of 0.25 and stops the stage on any overflow, before detailed routing. The
+stage writes a timing report at that point, so that congestion and slack
+can be judged there. It then repairs design, setup and hold once more on
+global-route parasitics, legalizes, routes the changed nets again and writes
+``8_global_route.odb`` with the guides.
+
+Filler and decap cells (``FILLER``, ``FILLERxp5`` and ``DECAPx1`` to
+``DECAPx10``) go in before detailed routing, so the router sees them. The
+router runs with the flow's thread count and up to 64 iterations, and the
+stage fails if any marker is left in ``reports/8_route_drc.rpt``.
+``check_antennas`` is run, but the ASAP7 technology LEF has no antenna rules,
+so it cannot find anything. The database, DEF and netlist are written as
+``final.*`` before the parasitics are extracted, because extraction drops the
+router's patches.
+
+``flow/stream.py`` writes ``final.gds`` with KLayout. It loads the platform's
+``asap7.lyt`` for the layer map, but names every LEF with its full path,
+because the technology file names them relative to the DEF's folder and a DEF
+read from elsewhere would lose its vias. The cells stay instances, and their
+layout comes from the kit's GDS for each Vt. The memories have no layout and
+stay empty, as black boxes. The script fails on any other empty cell.
+
+ECO
+---
+
+``flow/eco.tcl`` reads ``8_route.odb``, extracts parasitics (or reads the
+SPEF that sign-off wrote for each corner, named by ``ECO_SPEF_SLOW`` and
+``ECO_SPEF_FAST``) and stops without a change when neither corner has a
+setup, hold, slew or capacitance violation. Otherwise it removes the fill,
+repairs, legalizes with every unchanged cell locked, strips the wires of each
+net whose pins moved or changed, and routes, fills and writes ``final.*``
+again.
+
+Sign-off
+--------
+
+``make signoff-full`` appends ``build/flow/signoff_additions.toml`` to a
+scratch copy of ``signoff/sva.toml`` and runs every check with 8 jobs into
+``build/flow/signoff_full``. The additions file holds configuration entries
+that the flow needs and ``signoff/sva.toml`` does not have yet. The lockup
+latch (``[[allow]]``) and the ``u_ring`` handshake (``[[crossing]]``) are in
+``signoff/sva.toml`` already.
 
 Constraints
 -----------
@@ -242,6 +371,15 @@ because they have a typical view only. Inputs are driven by
 The select register has only QN, so the case analysis is placed on its QN pin
 with the opposite value.
 
+From the clock tree on, the flow also reads ``sva_scan.sdc``, which holds what
+the stitched chains need. ``scan_in`` reaches only SI pins, so it is bounded to
+the 5 ns of shift mode like ``scan_en``. The lockup latch passes the last
+``ring_clk`` flop of chain 6 to a ``clk`` flop. That path carries shift data
+only, and ``sva_shift.sdc`` times it with both clocks at 10 ns and with hold.
+In the flow, where the two clocks are unrelated, it is bounded to 5 ns and
+not checked for hold. The budgets of ``scan_in`` and ``scan_out`` for the
+sign-off modes stand in ``sva_budgets.sdc`` and ``sva_shift.sdc`` already.
+
 The flow SDC has no case analysis. ``scan_en`` and ``test_mode`` only change
 in shift mode, where the clocks run at 10 ns and these pins have 5 ns, so the
 flow SDC bounds their fan-out with ``set_max_delay 5000`` rather than half of
@@ -274,8 +412,19 @@ Checks
    * - ``make check-sdc-negative``
      - the functional SDC with ``test_mode`` misspelt, and again with the
        fabric outputs left without a budget, each of which must fail
+   * - ``make check-stitch``
+     - ``scripts/check_floorplan.tcl`` on the stitched design, where the chain
+       walk runs from each ``scan_in`` through buffers and the lockup latch
+   * - ``make check-stitch-negative``
+     - the same check with chain 0 cut at position 400
+       (``scripts/break_chain.tcl``), which must fail on the count of flops
+       on the chains
    * - ``make early``
      - ``signoff run --early`` on the placed database
+   * - ``make signoff-full``
+     - ``signoff run`` on the final database and GDS, with a scratch copy of
+       ``signoff/sva.toml`` that has ``build/flow/signoff_additions.toml``
+       appended
 
 Every OpenROAD stage also fails if its log has an STA warning that a name was
 not found.

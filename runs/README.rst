@@ -2,22 +2,47 @@ Runs
 ====
 
 Each decisive run of the flow has a short record in this folder. Each names
-the tree and the make command it was run from.
+the tree and the make command it was run from. Slack is in ps at the slow
+corner (SS) unless the row says otherwise, and area is the design area that
+OpenROAD reports, macros included. A dash means the figure did not exist at
+that stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Record
-     - Design
-     - Stages
-     - Result
+     - Commit and run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``sizing.rst``
+     - e05eb4b and f6bd8d2, ``make synth``
+     - synthesis (P = 12 and 10)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,518 at P = 10
    * - ``skeleton_place.rst``
-     - throwaway skeleton top with the real ports, wrappers and macro names
-     - synthesis to placement
-     - placed and legal, WNS -170.5 ps and TNS -38,184 ps at SS, no slew,
-       capacitance or fanout violation
+     - no commit yet, skeleton top, ``make place``
+     - placement, ideal clocks
+     - -170.5
+     - -38,184
+     - \-
+     - \-
+     - \-
+     - 25,849
    * - ``rtl_place.rst``
-     - the RTL at P = 10
-     - synthesis to placement, early sign-off
-     - placed and legal, +16.1 ps inside ``clk``, crossings not yet
-       constrained, early sign-off PARTIAL with 5 of 5 groups passed
+     - f425bac with the flow uncommitted, ``make place``
+     - placement, ideal clocks, crossings not constrained
+     - -124.1 (+16.1 inside clk)
+     - -8,687.1
+     - \-
+     - \-
+     - \-
+     - 28,263

@@ -203,7 +203,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
   if {[string match SDFH* $name]} {
     lappend scan_flops $inst
-  } elseif {[regexp {^(DFF|SDFL|DHL|DLL|ASYNC)} $name]} {
+  } elseif {[regexp {^(DFF|SDFL|DHL|DLL|ASYNC)} $name] && [$inst getName] ne "scan_lockup_latch"} {
     lappend plain [$inst getName]
   }
 }
@@ -221,7 +221,8 @@ if {$slvt > $slvt_limit * $cells} {
 }
 
 # Chains: walk from each scan_in pin to SI, and from QN to the next SI,
-# through any buffers or inverters that repair put on the way
+# through any buffers or inverters that repair put on the way, and the
+# lockup latch at the end of the ring_clk part
 proc next_scan_flop {net} {
   set nets [list $net]
   set seen {}
@@ -237,7 +238,7 @@ proc next_scan_flop {net} {
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
         return $inst
       }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|HB|DLL)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }

@@ -1,0 +1,301 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+read_corner_libraries
+read_db $build_dir/6_stitch.odb
+read_constraints
+read_scan_constraints
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+
+# The platform prices clock wire at 51 ohm/um. The tree is routed on M5 and above.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CHAIN LOADS
+# The chains put an SI pin on every QN net and long port wires on scan_in and scan_out.
+estimate_parasitics -placement
+repair_design
+
+# MACRO CLOCK PINS
+# The tree builder would give the 18 memories a tree of their own. They are
+# taken off clk here and hung on the register tree afterwards.
+set macro_clock_pins {}
+foreach entry [flow_macros] {
+  set iterm [[lindex $entry 2] findITerm clk]
+  if {[$iterm getNet] eq "NULL"} {
+    error "[[lindex $entry 2] getName]/clk is not connected"
+  }
+  lappend macro_clock_pins $iterm
+  $iterm disconnect
+}
+
+# CLOCK TREE
+# The builder's own clustering gave 117 ps of skew on clk. Sink clustering at
+# 20 flops and 40 um gave 313 ps.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
+
+set ::clock_tree_built 1
+read_constraints
+read_scan_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Slow corner, late, rising
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# BRANCH BALANCE
+# The builder balances the gated branches only roughly (their means spread
+# over 90 ps). Each ICG whose flops are early on the mean of the ungated flops
+# gets delay buffers at its clock pin, one a round.
+proc clock_branch {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set branch_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict lappend branch_sinks [clock_branch [[$inst findITerm CLK] getNet]] [$inst getName]/CLK
+}
+
+proc branch_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+for {set round 0} {$round < $branch_delay_rounds} {incr round} {
+  set target [branch_mean [dict get $branch_sinks clk]]
+  set added 0
+  dict for {branch pins} $branch_sinks {
+    if {$branch in {clk ring_clk}} continue
+    if {[branch_mean $pins] > $target - $branch_delay_step_ps / 2.0} continue
+    set gate [$block findInst $branch]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $branch_delay_buffer -load_pins [get_pins $branch/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name branch_delay_${round}_[incr branch_delays]
+    incr added
+  }
+  puts [format "CTS balance round %d: target %.1f ps, %d buffers" $round $target $added]
+  if {!$added} break
+  estimate_parasitics -placement
+}
+
+# MACRO TAPS
+# Each memory gets a buffer of its own at its clock pin, fed from the nearest
+# net of the ungated clk tree that is early enough. Delay buffers are then
+# added in front of the pin until it leads the mean arrival at the registers
+# that launch its inputs by macro_clock_lead_ps.
+set clock_net [[$block findBTerm clk] getNet]
+set taps {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    lappend pending [$output getNet]
+    set box [$inst getBBox]
+    lappend taps [list [$output getNet] [$inst getName]/Y \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+puts "CTS [llength $taps] tap nets on the ungated clk tree"
+
+set macros {}
+set index 0
+foreach iterm $macro_clock_pins {
+  set macro [$iterm getInst]
+  set name [$macro getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction==input"]
+  set launch {}
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    set pin_name [get_full_name $pin]
+    if {[string match */CLK $pin_name]} {
+      lappend launch [arrival $pin_name]
+    }
+  }
+  if {![llength $launch]} {
+    error "no register launches the inputs of $name"
+  }
+  set launch_mean [expr {[tcl::mathop::+ {*}$launch] / double([llength $launch])}]
+  set target [expr {$launch_mean - $macro_clock_lead_ps}]
+
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set best ""
+  set best_distance inf
+  set earliest ""
+  foreach tap $taps {
+    lassign $tap net driver x y
+    set time [arrival $driver]
+    if {$earliest eq "" || $time < [arrival [lindex $earliest 1]]} {
+      set earliest $tap
+    }
+    if {$time > $target - $macro_branch_ps} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] macro_clock_buffer_$index]
+  $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $best 0]
+  set branch [odb::dbNet_create $block macro_clock_$index]
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  puts [format "CTS %s from %s, target %.1f ps" $name [lindex $best 1] $target]
+  lappend macros [list $name $launch_mean $pin_x $pin_y $index [llength $launch]]
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# Each delay buffer adds about 15 ps at the slow corner.
+for {set round 0} {$round < $macro_delay_rounds} {incr round} {
+  set added 0
+  foreach entry $macros {
+    lassign $entry name launch_mean pin_x pin_y index
+    set lead [expr {$launch_mean - [arrival $name/clk]}]
+    if {$lead < $macro_clock_lead_ps + $macro_delay_step_ps / 2.0} continue
+    insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins $name/clk] \
+      -location [list $pin_x $pin_y] -buffer_name macro_clock_delay_${index}_$round
+    incr added
+  }
+  puts "CTS delay round $round: $added buffers"
+  if {!$added} break
+  estimate_parasitics -placement
+}
+global_connect
+set macro_rows [lmap entry $macros {list [lindex $entry 0] [lindex $entry 5] [lindex $entry 1] ""}]
+
+# TREE REPORT
+# Latency of every register clock pin at the slow corner, by clock and branch
+proc clock_root_net {net} {
+  set gated 0
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gated]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return [list none $gated] }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+}
+
+proc write_tree_report {name macro_rows} {
+  global block
+  set latencies {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH|DLL)} $master]} continue
+    set iterm [$inst findITerm CLK]
+    lassign [clock_root_net [$iterm getNet]] clock gated
+    set value [arrival [$inst getName]/CLK]
+    dict lappend latencies $clock $value
+    dict lappend latencies "$clock [expr {$gated ? "gated" : "ungated"}]" $value
+  }
+  set handle [open [report_file $name] w]
+  puts $handle [format "%-16s %7s %9s %9s %9s %9s" group sinks min_ps mean_ps max_ps skew_ps]
+  dict for {group values} $latencies {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    puts $handle [format "%-16s %7d %9.1f %9.1f %9.1f %9.1f" $group [llength $values] $low $mean $high [expr {$high - $low}]]
+  }
+  puts $handle ""
+  puts $handle [format "%-52s %8s %10s %10s %8s" macro launches launch_ps clock_ps lead_ps]
+  foreach row $macro_rows {
+    lassign $row macro count launch_mean tap
+    set clock [arrival $macro/clk]
+    puts $handle [format "%-52s %8d %10.1f %10.1f %8.1f" $macro $count $launch_mean $clock [expr {$launch_mean - $clock}]]
+  }
+  close $handle
+  set handle [open [report_file $name]]
+  puts [read $handle]
+  close $handle
+}
+
+write_tree_report 7_cts_tree_before_repair.rpt $macro_rows
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+
+# REPAIR
+# Slow and fast corners together, setup first, then hold with a margin.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+puts "CTS hold buffers: $hold_buffers"
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [report_file 7_cts_check.rpt]
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+write_tree_report 7_cts_tree.rpt $macro_rows
+write_timing_report 7_cts.rpt
+set handle [open [report_file 7_cts.rpt] a]
+puts $handle "hold_buffers $hold_buffers"
+puts $handle "cells [llength [$block getInsts]]"
+close $handle
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [report_file 7_cts_setup_paths.rpt]
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [report_file 7_cts_hold_paths.rpt]
+report_design_area
+report_cell_usage
+
+write_db $build_dir/7_cts.odb
