@@ -206,7 +206,7 @@ clean-flow:
 PYTHON ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci cases cases-check test-model test-solver function
+.PHONY: ci cases cases-check test-model test-solver function own-placed
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -224,6 +224,12 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 ci: test-model cases-check test-solver function place check-place check-place-negative check-sdc check-sdc-negative early \
-	own-reset own-reset-negative own-slvt own-slvt-negative own-sram own-sram-negative
+	own-placed
+
+# Own checks on the placed design. The inputs are named here, because the
+# checks' defaults are taken when make starts, before placement has run.
+own-placed: $(B)/5_place.odb
+	$(MAKE) --no-print-directory own-reset own-reset-negative own-slvt own-slvt-negative own-sram own-sram-negative \
+	  FINAL_DB=$(B)/5_place.odb FINAL_NETLIST=build/own_scratch/netlist_from_db.v RESET_NETLIST=$(B)/1_synth.v
 
 include mk/own_checks.mk
