@@ -94,8 +94,10 @@ Findings
      - Macro clock pins about 40 ps ahead of the launching registers; P set
        from a projection that counts hold buffers, checked against the first
        routed run.
-     - runs/sizing.rst (synthesized count and projection; 61,926 cells
-       placed); the hold-buffer count of the first routed run. Open.
+     - runs/sizing.rst (synthesized count and projection) and
+       runs/backend_route.rst (first routed run: 74,019 cells, 8,736 hold
+       buffers). Checked; the hold buffers are 2.6 times the projection, so
+       the early memory clocks are still open.
    * - DR-9
      - A BIST start during a 1,024 by 1,024 frame waited about 520,000 cycles
        for the frame to end.

@@ -377,8 +377,10 @@ the 5 ns of shift mode like ``scan_en``. The lockup latch passes the last
 ``ring_clk`` flop of chain 6 to a ``clk`` flop. That path carries shift data
 only, and ``sva_shift.sdc`` times it with both clocks at 10 ns and with hold.
 In the flow, where the two clocks are unrelated, it is bounded to 5 ns and
-not checked for hold. The budgets of ``scan_in`` and ``scan_out`` for the
-sign-off modes stand in ``sva_budgets.sdc`` and ``sva_shift.sdc`` already.
+not checked for hold. Sign-off times the SI pins in func and mbist too, with
+``scan_en`` held at 0, so those two modes must read ``sva_scan.sdc`` after
+their own SDC. The budgets of ``scan_out`` stand in ``sva_budgets.sdc`` and
+``sva_shift.sdc`` already.
 
 The flow SDC has no case analysis. ``scan_en`` and ``test_mode`` only change
 in shift mode, where the clocks run at 10 ns and these pins have 5 ns, so the

@@ -46,3 +46,14 @@ that stage.
      - \-
      - \-
      - 28,263
+   * - ``backend_route.rst``
+     - 5d13867 placement with the back-end flow uncommitted,
+       ``make route`` and the stream of ``make gds``
+     - routed with 5 router markers, ``final.gds`` streamed, sign-off FAIL
+       (rtl, routing, ir, drc, slack, clocks, electrical)
+     - +71.3 (SS), +304.1 (FF); sign-off -785.4 on a ``scan_in`` to SI path
+     - 0
+     - -59.5 (SS), -47.4 (FF)
+     - none
+     - 5 router markers
+     - 29,592

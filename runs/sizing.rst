@@ -80,3 +80,17 @@ estimate of 32,000 synthesized cells did not count the lanes' carried operands
 nor the collars' bypass registers. The error bound at P = 10 is
 \|g\| / 64 + 2 LSB on the output (doc/plan.rst, "Error bound"). The count is to
 be checked once against the first routed run before RTL freeze.
+
+Check against the first routed run
+==================================
+
+The first routed run (runs/backend_route.rst, placement of commit 5d13867)
+holds 74,019 cells with the macros, of which 8,736 are hold buffers (6,705
+after the clock tree and 2,031 at global route). The projection above had
+about 68,000 cells and 3,400 hold buffers. Most of the extra hold buffers sit
+on paths into the memories and on scan paths, where the memory clock pins
+did not all reach their early target (12 of 18 lead their launching registers
+by 21 to 32 ps, the rest trail by 3 to 19 ps). P stays at 10: it is the
+smallest value the plan allows, and the overshoot comes from the carried
+operands, the collar bypass registers and hold buffering, not from the
+operand precision.
