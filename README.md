@@ -18,35 +18,43 @@ row along the north, line-buffer banks at the west and transpose strips at the
 east, collars in the channels between facing pin edges, and the solver arrays
 in the south band over the stream pins.
 
-**Status: not signed off.** The design is placed; clock tree, routing, GDS and
-the full sign-off run are not done yet. The function groups of sign-off
-(`lock`, `design`, `bench`, `coverage`, `mutants`) pass, and the early
-sign-off on the placed database gives SIGNOFF PARTIAL with every check it runs
-passing.
+**Status: not signed off.** A first routed layout and GDS exist, and the
+whole sign-off has run on them once: SIGNOFF FAIL, with 21 checks passing and
+the misses listed in `signoff/pending` (runs/backend_route.rst). The function
+groups of sign-off (`lock`, `design`, `bench`, `coverage`, `mutants`) pass in
+CI, and the early sign-off on the placed database passes every check it runs.
+The RTL is not frozen yet.
 
 ## Targets and measured results
 
-Figures are from commit 5d13867 unless noted. Timing at placement is at the
+Figures name their run. Timing at placement is at the
 slow corner (SS, 0.63 V, 100 C) with placement parasitics, ideal clocks, 5%
 derate, 10% on the macros and 27 ps uncertainty; the macros have a typical
 Liberty view only, so any figure through them is an estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 889 ps | worst setup slack +10.5 ps, TNS 0 (placed, ideal clocks) | `make place`, runs/rtl_place.rst | open until routed |
-| Ring clock | 10 ns, asynchronous | worst setup slack +4,344 ps (placed) | `make place` | open until routed |
-| Hold at SS and FF | 8 ps uncertainty | not measured (no clock tree yet) | | open |
+| Core clock | 889 ps at SS with OCV | placed +10.5 ps (ideal clocks); routed +71.3 ps in the flow; sign-off -785 ps on scan-in paths into SI pins | runs/rtl_place.rst, runs/backend_route.rst | open |
+| Hold at SS and FF | 8 ps uncertainty | routed -59.5 ps (SS), -47.4 ps (FF) in the flow; sign-off -165 ps, 72 endpoints at FF | runs/backend_route.rst | open, ECO not run |
+| Ring clock | 10 ns, asynchronous | placed +4,344 ps | runs/rtl_place.rst | met at placement |
 | Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | bench `test=workload` | met |
 | MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done` | bench `test=bist` | met |
 | Lane latency | at most 18 cycles | 15 at P = 10 (16 at P = 12) | `rtl/sva_solver_array.sv` | met |
 | Utilization | 54% at floorplan, 2:1 outline | 54.08%, die 328.32 x 164.16 um | `make floorplan` | met |
-| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked | `make check-place` | met |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make place` | met at placement |
-| Scan | 16 chains within 10% | every flop a scan flop (12,566); chains not stitched | `make place` | open |
-| Functional SRAM paths | at least 45 ps slack with collars | not measured | | open |
-| Static IR drop | 3% per rail | not measured | | open |
-| Cells | about 48,000 placed (estimate) | 61,926 placed without taps; 61,081 synthesized | runs/sizing.rst | over, see below |
-| Sign-off | SIGNOFF PASS | function groups pass; early PARTIAL | `make ci` | open |
+| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked | `make check-place` | met; M5.W.3 DRC on the pins open |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make own-placed`, routed run | met |
+| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops, shift simulated through all | `make check-stitch`, `own-scan` on the clock-tree netlist | met (not yet on the routed netlist) |
+| Functional SRAM paths | at least 45 ps slack with collars | read 198.0 ps, write 371.0 ps at placement (estimate) | `make own-placed` | met at placement; routed figure open |
+| Static IR drop | 3% per rail | 3.84% VDD, 4.19% VSS | sign-off `ir`, runs/backend_route.rst | open |
+| Routing and DRC | no marker | 5 router markers; 299 deck markers on pin width and grid vias | sign-off `routing`, `drc` | open |
+| Cells | about 48,000 placed (estimate) | 61,926 placed; 74,019 routed with 8,736 hold buffers | runs/sizing.rst | over |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses in `signoff/pending` | runs/backend_route.rst | open |
+
+The routed figures come from the placement of commit 5d13867 with the back-end
+stages of commit 13f4064; the RTL has changed once since (commit 1884d5b,
+reset of the solver tags' flush bit and of the output flags), so the routed
+layout is one RTL change behind the tree and the next run starts from
+synthesis.
 
 The cell count is about 30% over the plan's estimate even at the smallest
 operand precision, P = 10, chosen because it comes nearest; runs/sizing.rst
@@ -83,12 +91,16 @@ It runs the model's self-test (`model/test_sva_model.py`), checks that the
 committed cases regenerate exactly, the solver-level comparison
 (`tests/solver/run.sh`), `signoff run signoff/sva.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and SDC
-checks with their negative cases, and `signoff run --early` on the placed
-database.
+checks with their negative cases, `signoff run --early` on the placed
+database, and the project's own checks on the placed design (four-state reset
+simulation, SLVT share, SRAM path slack), each with a negative case.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model;
-`make synth floorplan scan pdn place` run the flow stages into `build/flow/`
-(`THREADS` pins the thread count, 8 by default).
+`make synth floorplan scan pdn place stitch cts global-route route gds` run
+the flow stages into `build/flow/` (`THREADS` pins the thread count, 8 by
+default); `make signoff-full` runs the whole sign-off on the routed block, and
+`make -f mk/own_checks.mk own-checks` the project's own checks on it, among
+them the scan shift simulation through all 16 chains.
 
 ## Layout of the repository
 
