@@ -297,3 +297,10 @@ Not done
   ``runs/sizing.rst``, and the block holds 74,019 cells against the planned
   48,000.
 - A rerun from synthesis on the current RTL.
+
+Picture
+-------
+
+``runs/routed.png`` is ``final.def`` drawn by ``flow/image.py`` (cell
+outlines and M4), scaled to 800 by 400 pixels. Fill and decap cells cover the
+free rows.
