@@ -34,7 +34,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place stitch cts global-route route gds eco image check-place \
 	check-place-negative check-stitch check-stitch-negative check-sdc check-sdc-file check-sdc-negative early \
-	signoff-full clean-flow FORCE
+	signoff own-final clean-flow FORCE
 
 all: place
 
@@ -110,8 +110,7 @@ $(B)/7_cts.odb: $(B)/6_stitch.odb $(B)/7_cts.stamp
 	$(call run_openroad,flow/cts.tcl,7_cts)
 
 # ROUTING
-# The route stage also writes final.odb, final.def and final.v. The eco
-# stage rewrites them when it changes anything.
+# The eco stage writes final.odb, final.def and final.v, changed or not.
 $(B)/8_global_route.stamp: FORCE
 	$(call stamp,flow/global_route.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC))
 
@@ -124,7 +123,7 @@ $(B)/8_route.stamp: FORCE
 $(B)/8_route.odb: $(B)/8_global_route.odb $(B)/8_route.stamp
 	$(call run_openroad,flow/route.tcl,8_route)
 
-$(B)/final.def: $(B)/8_route.odb
+$(B)/final.def: $(B)/9_eco.odb
 
 $(B)/final.gds: $(B)/final.def flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(B)/final.def -rd gds_file=$@ \
@@ -191,13 +190,31 @@ early: $(B)/5_place.odb
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) does not exist yet"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/5_place.odb --out $(B)/early
 
-# Full sign-off on the routed block, with a scratch configuration that
-# carries the flow's additions
-SIGNOFF_FULL_CONFIG ?= $(B)/sva_signoff.toml
+# SIGN-OFF
+# The whole sign-off on the routed block, then the project's own checks on
+# the same database. Every part runs, and the target fails if any failed.
+# RECORD=1 writes the run's figures into runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FULL_JOBS ?= 8
 
-signoff-full: $(B)/final.gds
-	cat $(SIGNOFF_CONFIG) $(B)/signoff_additions.toml > $(SIGNOFF_FULL_CONFIG)
-	signoff run $(SIGNOFF_FULL_CONFIG) -j 8 --out $(B)/signoff_full
+signoff: $(B)/final.gds
+	@mkdir -p $(B)/logs
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
+	  2>&1 | tee $(B)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory -k own-final || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed or did not run, see above"; fi; \
+	exit $$status
+
+# Own checks on the routed block: floorplan, pins and chains on final.odb,
+# each check's bad input, and the scripts of mk/own_checks.mk.
+own-final: $(B)/final.gds
+	CHECK_DESIGN=$(B)/final.odb CHECK_FLOORPLAN=$(B)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_final.log
+	$(MAKE) --no-print-directory -k check-place-negative check-stitch-negative \
+	  own-scan own-scan-negative own-reset own-reset-negative own-slvt own-slvt-negative \
+	  own-sram own-sram-negative own-clock-slew \
+	  FINAL_DB=$(B)/final.odb FINAL_NETLIST=$(B)/final.v RESET_NETLIST=$(B)/final.v SPEF=$(B)/final.spef
 
 clean-flow:
 	rm -rf $(B)

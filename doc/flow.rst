@@ -198,22 +198,33 @@ Power grid
      - horizontal straps over core and macros
      - 0.288
      - 5.4
+   * - M7
+     - vertical straps that join M6 to M8
+     - 0.544
+     - 10.8
    * - M8
      - horizontal mesh over the die
      - 1.6
-     - 20
+     - 10
    * - M9
      - vertical mesh over the die, block supply pins
      - 1.6
      - 20
 
-M7 carries signals only. M6 and M8 both run east-west, so M8 is joined to the
-M5 straps by via stacks through M6 and M7, with a cut pitch of 0.078 um to keep
-V6 spacing. M8 to M9 vias use a cut pitch of 0.114 um. The macros' supply bars
-are on M4 and are joined to the M5 straps by a macro grid. M8 and M9 have no
-resistance in the platform, so the flow gives them 8.4e-3 and 8.9e-3 ohm per
-square. The stage fails if any instance has a supply pin without a net, and it
-runs ``check_power_grid`` on VDD and VSS.
+Each width is one that the technology LEF's width table lists for its layer.
+M6 and M8 both run east-west, so the M7 straps join them; M6 to M7 vias use a
+cut pitch of 0.078 um to keep V6 spacing, and M8 to M9 vias 0.114 um. The
+first grid had no M7 straps and stacked vias from the M5 straps straight to
+M8. Those stacks drew M6 and M7 pads as tall as the M8 strap (1.6 um), which
+broke M6.W.2 (151 markers) and V7.M7.EN.1 (44), and fed each M5 strap only
+every 20 um, which left a static drop of 3.84% (VDD) and 4.19% (VSS) against
+3% (runs/backend_route.rst). The present grid, drawn alone without cells
+(``build/pdn_scratch``), passed sign-off's ``drc`` on the deck's sample of
+113 windows. The macros' supply bars are on M4 and are joined to the M5
+straps by a macro grid. M8 and M9 have no resistance in the platform, so the
+flow gives them 8.4e-3 and 8.9e-3 ohm per square. The stage fails if any
+instance has a supply pin without a net, and it runs ``check_power_grid`` on
+VDD and VSS.
 
 Placement
 ---------
@@ -239,22 +250,32 @@ instead of the platform's 51 ohm/um, and the tree uses ``BUFx12`` under a
 ``BUFx16f`` root. We keep the builder's own sink clustering. Clusters of 20
 flops within 40 um gave 313 ps of skew on ``clk`` against 117 ps.
 
-The builder balances the 29 gated branches only roughly, and their means
-spread over about 90 ps. The stage therefore measures the mean latency of
-the flops behind every ICG at the slow corner, and puts ``BUFx2`` (RVT)
-delay buffers at the clock pin of each ICG whose branch is early on the
-ungated flops, one buffer a round, until every branch is within 7.5 ps of
-that target or later.
+After the builder, in this order, all at the slow corner on placement
+estimates:
 
-The 18 memory clock pins are taken off ``clk`` before the tree is built, so
-that the builder does not give them a tree of their own. Afterwards every
-memory gets a ``BUFx4`` at its clock pin, fed from the nearest net of the
-ungated ``clk`` tree that arrives at least 100 ps before the memory's target.
-The target is the mean clock arrival at the registers that launch the
-memory's inputs, less 40 ps. ``BUFx2`` delay buffers are then added in front
-of the pin, one a round, while the memory is still more than 7.5 ps ahead of
-its target. The lead costs the memory inputs 40 ps of setup slack, of which
-they have over 200 ps, and gives their 50 ps hold requirement that much.
+1. Leaf slew. Every leaf net with a flop clock pin over 45 ps of slew gets a
+   ``BUFx4`` for each group of its flops that fits in a 16 um square, at the
+   group's centre. The first routed run read up to 225 ps at TT on collar
+   flops strung along a memory's pin edge, against sign-off's 60 ps.
+2. Late branches. A gated branch whose flops come more than 12 ps after the
+   mean of the ungated flops has its ICG fed, through a ``BUFx4`` of its own,
+   from the nearest net of the ungated tree that is early enough by the
+   branch's own delay.
+3. Branch balance. ``BUFx2`` (RVT) delay buffers go at the clock pin of each
+   ICG whose branch is early on the ungated flops, one a round, until every
+   branch is within 7.5 ps of that target or later.
+4. Memory taps. The 18 memory clock pins are taken off ``clk`` before the
+   tree is built, so that the builder does not give them a tree of their
+   own. Afterwards every memory gets a ``BUFx4`` at its clock pin, fed from
+   the nearest net of the ungated tree that arrives at least 150 ps before
+   the memory's target (the first run measured about 160 ps from tap to
+   pin). The target is the mean clock arrival at the registers that launch
+   the memory's inputs, less 40 ps. A memory that still trails its target is
+   moved, up to three times, to a tap earlier by the branch delay just
+   measured, and the wire is repaired again. ``BUFx2`` delay buffers are then
+   added in front of the pin, one a round, while the memory is more than
+   7.5 ps ahead of its target. The lead costs the memory inputs 40 ps of
+   setup slack and gives their 50 ps hold requirement that much.
 
 After the tree the stage sets ``::clock_tree_built``, reads the SDCs again,
 so that the port budgets count from the mean arrival, and propagates the
@@ -263,26 +284,39 @@ clocks. It then runs ``repair_design``, ``repair_timing -setup`` and
 ``reports/7_cts_tree.rpt`` gives the latency of every group of flops and each
 memory's lead, and ``reports/7_cts.rpt`` the slack at each corner.
 
+Placement estimates misjudge the latency of whole branches: on the first
+routed run the fabric output flops, behind one ICG, were 22 ps after the
+fabric input flops by the estimate and 100 ps after them by extraction. The
+flops on port paths are therefore balanced once more in the ECO stage, on
+extracted parasitics.
+
 Routing
 -------
 
 ``flow/global_route.tcl`` and ``flow/route.tcl`` route signals on M2 to M7
 and clocks on M4 to M7. M1 is used for pin access only, as the platform
-does, and M8 and M9 carry the supply mesh alone. Global routing runs with the platform's layer adjustment
-of 0.25 and stops the stage on any overflow, before detailed routing. The
-stage writes a timing report at that point, so that congestion and slack
-can be judged there. It then repairs design, setup and hold once more on
-global-route parasitics, legalizes, routes the changed nets again and writes
-``8_global_route.odb`` with the guides.
+does, and M8 and M9 carry the supply mesh alone. Global routing runs with
+the platform's layer adjustment of 0.25 and stops the stage on any overflow,
+before detailed routing. The stage writes a timing report at that point, so
+that congestion and slack can be judged there. It then repairs design, setup
+and hold once more on global-route parasitics, legalizes, routes the changed
+nets again and writes ``8_global_route.odb`` with the guides.
 
 Filler and decap cells (``FILLER``, ``FILLERxp5`` and ``DECAPx1`` to
 ``DECAPx10``) go in before detailed routing, so the router sees them. The
-router runs with the flow's thread count and up to 64 iterations, and the
-stage fails if any marker is left in ``reports/8_route_drc.rpt``.
-``check_antennas`` is run, but the ASAP7 technology LEF has no antenna rules,
-so it cannot find anything. The database, DEF and netlist are written as
-``final.*`` before the parasitics are extracted, because extraction drops the
-router's patches.
+router runs with the flow's thread count and up to 64 iterations. Markers
+left in ``reports/8_route_drc.rpt`` are reported and left to the ECO stage,
+whose detailed route runs over the block again, and to sign-off's
+``routing`` check. ``check_antennas`` is run, but the ASAP7 technology LEF
+has no antenna rules, so it cannot find anything.
+
+Parasitics are extracted with the platform's rules and written to a SPEF
+that each timing corner reads (``extract_for_corners`` in
+``flow/backend.tcl``). ``extract_parasitics`` alone, with two corners
+defined, annotated no net at all: every wire read 0 fF, so the routed slack
+of the first run (+71.3 ps setup, -59.5 ps hold at SS) was timed without
+wires. Through the SPEF, the clock latency of every register at the slow
+corner equals sign-off's to 0.1 ps on the first routed layout.
 
 ``flow/stream.py`` writes ``final.gds`` with KLayout. It loads the platform's
 ``asap7.lyt`` for the layer map, but names every LEF with its full path,
@@ -294,23 +328,38 @@ stay empty, as black boxes. The script fails on any other empty cell.
 ECO
 ---
 
-``flow/eco.tcl`` reads ``8_route.odb``, extracts parasitics (or reads the
-SPEF that sign-off wrote for each corner, named by ``ECO_SPEF_SLOW`` and
-``ECO_SPEF_FAST``) and stops without a change when neither corner has a
-setup, hold, slew or capacitance violation. Otherwise it removes the fill,
-repairs, legalizes with every unchanged cell locked, strips the wires of each
-net whose pins moved or changed, and routes, fills and writes ``final.*``
-again.
+``flow/eco.tcl`` reads ``8_route.odb`` and the extracted parasitics
+(``extract_for_corners``, or the SPEF files named by ``ECO_SPEF_SLOW`` and
+``ECO_SPEF_FAST``). It first balances the flops on port paths: those of the
+fabric ports, ``bist_done``, ``bist_fail`` and the ends of the scan chains,
+whose latency it takes as the port budgets do (``/opt/signoff/sdc.tcl``,
+midway between early and late, slow corner). Flops more than 2.5% of the
+period (22 ps) before the mean get a ``BUFx2`` delay buffer at their clock
+pins, one for each leaf net a round, for up to eight rounds. Sign-off's limit
+is 5% of the period from the mean at every corner.
+
+When nothing is left to repair and the router left no marker, the stage
+writes ``final.*`` unchanged. Otherwise it removes the fill, runs
+``repair_design`` with a 25% slew margin (sign-off read slews up to 20% above
+the flow's on the first run), ``repair_timing`` for setup and then hold,
+legalizes with every unchanged cell locked, strips the wires of each net
+whose pins moved or changed, and routes, fills and writes ``final.odb``,
+``final.def``, ``final.v`` and ``final.spef`` (the slow corner's extracted
+parasitics, for the SRAM path check).
 
 Sign-off
 --------
 
-``make signoff-full`` appends ``build/flow/signoff_additions.toml`` to a
-scratch copy of ``signoff/sva.toml`` and runs every check with 8 jobs into
-``build/flow/signoff_full``. The additions file holds configuration entries
-that the flow needs and ``signoff/sva.toml`` does not have yet. The lockup
-latch (``[[allow]]``) and the ``u_ring`` handshake (``[[crossing]]``) are in
-``signoff/sva.toml`` already.
+``make signoff`` builds everything up to ``final.gds`` from the committed
+files, runs ``signoff run signoff/sva.toml`` with 8 jobs into
+``build/signoff/full`` (with ``RECORD=1`` it passes ``--record``), and then
+the project's own checks on the routed block (``own-final``): the floorplan,
+pin order and chain check on ``final.odb``, the negative cases of the pin
+and chain checks, the scan shift simulation through all 16 chains of
+``final.v``, the four-state reset simulation of ``final.v``, the SLVT share,
+the SRAM path slack at the slow corner on ``final.spef``, and the
+clock-path slew check. Every part runs, and the target fails if any of them
+failed.
 
 Constraints
 -----------
@@ -378,8 +427,10 @@ the 5 ns of shift mode like ``scan_en``. The lockup latch passes the last
 only, and ``sva_shift.sdc`` times it with both clocks at 10 ns and with hold.
 In the flow, where the two clocks are unrelated, it is bounded to 5 ns and
 not checked for hold. Sign-off times the SI pins in func and mbist too, with
-``scan_en`` held at 0, so those two modes must read ``sva_scan.sdc`` after
-their own SDC. The budgets of ``scan_out`` stand in ``sva_budgets.sdc`` and
+``scan_en`` held at 0, so those two modes read ``sva_scan.sdc`` after their
+own SDC (``signoff/sva.toml``). The lockup latch exists only once the chains
+are stitched, so its two lines stand under a test for the cell and are left
+out on a placed database (``make early``). The budgets of ``scan_out`` stand in ``sva_budgets.sdc`` and
 ``sva_shift.sdc`` already.
 
 The flow SDC has no case analysis. ``scan_en`` and ``test_mode`` only change
@@ -423,10 +474,10 @@ Checks
        on the chains
    * - ``make early``
      - ``signoff run --early`` on the placed database
-   * - ``make signoff-full``
-     - ``signoff run`` on the final database and GDS, with a scratch copy of
-       ``signoff/sva.toml`` that has ``build/flow/signoff_additions.toml``
-       appended
+   * - ``make signoff``
+     - ``signoff run signoff/sva.toml`` on the final database and GDS, then
+       ``own-final``, the project's own checks on the routed block (see
+       "Sign-off" above)
 
 Every OpenROAD stage also fails if its log has an STA warning that a name was
 not found.

@@ -15,13 +15,32 @@ set branch_delay_buffer BUFx2_ASAP7_75t_R
 set branch_delay_step_ps 15
 set branch_delay_rounds 8
 set macro_clock_lead_ps 40
-set macro_branch_ps 100           ;# tap to memory pin, before any delay buffer
+set macro_branch_ps 150           ;# tap to memory pin, before any delay buffer (about 160 measured)
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_delay_buffer BUFx2_ASAP7_75t_R
 set macro_delay_step_ps 15
 set macro_delay_rounds 16
+set macro_retap_rounds 3
 set hold_margin_ps 10
+# Leaf nets whose sinks see more slew than this at the slow corner (placement
+# estimate) get a buffer for each group of sinks within leaf_group_um. The
+# first routed run read 225 ps at TT on collar flops strung along a memory's
+# pin edge, against sign-off's 60 ps at TT.
+set leaf_slew_limit_ps 45
+set leaf_group_um 16.0
+set leaf_buffer BUFx4_ASAP7_75t_L
+# A gated branch whose flops come later than the ungated mean by more than
+# this has its gate fed from an earlier tap through a buffer of its own.
+# The first routed run had the fabric output flops, behind one gate, 115 ps
+# after the mean of the port flops (sign-off's port_skew, limit 44.45 ps).
+set branch_advance_min_ps 12
+set branch_buffer BUFx4_ASAP7_75t_L
+set branch_buffer_ps 25           ;# tap to gate clock pin, buffer and wire
 set hold_buffer_percent 20
+set eco_slew_margin_pct 25
+set port_skew_window_pct 2.5     ;# half of sign-off's 5% of the period
+set port_skew_rounds 8
+set eco_cap_margin_pct 10
 
 # The memories have no layout and stay black boxes in the GDS.
 set gds_files {}
@@ -53,6 +72,29 @@ proc read_corner_libraries {} {
 # The scan port and lockup latch constraints apply once the chains exist.
 proc read_scan_constraints {} {
   read_sdc $::env(SCAN_SDC)
+}
+
+# Pin objects for a list of pin names. get_pins given the whole list finds
+# none of the names that carry escaped brackets, so each is looked up alone.
+proc pins_of {names} {
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[get_pins $name]
+  }
+  return $pins
+}
+
+# Own extraction with the platform's rules. extract_parasitics alone leaves
+# the timer's corners unannotated when two corners are defined (every wire
+# then reads 0 fF), so the result goes through a SPEF that each corner reads.
+# The kit has one set of rules, so both corners read the same file.
+proc extract_for_corners {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Setup and hold at each corner, and slew and capacitance. The fanout count

@@ -49,10 +49,93 @@ proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-# BRANCH BALANCE
-# The builder balances the gated branches only roughly (their means spread
-# over 90 ps). Each ICG whose flops are early on the mean of the ungated flops
-# gets delay buffers at its clock pin, one a round.
+# LEAF SLEW
+# A leaf net whose sinks are spread (collar flops along a memory's pin edge)
+# gets one buffer for each group of its sinks that fits in a square of
+# leaf_group_um, placed at the group's centre.
+proc clock_pin_slew {pin} {
+  return [get_property [get_pins $pin] slew_max_rise]
+}
+
+proc sink_groups {sinks size} {
+  # sinks: {pin x y}, sorted by x then y; greedy boxes of at most size
+  set groups {}
+  foreach sink [lsort -real -index 1 $sinks] {
+    lassign $sink pin x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] pins x0 y0 x1 y1
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 <= $size && $ny1 - $ny0 <= $size} {
+        lset groups $i [list [concat $pins [list $pin]] $nx0 $ny0 $nx1 $ny1]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $pin] $x $y $x $y]
+    }
+  }
+  return $groups
+}
+
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set pin [$inst getName]/CLK
+  if {[clock_pin_slew $pin] <= $leaf_slew_limit_ps} continue
+  dict lappend leaf_nets [[$iterm getNet] getName] $pin
+}
+set leaf_buffers 0
+dict for {net_name sinks} $leaf_nets {
+  set net [$block findNet $net_name]
+  # every flop sink of the net takes part, not only the slow ones
+  set all {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend all [list [$inst getName]/CLK [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  foreach group [sink_groups $all $leaf_group_um] {
+    lassign $group pins x0 y0 x1 y1
+    insert_buffer -buffer_cell $leaf_buffer -load_pins [pins_of $pins] \
+      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] -buffer_name leaf_buffer_[incr leaf_buffers]
+  }
+}
+puts [format "CTS leaf slew: %d nets over %.0f ps, %d buffers" [dict size $leaf_nets] $leaf_slew_limit_ps $leaf_buffers]
+estimate_parasitics -placement
+
+# TAPS
+# Nets of the ungated clk tree, each with its driver's output and place
+set clock_net [[$block findBTerm clk] getNet]
+set taps {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    lappend pending [$output getNet]
+    set box [$inst getBBox]
+    lappend taps [list [$output getNet] [$inst getName]/Y \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+puts "CTS [llength $taps] tap nets on the ungated clk tree"
+
+# BRANCHES
+# Each register's branch is the nearest ICG above it, or the clock port.
 proc clock_branch {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -87,6 +170,67 @@ proc branch_mean {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# LATE BRANCHES
+# A gated branch whose flops come late on the mean of the ungated flops gets
+# its gate fed from an earlier tap of the ungated tree, through a buffer of
+# its own beside the gate. The delay rounds below then bring it back to the
+# mean.
+proc clock_tap_for {taps latest x y} {
+  set best ""
+  set best_distance inf
+  set earliest ""
+  foreach tap $taps {
+    lassign $tap net driver tx ty
+    set time [arrival $driver]
+    if {$earliest eq "" || $time < [lindex $earliest 4]} {
+      set earliest [list {*}$tap $time]
+    }
+    if {$time > $latest} continue
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    return [lrange $earliest 0 3]
+  }
+  return $best
+}
+
+set target [branch_mean [dict get $branch_sinks clk]]
+set advanced 0
+dict for {branch pins} $branch_sinks {
+  if {$branch in {clk ring_clk}} continue
+  set late [expr {[branch_mean $pins] - $target}]
+  if {$late < $branch_advance_min_ps} continue
+  set gate [$block findInst $branch]
+  set gate_clock [$gate findITerm CLK]
+  set latest [expr {[arrival $branch/CLK] - $late - $branch_buffer_ps}]
+  lassign [$gate getLocation] gx gy
+  set gx [expr {$gx / double($dbu)}]
+  set gy [expr {$gy / double($dbu)}]
+  set tap [clock_tap_for $taps $latest $gx $gy]
+  set buffer [odb::dbInst_create $block [$db findMaster $branch_buffer] branch_advance_$advanced]
+  $buffer setLocation [expr {round($gx * $dbu)}] [expr {round($gy * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $tap 0]
+  set feed [odb::dbNet_create $block branch_advance_net_$advanced]
+  [$buffer findITerm Y] connect $feed
+  $gate_clock disconnect
+  $gate_clock connect $feed
+  puts [format "CTS late branch %s: %.1f ps after the mean, gate fed from %s" $branch $late [lindex $tap 1]]
+  incr advanced
+}
+if {$advanced} {
+  global_connect
+  estimate_parasitics -placement
+}
+
+# BRANCH BALANCE
+# The builder balances the gated branches only roughly (their means spread
+# over 90 ps). Each ICG whose flops are early on the mean of the ungated flops
+# gets delay buffers at its clock pin, one a round.
 for {set round 0} {$round < $branch_delay_rounds} {incr round} {
   set target [branch_mean [dict get $branch_sinks clk]]
   set added 0
@@ -109,25 +253,6 @@ for {set round 0} {$round < $branch_delay_rounds} {incr round} {
 # net of the ungated clk tree that is early enough. Delay buffers are then
 # added in front of the pin until it leads the mean arrival at the registers
 # that launch its inputs by macro_clock_lead_ps.
-set clock_net [[$block findBTerm clk] getNet]
-set taps {}
-set pending [list $clock_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL"} continue
-    lappend pending [$output getNet]
-    set box [$inst getBBox]
-    lappend taps [list [$output getNet] [$inst getName]/Y \
-      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  }
-}
-puts "CTS [llength $taps] tap nets on the ungated clk tree"
 
 set macros {}
 set index 0
@@ -186,6 +311,81 @@ global_connect
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+
+# A memory whose clock still trails its target (a long wire from a far tap)
+# is moved to a tap that is earlier by the branch delay just measured. The
+# buffers that repair_clock_nets put on the old wire are removed, and the
+# new wire is repaired again.
+set tap_drivers {}
+foreach tap $taps {
+  dict set tap_drivers [[lindex $tap 0] getName] [lindex $tap 1]
+}
+
+proc tap_above {net} {
+  global tap_drivers
+  while {1} {
+    if {[dict exists $tap_drivers [$net getName]]} {
+      return [list [$net getName] [dict get $tap_drivers [$net getName]]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc remove_unloaded {net} {
+  global tap_drivers
+  while {![dict exists $tap_drivers [$net getName]] && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads || $driver eq ""} return
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} return
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+for {set round 0} {$round < $macro_retap_rounds} {incr round} {
+  set moved 0
+  foreach entry $macros {
+    lassign $entry name launch_mean pin_x pin_y index
+    set clock [arrival $name/clk]
+    if {$launch_mean - $clock >= $macro_clock_lead_ps - $macro_delay_step_ps / 2.0} continue
+    set buffer_input [[$block findInst macro_clock_buffer_$index] findITerm A]
+    set feed [$buffer_input getNet]
+    set above [tap_above $feed]
+    if {$above eq ""} {
+      puts "CTS retap $name: no tap above [$feed getName]"
+      continue
+    }
+    lassign $above tap_net tap_driver
+    set branch [expr {$clock - [arrival $tap_driver]}]
+    set latest [expr {$launch_mean - $macro_clock_lead_ps - $branch}]
+    set tap [clock_tap_for $taps $latest $pin_x $pin_y]
+    if {[[lindex $tap 0] getName] eq $tap_net} continue
+    $buffer_input disconnect
+    $buffer_input connect [lindex $tap 0]
+    remove_unloaded $feed
+    puts [format "CTS retap %s: %.1f ps late, branch %.1f ps, now from %s" $name \
+      [expr {$clock - ($launch_mean - $macro_clock_lead_ps)}] $branch [lindex $tap 1]]
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+  repair_clock_nets
+  estimate_parasitics -placement
+}
 
 # Each delay buffer adds about 15 ps at the slow corner.
 for {set round 0} {$round < $macro_delay_rounds} {incr round} {

@@ -92,7 +92,7 @@ foreach entry [flow_macros] {
   if {$group eq "linebuf"} {
     set bank [expr {$index / 2}]
     set half [expr {$index % 2}]
-    set xy [list $columns($bank) [expr {$macro_y + $half * $linebuf_height}]]
+    set xy [list $columns($bank) [expr {$half ? $macro_y + $linebuf_height : $macro_y - $linebuf_gap}]]
     set orient [expr {$bank % 2 == 0 ? "MY" : "R0"}]
   } else {
     set xy [list $transpose_x($index) $macro_y]

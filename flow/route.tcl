@@ -32,16 +32,15 @@ puts "ROUTE $markers router markers"
 check_antennas -report_file [report_file 8_antenna.rpt]
 
 # WRITE
+# The ECO stage reads this database and writes final.odb, final.def and
+# final.v, whether it changes anything or not.
 global_connect
 check_supplies
 write_db $build_dir/8_route.odb
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
 
 # REPORTS
 # After the writes, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_corners $build_dir/8_route.spef
 write_timing_report 8_route.rpt
 set handle [open [report_file 8_route.rpt] a]
 puts $handle "router_markers $markers"
@@ -53,6 +52,8 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [report_file 8_route_hold_paths.rpt]
 report_design_area
 
+# Markers left here are for the ECO stage, whose detailed route runs again
+# over the whole block, and for sign-off's routing check.
 if {$markers > 0} {
-  error "$markers router markers left, see [report_file 8_route_drc.rpt]"
+  puts "ROUTE $markers router markers left for the ECO stage, see [report_file 8_route_drc.rpt]"
 }

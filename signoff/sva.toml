@@ -16,11 +16,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sva_func.sdc"]
+sdc = ["constraints/sva_func.sdc", "constraints/sva_scan.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/sva_mbist.sdc"]
+sdc = ["constraints/sva_mbist.sdc", "constraints/sva_scan.sdc"]
 
 [[mode]]
 name = "shift"
