@@ -609,6 +609,43 @@ power alone. M7 carries signals only. The block's supply pins are on M9. The
 static drop is held to 3% per rail with 2.0 mW on each 256x64 and 3.0 mW on
 each 256x128 macro added to the workload's power.
 
+Outline at RTL freeze
+---------------------
+
+The outline follows from the synthesis of the frozen RTL (P = 10) by the rule
+of ``flow/floorplan.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard-cell area A_c (synthesis with scan flops)
+     - 8,626.2 um2
+   * - macro area A_m
+     - 18,258.2 um2
+   * - core target A = (A_c + A_m) / 0.54
+     - 49,786.0 um2
+   * - core margin m (die edge to core)
+     - 4.32 um (16 rows)
+   * - die height H, from (2H - 2m)(H - 2m) = A, to whole rows of 0.27 um
+     - (6m + sqrt(4m^2 + 8A)) / 4 = 164.27, rounded to 164.16 um
+   * - die width W = 2H
+     - 328.32 um
+   * - die area
+     - 328.32 x 164.16 = 53,897.0 um2
+   * - core
+     - 319.68 x 155.52 = 49,716.6 um2
+   * - utilization at the floorplan
+     - 26,884.5 / 49,716.6 = 54.08%
+
+RTL freeze
+----------
+
+The RTL is frozen from commit bd28a04 on (the RTL of commit 1884d5b, which
+the second routed run synthesizes). After the freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 Sizing
 ======
 
