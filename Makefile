@@ -32,9 +32,9 @@ define run_openroad
 	  echo "$(2): a constraint or name matched nothing"; exit 1; fi
 endef
 
-.PHONY: all synth floorplan scan pdn place stitch cts global-route route gds eco image check-place \
+.PHONY: all synth floorplan scan pdn place stitch cts global-route route gds eco image routed-image check-place \
 	check-place-negative check-stitch check-stitch-negative check-sdc check-sdc-file check-sdc-negative early \
-	signoff own-final clean-flow FORCE
+	signoff own-final eco-run clean-flow FORCE
 
 all: place
 
@@ -93,6 +93,12 @@ $(B)/5_place.png: $(B)/5_place.odb flow/image.py
 
 image: $(B)/5_place.png
 
+$(B)/final.png: $(B)/9_eco.odb flow/image.py
+	klayout -zz -r flow/image.py -rd def_file=$(B)/final.def -rd image=$@ \
+	  -rd lef_files="$$(tclsh <<< 'source flow/common.tcl; puts $$lef_files')"
+
+routed-image: $(B)/final.png
+
 # SCAN CHAINS
 $(B)/6_stitch.stamp: FORCE
 	$(call stamp,flow/stitch.tcl $(BACKEND_COMMON))
@@ -110,7 +116,8 @@ $(B)/7_cts.odb: $(B)/6_stitch.odb $(B)/7_cts.stamp
 	$(call run_openroad,flow/cts.tcl,7_cts)
 
 # ROUTING
-# The eco stage writes final.odb, final.def and final.v, changed or not.
+# The eco stage writes final.odb, final.def and final.v, changed or not. It
+# reads the parasitics that the route stage extracted (8_route.spef).
 $(B)/8_global_route.stamp: FORCE
 	$(call stamp,flow/global_route.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC))
 
@@ -125,7 +132,9 @@ $(B)/8_route.odb: $(B)/8_global_route.odb $(B)/8_route.stamp
 
 $(B)/final.def: $(B)/9_eco.odb
 
-$(B)/final.gds: $(B)/final.def flow/stream.py
+# Streamed whenever the ECO stage has run: final.def has no recipe of its
+# own, so make would not see it change.
+$(B)/final.gds: $(B)/9_eco.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(B)/final.def -rd gds_file=$@ \
 	  -rd lef_files="$$(tclsh <<< 'source flow/common.tcl; puts $$lef_files')" \
 	  -rd gds_files="$$(tclsh <<< 'source flow/backend.tcl; puts $$gds_files')" \
@@ -133,9 +142,22 @@ $(B)/final.gds: $(B)/final.def flow/stream.py
 
 # ECO
 $(B)/9_eco.stamp: FORCE
-	$(call stamp,flow/eco.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC))
+	$(call stamp,flow/eco.tcl flow/eco_keep.tcl flow/clock_leaf.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC) ECO=$(ECO))
+
+# ECO=0 skips the repair and keeps the routed database as final.*. Without
+# it, a failed ECO stage does the same, so that the flow still reaches the
+# GDS and sign-off; the log and reports/9_eco.rpt say so.
+ECO ?= 1
 
 $(B)/9_eco.odb: $(B)/8_route.odb $(B)/9_eco.stamp
+	@if [ "$(ECO)" = 0 ]; then \
+	  ECO_KEEP_REASON="skipped by ECO=0" $(OPENROAD) flow/eco_keep.tcl 2>&1 | tee $(B)/logs/9_eco_keep.log; \
+	elif ! $(MAKE) --no-print-directory eco-run; then \
+	  echo "ECO STAGE FAILED: the routed database is kept, see $(B)/logs/9_eco.log"; \
+	  ECO_KEEP_REASON="the ECO stage failed, see logs/9_eco.log" $(OPENROAD) flow/eco_keep.tcl 2>&1 | tee $(B)/logs/9_eco_keep.log; \
+	fi
+
+eco-run:
 	$(call run_openroad,flow/eco.tcl,9_eco)
 
 # CHECKS

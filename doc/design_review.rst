@@ -42,7 +42,8 @@ Findings
        on across frames.
      - bench ``test=n1`` (S = 32 and 512); RTL assertion in ``sva_linebuf``
        that no macro gets a read and a write in one cycle (never fired).
-       Passes at 50d35e3.
+       Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).
    * - DR-3
      - Advance 1,1,1,0,1,1: read data returned in a stalled cycle is not
        loaded, and the macro's output is unknown after the idle cycle.
@@ -50,14 +51,16 @@ Findings
      - A read whose data cannot be taken is repeated at the same address
        (ce and address held), in the line buffer and the transpose.
      - bench ``test=stalls``; the bench's macro model returns garbage after
-       an idle cycle. Passes at 50d35e3.
+       an idle cycle. Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).
    * - DR-4
      - S written low byte first while a frame starts gives S = 1,248; S
        applied when frame F+1 enters cuts F's last strip at the transpose.
      - high
      - Staged registers copied in one handshake on commit; the configuration
        travels with the frame in a slot; multi-byte status from a snapshot.
-     - bench ``test=reconfig``. Passes at 50d35e3.
+     - bench ``test=reconfig``. Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).
    * - DR-5
      - Core reset alone: a frame started right after reset ran on defaults,
        and beats were accepted during the synchronizer latency.
@@ -66,7 +69,8 @@ Findings
        length. ``in_ready`` stays low until a copy made after the reset is
        held.
      - bench ``test=core_reset``; core reset alone stepped across a copy in
-       ``test=both_resets``. Passes at 50d35e3.
+       ``test=both_resets``. Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).
    * - DR-6
      - Ring reset of one node cuts frames in flight to the next node, which
        writes a wrong byte or loses the write.
@@ -75,7 +79,8 @@ Findings
        reset. After a ring reset the core runs on, and STATUS.RING_RESET is
        set until the next commit.
      - bench ``test=ring_reset``; ring reset alone stepped across a copy in
-       ``test=both_resets``. Passes at 50d35e3.
+       ``test=both_resets``. Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).
    * - DR-7
      - A carry-propagate subtract of the remainder takes about 410 ps per
        quotient bit at SS in LVT, so two bits a cycle need SLVT throughout
@@ -84,9 +89,11 @@ Findings
      - Radix 4 with a carry-save partial remainder and digit selection from
        a short estimate, corrected to the exact truncated quotient.
      - solver-level comparison (``tests/solver``); slow-corner timing of the
-       solver and its SLVT share at placement (runs/). The comparison passes
-       at P = 10, 12 and 14; placed worst setup slack +10.5 ps with no SLVT
-       cell (runs/rtl_place.rst, commit 33135a9).
+       solver and its SLVT share at placement and after routing (runs/). The
+       comparison passes at P = 10, 12 and 14; placed worst setup slack +10.5
+       ps with no SLVT cell (runs/rtl_place.rst, commit 33135a9); routed, no
+       solver path among the two that miss setup at SS, and 0% SLVT
+       (runs/backend_signoff.rst).
    * - DR-8
      - Hold buffers on 1,844 macro input pins (50 ps hold) plus shift-hold
        buffers would push the placed count past 48,000 when P grows.
@@ -94,10 +101,12 @@ Findings
      - Macro clock pins about 40 ps ahead of the launching registers; P set
        from a projection that counts hold buffers, checked against the first
        routed run.
-     - runs/sizing.rst (synthesized count and projection) and
-       runs/backend_route.rst (first routed run: 74,019 cells, 8,736 hold
-       buffers). Checked; the hold buffers are 2.6 times the projection, so
-       the early memory clocks are still open.
+     - runs/sizing.rst (synthesized count and projection), the first routed
+       run (runs/backend_route.rst: 74,019 cells, 8,736 hold buffers) and
+       the second (runs/backend_signoff.rst: 72,986 cells, 7,801 hold
+       buffers, memory leads of 2 to 48 ps with two memories 13 ps late).
+       Checked twice; P stays at 10, the smallest value allowed, and the
+       early memory clocks are still short of their 40 ps.
    * - DR-9
      - A BIST start during a 1,024 by 1,024 frame waited about 520,000 cycles
        for the frame to end.
@@ -105,7 +114,8 @@ Findings
      - Superseded by SR-2 below: a start is accepted only when the engine is
        idle and refused otherwise, so it never waits for a frame.
      - bench ``test=bist`` (starts refused while a frame drains,
-       ``bist_cycles`` 2,613 after idling). Passes at 50d35e3.
+       ``bist_cycles`` 2,613 after idling). Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).
    * - DR-10
      - P = 12, g = (0, 30000), s = (1000, -10): a shared normalization shift
        leaves s with 6 bits and gives w = 0 or 0.49 instead of 0.30.
@@ -113,7 +123,8 @@ Findings
      - g and s are normalized by their own shifts; the difference is applied
        to the quotient. Error bound stated in the specification.
      - model self-test (``model/test_sva_model.py``); directed solver
-       vectors. Passes at 50d35e3.
+       vectors. Passes at 50d35e3 and in CI at
+       3caf872.
 
 Second review
 =============
@@ -138,7 +149,8 @@ Each was settled in the specification before the RTL was written.
      - ``in_eot`` ends the input frame: a short frame is padded with zero
        samples, and beats beyond the counts are dropped through the next
        ``in_eot``. The sink discards its partial frame after a core reset.
-     - bench ``test=core_reset`` and ``test=framing``. Passes at 50d35e3.
+     - bench ``test=core_reset`` and ``test=framing``. Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).
    * - SR-2
      - A BIST start after 500 input lines discards the frame, but the source
        still holds lines 500 to 1,023 and the fabric has half a frame, and
@@ -147,7 +159,8 @@ Each was settled in the specification before the RTL was written.
      - A start is accepted only when the engine is idle (no frame open or in
        flight); otherwise it is refused with ERRORS.BIST_REFUSED. The host
        clears ENABLE and waits for STATUS.IDLE first.
-     - bench ``test=bist``. Passes at 50d35e3.
+     - bench ``test=bist``. Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).
    * - SR-3
      - Staged writes are copied after every core reset, so a half-written
        new set (S = 512 with the old L) reaches the core without a commit.
@@ -155,7 +168,8 @@ Each was settled in the specification before the RTL was written.
      - A committed set in the ring domain, loaded only by an accepted commit
        while no copy is in progress, is what the core is sent.
      - bench ``test=core_reset`` (uncommitted S and L staged before the
-       reset), ``test=reconfig``. Passes at 50d35e3.
+       reset), ``test=reconfig``. Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).
    * - SR-4
      - Saturating the normalized quotient at 1 before the shift: g = (-2047,
        0), s = (8192, 0), wmax = 0.5 gives -1023 instead of 0.
@@ -163,7 +177,8 @@ Each was settled in the specification before the RTL was written.
      - The normalized quotient has two integer bits and is not saturated; the
        shift is applied first, then the clamp to wmax.
      - model self-test and solver vectors (directed case
-       g = (-2047, 0), s = (8192, 0)). Passes at 50d35e3.
+       g = (-2047, 0), s = (8192, 0)). Passes at 50d35e3 and in CI at
+       3caf872.
    * - SR-5
      - A five-cycle core reset during a status handshake: the ring never sees
        the request low, keeps its acknowledge high and captures nothing,
@@ -176,4 +191,5 @@ Each was settled in the specification before the RTL was written.
        request held in the ring's synchronizer across a short reset let the
        ring capture a status bus that the core was reloading.
      - bench ``test=both_resets`` (reset in each cycle of a transfer) and
-       ``test=core_reset``. Passes at 50d35e3.
+       ``test=core_reset``. Passes at 50d35e3 and in the
+       sign-off of the second routed run (runs/backend_signoff.rst).

@@ -328,24 +328,48 @@ stay empty, as black boxes. The script fails on any other empty cell.
 ECO
 ---
 
-``flow/eco.tcl`` reads ``8_route.odb`` and the extracted parasitics
-(``extract_for_corners``, or the SPEF files named by ``ECO_SPEF_SLOW`` and
-``ECO_SPEF_FAST``). It first balances the flops on port paths: those of the
-fabric ports, ``bist_done``, ``bist_fail`` and the ends of the scan chains,
-whose latency it takes as the port budgets do (``/opt/signoff/sdc.tcl``,
-midway between early and late, slow corner). Flops more than 2.5% of the
-period (22 ps) before the mean get a ``BUFx2`` delay buffer at their clock
-pins, one for each leaf net a round, for up to eight rounds. Sign-off's limit
-is 5% of the period from the mean at every corner.
+``flow/eco.tcl`` reads ``8_route.odb`` and the parasitics that the route
+stage extracted after writing it (``8_route.spef``; or the SPEF files named
+by ``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST``). It must not extract again
+itself: extraction drops the router's patches from the database, and on the
+first try the router then met 2,069,615 markers in its first pass and
+crashed. It removes the fill and starts an incremental global route, so that
+every later edit is tracked. Then, in order:
 
-When nothing is left to repair and the router left no marker, the stage
-writes ``final.*`` unchanged. Otherwise it removes the fill, runs
-``repair_design`` with a 25% slew margin (sign-off read slews up to 20% above
-the flow's on the first run), ``repair_timing`` for setup and then hold,
-legalizes with every unchanged cell locked, strips the wires of each net
-whose pins moved or changed, and routes, fills and writes ``final.odb``,
-``final.def``, ``final.v`` and ``final.spef`` (the slow corner's extracted
-parasitics, for the SRAM path check).
+1. Clock pin slew. Sign-off holds every clock pin to 60 ps at TT. Leaves
+   whose flops read more than 55 ps at the slow corner are split as in the
+   tree stage (``flow/clock_leaf.tcl``).
+2. Port flops. The flops on port paths (those of the fabric ports,
+   ``bist_done``, ``bist_fail`` and the ends of the scan chains) are
+   balanced on their latency as the port budgets measure it
+   (``/opt/signoff/sdc.tcl``: midway between early and late, slow corner).
+   Flops more than 2.5% of the period (22 ps) before the mean get a ``BUFx2``
+   delay buffer at their clock pins, one for each leaf net a round, for up
+   to eight rounds. Sign-off's limit is 5% of the period from the mean at
+   every corner.
+3. Repair. ``repair_design`` with a 25% slew margin (sign-off read slews up
+   to 20% above the flow's on the first run), then ``repair_timing`` for
+   setup and for hold.
+
+New and changed cells are legalized with every other cell locked, the wires
+of each net whose pins moved or changed are removed, and the stage routes,
+fills and writes ``final.odb``, ``final.def``, ``final.v`` and
+``final.spef`` (the extracted parasitics, for the SRAM path check). It runs
+all of this even when nothing needs mending. The router's own markers are
+left to sign-off's ``routing`` check.
+
+The stage does not yet finish. In the second routed run its detailed route
+stopped twice in the second pass with DRT-1231 (a pin without an access
+point) on pins of unchanged flops next to new cells: the SE pin of
+``u_azimuth.g_lane[1].u_lane.u_sample_delay.stage_q[452]`` and then the D pin
+of ``u_range.g_lane[1].u_lane.g_digit[4].remainder_sum_q[1]``. The stage now
+routes the scan enable nets again as a whole and, on DRT-1231, removes the
+wires of the pin's net and routes again, twice at most; that version was
+stopped in its second try for lack of time and has not been seen to finish.
+When the stage fails, ``flow/eco_keep.tcl`` writes the routed database as
+``final.*`` with the route stage's parasitics, so that the flow still
+reaches the GDS and sign-off, and ``reports/9_eco.rpt`` reads
+``eco_applied 0`` with the reason. ``make ECO=0`` takes that path at once.
 
 Sign-off
 --------

@@ -604,8 +604,9 @@ of the registers that launch their inputs, which the macro input setup slack
 buffers.
 
 Power grid: M1 and M2 rails, M5 and M6 straps over the core and the macros
-(whose supply pins are on M4), and an M8 and M9 mesh over the whole die for
-power alone. M7 carries signals only. The block's supply pins are on M9. The
+(whose supply pins are on M4), M7 straps every 10.8 um that join M6 to the
+M8 mesh, and an M8 and M9 mesh over the whole die for power alone. The
+block's supply pins are on M9. The
 static drop is held to 3% per rail with 2.0 mW on each 256x64 and 3.0 mW on
 each 256x128 macro added to the workload's power.
 

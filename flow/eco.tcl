@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] clock_leaf.tcl]
 
 read_corner_libraries
 read_db $build_dir/8_route.odb
@@ -10,17 +11,25 @@ set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 
+# Slow-corner clock pin slew above which a leaf is split again (sign-off: 60
+# ps at TT, which reads lower than SS)
+set eco_clock_slew_ps 55
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 # Sign-off's SPEF for each corner when ECO_SPEF_SLOW and ECO_SPEF_FAST name
-# them, otherwise our own extraction
+# them, otherwise the route stage's extraction. Extracting here would drop
+# the router's patches from the database (on the first try the router then
+# met 2,069,615 markers in its first pass and crashed).
 if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_FAST)
 } else {
-  extract_for_corners $build_dir/9_eco_before.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_route.spef
+  }
 }
 write_timing_report 9_eco_before.rpt
 
@@ -35,6 +44,28 @@ proc violations {} {
   incr count [sta::max_slew_violation_count]
   incr count [sta::max_capacitance_violation_count]
   return $count
+}
+
+# Every cell's place and master before any change: new and changed cells are
+# legalized and their nets routed again below. The fill goes first, and the
+# incremental global route tracks every later edit.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 60 ps of slew at TT. The tree splits its
+# leaves on placement estimates; here the leaves whose flops read more than
+# eco_clock_slew_ps at the slow corner on extracted parasitics are split again.
+set clock_leaf_buffers 0
+if {[catch {
+  lassign [split_slow_leaves $eco_clock_slew_ps $leaf_group_um $leaf_buffer eco_leaf_buffer_] leaf_nets clock_leaf_buffers
+  puts [format "ECO clock leaves over %.0f ps: %d nets, %d buffers" $eco_clock_slew_ps $leaf_nets $clock_leaf_buffers]
+} message]} {
+  puts "ECO clock leaf split stopped: $message"
 }
 
 # PORT REGISTER SKEW
@@ -76,10 +107,96 @@ proc port_arrivals {regs} {
   return $arrivals
 }
 
+# Nets whose loads changed without a cell moving; their wires go too.
+set rewired_nets {}
+
+# The clock pin of the nearest ICG above a flop, or of the leaf buffer when
+# the flop is ungated
+proc branch_clock_pin {reg} {
+  set net [[[sta::sta_to_db_inst [get_cells $reg]] findITerm CLK] getNet]
+  set leaf ""
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return $leaf }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+    if {![regexp {^BUF} $master]} { return $leaf }
+    if {$leaf eq ""} { set leaf [$inst findITerm A] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Moves a clock input pin to the nearest net above it that arrives at least
+# advance_ps earlier, through a buffer of its own beside the pin.
+proc advance_clock_pin {iterm advance_ps name} {
+  global branch_buffer branch_buffer_ps rewired_nets
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+  set latest [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $advance_ps - $branch_buffer_ps}]
+  set net $old
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return 0 }
+    set up [$driver getInst]
+    if {![regexp {^(BUF|ICG)} [[$up getMaster] getName]]} { return 0 }
+    set input [expr {[string match ICG* [[$up getMaster] getName]] ? [$up findITerm CLK] : [$up findITerm A]}]
+    set net [$input getNet]
+    if {[get_property [get_pins [$up getName]/[[$input getMTerm] getName]] arrival_max_rise] <= $latest} break
+  }
+  lassign [$inst getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set feed [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $feed
+  $iterm disconnect
+  $iterm connect $feed
+  dict set rewired_nets [$old getName] $old
+  puts [format "ECO advanced %s by about %.1f ps from %s" $pin_name $advance_ps [$net getName]]
+  return 1
+}
+
 set port_delays 0
+set port_advances 0
+set port_advance_index 0
 if {[catch {
   set regs [port_registers]
   set window [expr {$port_skew_window_pct / 100.0 * $clock_period_ps}]
+
+  # Late branches: the flops more than a window after the mean, grouped by
+  # their ICG (or their leaf buffer when ungated), are moved earlier by
+  # their mean lateness at that pin.
+  set arrivals [port_arrivals $regs]
+  set values [lsort -real [dict values $arrivals]]
+  set middle [lindex $values [expr {[llength $values] / 2}]]
+  set late {}
+  dict for {reg time} $arrivals {
+    if {$time <= $middle + $window} continue
+    set pin [branch_clock_pin $reg]
+    if {$pin eq ""} continue
+    dict lappend late $pin [expr {$time - $middle}]
+  }
+  dict for {pin lateness} $late {
+    set advance [expr {[tcl::mathop::+ {*}$lateness] / double([llength $lateness])}]
+    incr port_advances [advance_clock_pin $pin $advance port_advance_[incr port_advance_index]]
+  }
+  if {$port_advances} {
+    global_connect
+  }
+
+  # Early flops: a delay buffer at the clock pins of each leaf net a round.
+  # Flops are early when they lie a window before the mean, or two windows
+  # before the latest flop, so that a late flop left over pulls the rest up.
   for {set round 0} {$round < $port_skew_rounds} {incr round} {
     set arrivals [port_arrivals $regs]
     set values [dict values $arrivals]
@@ -89,9 +206,10 @@ if {[catch {
     puts [format "ECO port flops round %d: %d of %d flops timed, %.1f to %.1f ps, mean %.1f" $round \
       [dict size $arrivals] [llength $regs] $low $high $mean]
     if {$high - $mean <= $window && $mean - $low <= $window} break
+    set floor [expr {max($mean - $window, $high - 2.0 * $window)}]
     set groups {}
     dict for {reg time} $arrivals {
-      if {$time >= $mean - $window} continue
+      if {$time >= $floor} continue
       set inst [sta::sta_to_db_inst [get_cells $reg]]
       dict lappend groups [[[$inst findITerm CLK] getNet] getName] $reg
     }
@@ -113,9 +231,9 @@ if {[catch {
 } message]} {
   puts "ECO port flop balance stopped: $message"
 }
-puts "ECO port flop delay buffers: $port_delays"
+puts "ECO port flops: $port_advances branches advanced, $port_delays delay buffers"
 
-set markers_before [expr {[file exists [report_file 8_route_drc.rpt]] ? [llength [regexp -all -inline {violation type} [read [set handle [open [report_file 8_route_drc.rpt]]]]]] : 0}]
+
 # The slow corner's parasitics go to final.spef for the SRAM path check.
 proc write_final {} {
   global build_dir
@@ -125,22 +243,10 @@ proc write_final {} {
   write_verilog $build_dir/final.v
 }
 
-if {[violations] == 0 && $markers_before == 0 && $port_delays == 0} {
-  puts "ECO nothing to repair, the routed database stands"
-  write_final
-  if {![info exists ::env(ECO_SPEF_SLOW)]} {
-    file copy -force $build_dir/9_eco_before.spef $build_dir/final.spef
-  }
-  exit
-}
-
 # REPAIR
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-remove_fillers
-global_route -start_incremental
+# The stage always repairs and routes again, even with nothing to mend: the
+# fill was removed above, and the router's markers, if any, are cleared here.
+puts "ECO violations before repair: [violations]"
 # Sign-off's extraction read slews up to 20% above this extraction's on the
 # first routed run (48 pins over 320 ps at SS where this saw none).
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
@@ -174,6 +280,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name net} $rewired_nets {
+  dict set touched $name $net
+}
+# The scan enable nets are routed again as a whole. On the first try the
+# router stopped with DRT-1231 (no access point) on the SE pin of an
+# unchanged flop beside new cells, on a net that had kept its wires.
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -188,8 +308,30 @@ global_connect
 check_supplies
 check_placement -verbose -report_file_name [report_file 9_eco_check.rpt]
 set_thread_count $::env(THREADS)
-detailed_route -output_drc [report_file 9_eco_drc.rpt] -droute_end_iter $route_end_iteration \
-  -drc_report_iter_step 5 -verbose 1
+# A pin left without an access point (DRT-1231) names itself in the log only:
+# its net loses its wires and the router runs again, twice at most.
+set log_file [file join $build_dir logs 9_eco.log]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc [report_file 9_eco_drc.rpt] -droute_end_iter $route_end_iteration \
+          -drc_report_iter_step 5 -verbose 1} message]} break
+  set pin ""
+  if {[file exists $log_file]} {
+    set handle [open $log_file]
+    foreach {- found} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+      set pin $found
+    }
+    close $handle
+  }
+  if {$attempt >= 2 || $pin eq ""} {
+    error "detailed_route: $message"
+  }
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO DRT-1231 on $pin: wires of [$net getName] removed, routing again"
+}
 set markers [expr {[file exists [report_file 9_eco_drc.rpt]] ? [llength [regexp -all -inline {violation type} [read [set handle [open [report_file 9_eco_drc.rpt]]]]]] : 0}]
 puts "ECO $markers router markers"
 
@@ -201,6 +343,14 @@ extract_for_corners $build_dir/final.spef
 write_timing_report 9_eco.rpt
 set handle [open [report_file 9_eco.rpt] a]
 puts $handle "router_markers $markers"
+if {![catch {port_arrivals [port_registers]} arrivals]} {
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  puts $handle [format "port_flops %d" [llength $values]]
+  puts $handle [format "port_flop_latency_ps %.1f %.1f %.1f" [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+} else {
+  puts $handle "port_flops unmeasured: $arrivals"
+}
 puts $handle "cells [llength [$block getInsts]]"
 close $handle
 # Markers left are sign-off's routing check to report.

@@ -51,9 +51,21 @@ that stage.
        ``make route`` and the stream of ``make gds``
      - routed with 5 router markers, ``final.gds`` streamed, sign-off FAIL
        (rtl, routing, ir, drc, slack, clocks, electrical)
-     - +71.3 (SS), +304.1 (FF); sign-off -785.4 on a ``scan_in`` to SI path
+     - +71.3 (SS), +304.1 (FF), timed without wire parasitics; sign-off
+       -785.4 on a ``scan_in`` to SI path
      - 0
      - -59.5 (SS), -47.4 (FF)
      - none
      - 5 router markers
      - 29,592
+   * - ``backend_signoff.rst``
+     - bd28a04 (flow) on the frozen RTL; ``make place stitch cts
+       global-route route``, then ``make signoff ECO=0 RECORD=1``
+     - routed, 0 router markers, ``final.gds``; ECO stage stops (DRT-1231);
+       sign-off FAIL (slack, clocks, electrical open; the rest pass)
+     - -19.4 (SS, sign-off, 2 endpoints); global route -34.1 after repair
+     - -22.8 (flow extraction)
+     - -9.8 (SS), -16.1 (FF)
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,531

@@ -1,6 +1,14 @@
 Scan chains, clock tree and routing
 ===================================
 
+.. note::
+
+   Found in the second routed run (``runs/backend_signoff.rst``): the routed
+   slack figures of this record (``reports/8_route.rpt``: +71.3 ps setup,
+   -59.5 ps and -47.4 ps hold) were timed without wire parasitics.
+   ``extract_parasitics`` with two corners defined annotated no net. The
+   sign-off figures below are sign-off's own and are not affected.
+
 The first run of the back end, from ``5_place.odb`` of commit 5d13867 (RTL of
 f6bd8d2, P = 10) through ``flow/stitch.tcl``, ``flow/cts.tcl``,
 ``flow/global_route.tcl`` and ``flow/route.tcl``, with the flow files of this

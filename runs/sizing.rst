@@ -94,3 +94,14 @@ by 21 to 32 ps, the rest trail by 3 to 19 ps). P stays at 10: it is the
 smallest value the plan allows, and the overshoot comes from the carried
 operands, the collar bypass registers and hold buffering, not from the
 operand precision.
+
+Check against the second routed run
+===================================
+
+The second routed run (runs/backend_signoff.rst, flow of commit bd28a04 on
+the frozen RTL) holds 72,986 cells with the macros (sign-off's
+``placed_cells``), of which 7,801 are hold buffers (6,817 after the clock
+tree, 985 at global route). The memory clock pins lead their launching
+registers by 2 to 48 ps, and two transposes trail by 13 ps, so the hold
+requirement of the memory inputs is still met mostly by buffers. P stays at
+10, for the reasons above.

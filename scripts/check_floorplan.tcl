@@ -292,20 +292,8 @@ if {$max_level < 1 && [file extension $design_file] eq ".def"} {
 } else {
   pass "signal routing up to [[$tech findRoutingLayer $max_level] getName]"
 }
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
-      incr high_wires
-      break
-    }
-  }
-}
-if {$high_wires} { fail "$high_wires signal nets with wires above $top_signal_layer" }
+# Wires above the top layer on a routed design are sign-off's routing check.
+
 
 if {$failures} {
   puts "check_floorplan: $failures failures"
