@@ -44,14 +44,32 @@ if {$spef_file ne ""} {
   set parasitics "extracted ($spef_file)"
 
   # A SPEF written for another netlist leaves most drivers bare, and the
-  # slack is then optimistic.
+  # slack is then optimistic. A driver whose net has no load needs no
+  # parasitics (the routed block has about 1,200: unused outputs), so only
+  # bare drivers of loaded nets count.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} { stop "unread parasitic annotation report" }
+  set loaded_bare 0
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    # the next section (partially annotated drivers) ends the list
+    if {[string match "Found *" $name]} break
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} { stop "unparsed line of the annotation report: $name" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+      incr loaded_bare
+    }
+  }
   set nets [llength [[ord::get_db_block] getNets]]
-  puts "$bare drivers without parasitics, in $nets nets"
-  if {$bare > 0.01 * $nets} { stop "$spef_file leaves $bare drivers without parasitics, over 1% of $nets nets" }
+  puts "$bare drivers without parasitics, $loaded_bare of them on nets with loads, in $nets nets"
+  if {$loaded_bare > 0.01 * $nets} {
+    stop "$spef_file leaves $loaded_bare drivers of loaded nets without parasitics, over 1% of $nets nets"
+  }
 } else {
   set_flow_rc
   estimate_parasitics -placement

@@ -21,9 +21,11 @@ edges, and the solver arrays in the south band over the stream pins. Fill
 and decap cells cover the free rows.
 
 **Status: not signed off.** The RTL is frozen (doc/plan.rst, "RTL freeze").
-`make signoff ECO=0 RECORD=1` has built the block from synthesis to
-`final.gds` and run the whole sign-off in all three modes at SS, TT and FF
-with extracted parasitics: SIGNOFF FAIL with 21 checks passing. Of the rest,
+The second routed run built the block with the make stages from synthesis
+of the frozen RTL to `final.gds`, and `make signoff ECO=0 RECORD=1` ran the
+whole sign-off in all three modes at SS, TT and FF with extracted
+parasitics, then the project's own checks, which all pass: SIGNOFF FAIL with
+21 checks passing. Of the rest,
 `rtl`, `routing`, `ir`, `drc` and `record` failed only because their
 `signoff/pending` rows (misses of the first routed run) had nothing left to
 fail, and those rows are removed; `slack`, `clocks` and `electrical` are
@@ -56,8 +58,8 @@ view only, so every figure through them is an estimate.
 | Utilization | 54% at floorplan, 2:1 outline | 54.08%, die 328.32 x 164.16 um | `make signoff` (own `check_floorplan` on `final.odb`) | met |
 | South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan` | met |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | own `check_slvt` on `final.odb` | met |
-| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; shift simulated through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py` | @SCAN@ |
-| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | @SRAM@ | own `check_sram_paths.tcl` on `final.spef` | @SRAMSTATE@ |
+| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; shift simulated through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py` | met |
+| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 96.4 ps, write 304.2 ps on the routed block (estimate) | own `check_sram_paths.tcl` on `final.spef` | met |
 | Static IR drop | 3% per rail | 0.94% VDD, 0.91% VSS (estimate: memory power from the limits) | sign-off `ir` | met |
 | Routing and DRC | no marker | 0 router markers; 0 deck markers judged on the 113 sampled windows | sign-off `routing`, `drc` | met |
 | LVS | layout against netlist | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs` | met |
