@@ -161,7 +161,8 @@ them passed, and the rows are now removed. Open, with the tool's lines:
     OPEN  electrical   16 of 19 items passed
       slew/func/SS: 4 pins over; worst _102356_/B 0.3787 ns (at most 0.32)
 
-All three are what the ECO stage repairs, and the port skew is met at TT
+All three are what the ECO stage is written to repair (not seen to finish),
+and the port skew is met at TT
 (42.4 ps) and FF. The worst path of each mode and corner is in
 ``runs/paths.rst``.
 

@@ -24,15 +24,16 @@ and decap cells cover the free rows.
 The second routed run built the block with the make stages from synthesis
 of the frozen RTL to `final.gds`, and `make signoff ECO=0 RECORD=1` ran the
 whole sign-off in all three modes at SS, TT and FF with extracted
-parasitics, then the project's own checks, which all pass: SIGNOFF FAIL with
-21 checks passing. Of the rest,
-`rtl`, `routing`, `ir`, `drc` and `record` failed only because their
-`signoff/pending` rows (misses of the first routed run) had nothing left to
-fail, and those rows are removed; `slack`, `clocks` and `electrical` are
-open with small misses (below), all of which the ECO stage repairs, but the
-ECO stage does not yet finish: its detailed route stops with DRT-1231 (a pin
-of an unchanged flop without an access point). The function groups of
-sign-off pass in CI, as does the early sign-off on the placed database.
+parasitics: SIGNOFF FAIL with 21 checks passing. `rtl`, `routing`, `ir`,
+`drc` and `record` failed only because their `signoff/pending` rows (misses
+of the first routed run) had nothing left to fail, and those rows are
+removed. `slack`, `clocks` and `electrical` are open with small misses
+(below, and in `signoff/pending`). The ECO stage is written to repair them,
+but it does not yet finish: its detailed route stops with DRT-1231 (a pin of
+an unchanged flop without an access point), so the routed database was
+signed off as it stands. The project's own checks on the routed block
+(`make own-final ECO=0`) all pass. The function groups of sign-off pass in
+CI, as does the early sign-off on the placed database.
 
 ## Targets and measured results
 
@@ -64,7 +65,7 @@ view only, so every figure through them is an estimate.
 | Routing and DRC | no marker | 0 router markers; 0 deck markers judged on the 113 sampled windows | sign-off `routing`, `drc` | met |
 | LVS | layout against netlist | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs` | met |
 | Cells | about 48,000 placed (plan's estimate) | 61,122 synthesized; 72,986 routed with 7,801 hold buffers | sign-off `size`, runs/sizing.rst | over (P = 10 kept, DR-8) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical open; the rest pass | second routed run | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical open; the others pass or failed only on removed pending rows | second routed run | open |
 
 The first routed run (runs/backend_route.rst) is superseded; its routed
 slack figures (+71.3 ps setup, -59.5 ps hold) were timed without wire
