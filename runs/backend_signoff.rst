@@ -135,7 +135,7 @@ The ECO stage ran three times on ``8_route.odb`` and did not finish:
    second pass again, on the D pin of
    ``u_range.g_lane[1].u_lane.g_digit[4].remainder_sum_q[1]``. The stage
    removed that net's wires and started the router again, and was stopped
-   in that try so that sign-off could run in this session.
+   in that try for time; sign-off ran on the routed database instead.
 
 Sign-off
 --------
