@@ -283,24 +283,30 @@ foreach inst [$block getInsts] {
 dict for {name net} $rewired_nets {
   dict set touched $name $net
 }
-# The scan enable nets are routed again as a whole. On the first try the
-# router stopped with DRT-1231 (no access point) on the SE pin of an
-# unchanged flop beside new cells, on a net that had kept its wires.
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    dict set touched [$net getName] $net
-  }
-}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO [dict size $touched] nets to route again"
+puts "ECO [dict size $touched] nets changed"
 global_route -end_incremental
+
+# Every signal net then loses its wires, and the router routes the whole
+# block on the global route's guides (the incremental route's for the
+# changed nets, the route stage's for the rest). A detailed route that kept
+# the unchanged nets' wires stopped in its second iteration with DRT-1231
+# (a pin without access point) on the pin of an unchanged flop, on two
+# tries with different pins (runs/backend_signoff.rst); the full route of
+# these guides is the one that ended with 0 markers at the route stage.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "ECO $rerouted signal nets to route again"
 
 # ROUTE AND FILL
 filler_placement [concat {*}[lmap vt $vt_list {lmap cell $fill_cells {string cat $cell [vt_tag $vt]}}]]
@@ -308,30 +314,9 @@ global_connect
 check_supplies
 check_placement -verbose -report_file_name [report_file 9_eco_check.rpt]
 set_thread_count $::env(THREADS)
-# A pin left without an access point (DRT-1231) names itself in the log only:
-# its net loses its wires and the router runs again, twice at most.
-set log_file [file join $build_dir logs 9_eco.log]
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc [report_file 9_eco_drc.rpt] -droute_end_iter $route_end_iteration \
-          -drc_report_iter_step 5 -verbose 1} message]} break
-  set pin ""
-  if {[file exists $log_file]} {
-    set handle [open $log_file]
-    foreach {- found} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
-      set pin $found
-    }
-    close $handle
-  }
-  if {$attempt >= 2 || $pin eq ""} {
-    error "detailed_route: $message"
-  }
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "ECO DRT-1231 on $pin: wires of [$net getName] removed, routing again"
-}
+# A failure here fails the stage; make then keeps the routed database.
+detailed_route -output_drc [report_file 9_eco_drc.rpt] -droute_end_iter $route_end_iteration \
+  -drc_report_iter_step 5 -verbose 1
 set markers [expr {[file exists [report_file 9_eco_drc.rpt]] ? [llength [regexp -all -inline {violation type} [read [set handle [open [report_file 9_eco_drc.rpt]]]]]] : 0}]
 puts "ECO $markers router markers"
 
