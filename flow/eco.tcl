@@ -23,14 +23,18 @@ set dbu [$block getDbUnitsPerMicron]
 # them, otherwise the route stage's extraction. Extracting here would drop
 # the router's patches from the database (on the first try the router then
 # met 2,069,615 markers in its first pass and crashed).
-if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
-} else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_route.spef
+proc read_eco_spef {} {
+  global build_dir
+  if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/8_route.spef
+    }
   }
 }
+read_eco_spef
 write_timing_report 9_eco_before.rpt
 
 proc violations {} {
@@ -233,6 +237,84 @@ if {[catch {
 }
 puts "ECO port flops: $port_advances branches advanced, $port_delays delay buffers"
 
+# Larger masters of an instance's family (same function and threshold
+# voltage: BASExN[f]_ASAP7_75t_V), narrowest first. Fractional sizes (xp)
+# stay out, as in the flow's dont-use list.
+proc larger_sizes {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^([A-Z0-9]+)x[0-9]+f?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base tail]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^${base}x\[0-9\]+f?_${tail}\$" [$other getName]]} continue
+      if {[$other getWidth] <= [$master getWidth]} continue
+      lappend sizes [list $other [$other getWidth]]
+    }
+  }
+  return [lmap item [lsort -integer -index 1 $sizes] {lindex $item 0}]
+}
+
+# MEMORY CLOCK PINS
+# The tree's delay rounds put a BUFx2 ahead of each memory clock pin. On
+# the clean-checkout run of commit 81ae691 (runs/backend_eco.rst) it took
+# about 111 ps into the pin's 25 fF at SS, and transposes 4 to 7 came 70 to
+# 100 ps later than the other memories: their reads into the BIST compare
+# flops missed setup by up to 20.6 ps while their writes kept about 100 ps.
+# Where a memory's worst read slack (from its clock pin) is below
+# eco_memory_read_ps and below its worst write slack, the driver of its
+# clock pin takes the size of its family that gives the largest of the
+# smaller of the two slacks, at the slow corner on extracted parasitics,
+# with its reads' hold at the fast corner kept above the hold margin.
+set eco_memory_read_ps 45
+# Each slack is read before the next search, which frees the path ends of
+# the one before. A memory without such a path reads as 1e6 ps.
+proc worst_slack {args} {
+  set paths [find_timing_paths {*}$args]
+  if {![llength $paths]} { return 1e6 }
+  return [get_property [lindex $paths 0] slack]
+}
+proc memory_slacks {name} {
+  set cell [get_cells $name]
+  return [list [worst_slack -from $cell -path_delay max -corner slow] \
+    [worst_slack -to $cell -path_delay max -corner slow] \
+    [worst_slack -from $cell -path_delay min -corner fast]]
+}
+set memory_resized 0
+if {[catch {
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    lassign [memory_slacks $name] read write hold
+    if {$read >= $eco_memory_read_ps || $read >= $write} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set best [$driver getMaster]
+    set best_score [expr {min($read, $write)}]
+    set start [list $read $write]
+    foreach master [larger_sizes $driver] {
+      $driver swapMaster $master
+      lassign [memory_slacks $name] read write hold
+      if {$hold >= $hold_margin_ps && min($read, $write) > $best_score} {
+        set best $master
+        set best_score [expr {min($read, $write)}]
+      }
+    }
+    $driver swapMaster $best
+    lassign [memory_slacks $name] read write hold
+    puts [format "ECO memory %s: clock driver %s is %s, read %.1f to %.1f ps, write %.1f to %.1f ps" \
+      $name [$driver getName] [$best getName] [lindex $start 0] $read [lindex $start 1] $write]
+    incr memory_resized
+  }
+} message]} {
+  puts "ECO memory clock sizing stopped: $message"
+}
+puts "ECO memory clock drivers looked at: $memory_resized"
+
 
 # The slow corner's parasitics go to final.spef for the SRAM path check.
 proc write_final {} {
@@ -250,6 +332,17 @@ puts "ECO violations before repair: [violations]"
 # Sign-off's extraction read slews up to 20% above this extraction's on the
 # first routed run (48 pins over 320 ps at SS where this saw none).
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
+
+# The route stage's SPEF has no wires for new and split nets (EST-0027):
+# on the clean-checkout run of commit 81ae691, repair_design put a BUFx2
+# repeater ahead of scan_out[2] whose net read no wire here, 41 ps of slew,
+# and 347 ps in sign-off (SS). Placement estimates gave it 300 ps. So
+# repair_design runs again on placement estimates for every net, with the
+# same margins, and the SPEF is then read again for the timing repair.
+estimate_parasitics -placement
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
+read_eco_spef
+
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
@@ -290,6 +383,7 @@ dict for {name net} $touched {
 }
 puts "ECO [dict size $touched] nets changed"
 global_route -end_incremental
+
 
 # Every signal net then loses its wires, and the router routes the whole
 # block on the global route's guides (the incremental route's for the
