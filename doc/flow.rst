@@ -42,17 +42,18 @@ Stages
      - ``8_global_route.odb``, ``reports/8_global_route*.rpt``
    * - Detailed routing
      - ``flow/route.tcl``
-     - ``8_route.odb``, ``final.odb``, ``final.def``, ``final.v``,
-       ``reports/8_route*.rpt``
+     - ``8_route.odb``, ``8_route.spef``, ``reports/8_route*.rpt``
+   * - ECO
+     - ``flow/eco.tcl``
+     - ``9_eco.odb``, ``final.odb``, ``final.def``, ``final.v``,
+       ``final.spef``, ``reports/9_eco*.rpt``
    * - Stream
      - ``flow/stream.py``
      - ``final.gds``
-   * - ECO
-     - ``flow/eco.tcl``
-     - ``9_eco.odb``, and ``final.*`` again when it changes anything
 
 ``make place`` runs the first five, ``make route`` runs on to the routed
-database and ``make gds`` streams it. The scripts from the scan chains on
+database, ``make eco`` runs the ECO stage and ``make gds`` streams its
+result. The scripts from the scan chains on
 share ``flow/backend.tcl``, which holds their settings, so that a change there
 does not rerun synthesis and placement. A stage is rerun when the content of its
 scripts, its settings or its make variables changes, not only their dates.
@@ -347,25 +348,33 @@ every later edit is tracked. Then, in order:
    delay buffer at their clock pins, one for each leaf net a round, for up
    to eight rounds. Sign-off's limit is 5% of the period from the mean at
    every corner.
-3. Repair. ``repair_design`` with a 25% slew margin (sign-off read slews up
-   to 20% above the flow's on the first run), then ``repair_timing`` for
-   setup and for hold.
+3. Memory clock pins. Where a memory's worst read setup slack (from its
+   clock pin, SS) is under 45 ps and under its worst write slack, the buffer
+   at its clock pin takes the size of its family that gives the largest of
+   the smaller of the two slacks, with its reads' hold at FF above the hold
+   margin. The tree's delay rounds leave a ``BUFx2`` there, which made
+   transposes 4 to 7 come 70 to 100 ps after the other memories
+   (runs/backend_eco.rst).
+4. Repair. ``repair_design`` with a 25% slew margin (sign-off read slews up
+   to 20% above the flow's on the first run); then ``repair_design`` again
+   on placement estimates for every net, because the route stage's SPEF has
+   no wires for the nets that the first pass creates (EST-0027: a repeater
+   ahead of ``scan_out[2]`` read 41 ps here and 347 ps in sign-off); then
+   the SPEF is read again and ``repair_timing`` runs for setup and for
+   hold.
 
-New and changed cells are legalized with every other cell locked, the wires
-of each net whose pins moved or changed are removed, and the stage routes,
+New and changed cells are legalized with every other cell locked, and the
+incremental global route routes the nets that changed. Then every signal
+net loses its wires and the router routes the whole block on the global
+route's guides, as at the route stage (about 40 minutes at 8 threads). An
+incremental detailed route that kept the unchanged nets' wires stopped
+twice in its second pass with DRT-1231 (a pin without an access point) on
+pins of unchanged flops (runs/backend_signoff.rst, "ECO"). The stage then
 fills and writes ``final.odb``, ``final.def``, ``final.v`` and
-``final.spef`` (the extracted parasitics, for the SRAM path check). It runs
-all of this even when nothing needs mending. The router's own markers are
-left to sign-off's ``routing`` check.
+``final.spef`` (its own extraction, for the SRAM path check). It runs all of
+this even when nothing needs mending. The router's own markers are left to
+sign-off's ``routing`` check.
 
-The stage does not yet finish. In the second routed run its detailed route
-stopped twice in the second pass with DRT-1231 (a pin without an access
-point) on pins of unchanged flops next to new cells: the SE pin of
-``u_azimuth.g_lane[1].u_lane.u_sample_delay.stage_q[452]`` and then the D pin
-of ``u_range.g_lane[1].u_lane.g_digit[4].remainder_sum_q[1]``. The stage now
-routes the scan enable nets again as a whole and, on DRT-1231, removes the
-wires of the pin's net and routes again, twice at most; that version was
-stopped in its second try for lack of time and has not been seen to finish.
 When the stage fails, ``flow/eco_keep.tcl`` writes the routed database as
 ``final.*`` with the route stage's parasitics, so that the flow still
 reaches the GDS and sign-off, and ``reports/9_eco.rpt`` reads
