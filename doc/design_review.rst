@@ -43,7 +43,8 @@ Findings
      - bench ``test=n1`` (S = 32 and 512); RTL assertion in ``sva_linebuf``
        that no macro gets a read and a write in one cycle (never fired).
        Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).
    * - DR-3
      - Advance 1,1,1,0,1,1: read data returned in a stalled cycle is not
        loaded, and the macro's output is unknown after the idle cycle.
@@ -52,7 +53,8 @@ Findings
        (ce and address held), in the line buffer and the transpose.
      - bench ``test=stalls``; the bench's macro model returns garbage after
        an idle cycle. Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).
    * - DR-4
      - S written low byte first while a frame starts gives S = 1,248; S
        applied when frame F+1 enters cuts F's last strip at the transpose.
@@ -60,7 +62,8 @@ Findings
      - Staged registers copied in one handshake on commit; the configuration
        travels with the frame in a slot; multi-byte status from a snapshot.
      - bench ``test=reconfig``. Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).
    * - DR-5
      - Core reset alone: a frame started right after reset ran on defaults,
        and beats were accepted during the synchronizer latency.
@@ -70,7 +73,8 @@ Findings
        held.
      - bench ``test=core_reset``; core reset alone stepped across a copy in
        ``test=both_resets``. Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).
    * - DR-6
      - Ring reset of one node cuts frames in flight to the next node, which
        writes a wrong byte or loses the write.
@@ -80,7 +84,8 @@ Findings
        set until the next commit.
      - bench ``test=ring_reset``; ring reset alone stepped across a copy in
        ``test=both_resets``. Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).
    * - DR-7
      - A carry-propagate subtract of the remainder takes about 410 ps per
        quotient bit at SS in LVT, so two bits a cycle need SLVT throughout
@@ -93,7 +98,8 @@ Findings
        comparison passes at P = 10, 12 and 14; placed worst setup slack +10.5
        ps with no SLVT cell (runs/rtl_place.rst, commit 33135a9); routed, no
        solver path among the two that miss setup at SS, and 0% SLVT
-       (runs/backend_signoff.rst).
+       (runs/backend_signoff.rst); setup met at SS with 0% SLVT after the
+       ECO stage (runs/backend_eco.rst, run 2).
    * - DR-8
      - Hold buffers on 1,844 macro input pins (50 ps hold) plus shift-hold
        buffers would push the placed count past 48,000 when P grows.
@@ -106,7 +112,11 @@ Findings
        the second (runs/backend_signoff.rst: 72,986 cells, 7,801 hold
        buffers, memory leads of 2 to 48 ps with two memories 13 ps late).
        Checked twice; P stays at 10, the smallest value allowed, and the
-       early memory clocks are still short of their 40 ps.
+       early memory clocks are still short of their 40 ps. In the
+       clean-checkout runs (runs/backend_eco.rst) transposes 4 to 7 came 70
+       to 100 ps after the other memories; the ECO stage sizes the buffer at
+       such a memory's clock pin to balance its read and write slack (run 2:
+       74,020 cells, setup met).
    * - DR-9
      - A BIST start during a 1,024 by 1,024 frame waited about 520,000 cycles
        for the frame to end.
@@ -115,7 +125,8 @@ Findings
        idle and refused otherwise, so it never waits for a frame.
      - bench ``test=bist`` (starts refused while a frame drains,
        ``bist_cycles`` 2,613 after idling). Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).
    * - DR-10
      - P = 12, g = (0, 30000), s = (1000, -10): a shared normalization shift
        leaves s with 6 bits and gives w = 0 or 0.49 instead of 0.30.
@@ -150,7 +161,8 @@ Each was settled in the specification before the RTL was written.
        samples, and beats beyond the counts are dropped through the next
        ``in_eot``. The sink discards its partial frame after a core reset.
      - bench ``test=core_reset`` and ``test=framing``. Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).
    * - SR-2
      - A BIST start after 500 input lines discards the frame, but the source
        still holds lines 500 to 1,023 and the fabric has half a frame, and
@@ -160,7 +172,8 @@ Each was settled in the specification before the RTL was written.
        flight); otherwise it is refused with ERRORS.BIST_REFUSED. The host
        clears ENABLE and waits for STATUS.IDLE first.
      - bench ``test=bist``. Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).
    * - SR-3
      - Staged writes are copied after every core reset, so a half-written
        new set (S = 512 with the old L) reaches the core without a commit.
@@ -169,7 +182,8 @@ Each was settled in the specification before the RTL was written.
        while no copy is in progress, is what the core is sent.
      - bench ``test=core_reset`` (uncommitted S and L staged before the
        reset), ``test=reconfig``. Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).
    * - SR-4
      - Saturating the normalized quotient at 1 before the shift: g = (-2047,
        0), s = (8192, 0), wmax = 0.5 gives -1023 instead of 0.
@@ -192,4 +206,5 @@ Each was settled in the specification before the RTL was written.
        ring capture a status bus that the core was reloading.
      - bench ``test=both_resets`` (reset in each cycle of a transfer) and
        ``test=core_reset``. Passes at 50d35e3 and in the
-       sign-off of the second routed run (runs/backend_signoff.rst).
+       sign-off of the second routed run (runs/backend_signoff.rst) and of both
+       clean-checkout runs (runs/backend_eco.rst).

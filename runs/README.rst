@@ -69,3 +69,24 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,531
+   * - ``backend_eco.rst``, run 1
+     - 81ae691 from a clean checkout, ``make signoff RECORD=1``
+     - ECO stage routed the whole block again, 0 router markers,
+       ``final.gds``; sign-off FAIL (slack and electrical open, clocks met)
+     - -20.6 (SS, sign-off, 3 endpoints)
+     - -45.3 (flow extraction)
+     - +14.8 (SS), +0.1 (FF)
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,418.6 (sign-off's cell and macro area)
+   * - ``backend_eco.rst``, run 2
+     - b97aa8f in the same clone (ECO stage and later only),
+       ``make signoff RECORD=1``
+     - as run 1; sign-off FAIL (hold at FF open; setup, clocks and
+       electrical met)
+     - +9.1 (SS, sign-off)
+     - 0
+     - +11.2 (SS), -1.7 (FF; -1.8 in shift)
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,413.4 (sign-off's cell and macro area)

@@ -157,5 +157,5 @@ deck markers, static drop 0.94% (estimate), power 167.79 mW (estimate),
 
 Own checks: all passed, each with its bad input failing.
 
-Change (the commit after b97aa8f): the ECO stage repairs hold to 20 ps
+Change (commit c722c44): the ECO stage repairs hold to 20 ps
 (``eco_hold_margin_ps``); the earlier stages keep 10 ps.

@@ -21,25 +21,27 @@ edges, and the solver arrays in the south band over the stream pins. Fill
 and decap cells cover the free rows.
 
 **Status: not signed off.** The RTL is frozen (doc/plan.rst, "RTL freeze").
-The second routed run built the block with the make stages from synthesis
-of the frozen RTL to `final.gds`, and `make signoff ECO=0 RECORD=1` ran the
-whole sign-off in all three modes at SS, TT and FF with extracted
-parasitics: SIGNOFF FAIL with 21 checks passing. `rtl`, `routing`, `ir`,
-`drc` and `record` failed only because their `signoff/pending` rows (misses
-of the first routed run) had nothing left to fail, and those rows are
-removed. `slack`, `clocks` and `electrical` are open with small misses
-(below, and in `signoff/pending`). The ECO stage is written to repair them,
-but it does not yet finish: its detailed route stops with DRT-1231 (a pin of
-an unchanged flop without an access point), so the routed database was
-signed off as it stands. The project's own checks on the routed block
-(`make own-final ECO=0`) all pass. The function groups of sign-off pass in
-CI, as does the early sign-off on the placed database.
+`make signoff RECORD=1` in a fresh clone of commit 81ae691 built the block
+from synthesis to `final.gds` through the ECO stage (1 hour 46 minutes on 8
+threads), ran the whole sign-off in all three modes at SS, TT and FF with
+extracted parasitics, and ran the project's own checks
+(runs/backend_eco.rst, run 1). The ECO stage was then changed (memory clock
+drivers, a second slew repair) and run again in that clone with the
+sign-off and own checks (commit b97aa8f, run 2): SIGNOFF FAIL with 25
+checks passing; `electrical` failed only on its `signoff/pending` row, which
+had nothing left under it and is removed, and `slack` is open on hold at
+FF: -1.7 ps on 1 endpoint in func and mbist and -1.8 ps on 2 in shift.
+Setup, port skew, clock-pin and signal slew, IR drop, DRC and LVS pass. The
+ECO stage now repairs hold to 20 ps (commit c722c44); that version has not
+yet been run through sign-off. The project's own checks on the routed block
+all pass. The function groups of sign-off pass in CI, as does the early
+sign-off on the placed database.
 
 ## Targets and measured results
 
-Figures name their run. "Second routed run" is runs/backend_signoff.rst:
-the flow of commit bd28a04 on the frozen RTL, with the routed database
-signed off as it stands (`ECO=0`), sign-off output in `build/signoff/full`,
+Figures name their run. "Run 2" is run 2 of runs/backend_eco.rst: the flow
+of commit b97aa8f from a clean checkout (every stage before the ECO of
+commit 81ae691, which is the same), sign-off output in `build/signoff/full`,
 figures in `runs/signoff.csv`. Timing there is sign-off's, on extracted
 parasitics, at SS (0.63 V, 100 C), TT and FF, with 5% derates, 10% on the
 memories and 27 ps / 8 ps uncertainty. The memories have a typical Liberty
@@ -47,30 +49,31 @@ view only, so every figure through them is an estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 889 ps at SS with OCV | -19.4 ps on 2 endpoints (memory read into the BIST compare, estimate) in func and mbist; shift met | second routed run | open (ECO) |
-| Hold at SS, TT and FF | 8 ps uncertainty | -9.8 ps (SS), -16.1 ps (FF) on 3 and 10 endpoints in func; 18 at FF in shift | second routed run | open (ECO) |
-| Ring clock | 10 ns, asynchronous | met in every mode and corner | second routed run | met |
-| Port flops | within 5% of the period (44.45 ps) of their mean, each corner | 50.9 ps at SS; 42.4 ps at TT; met at FF | second routed run | open (ECO) |
-| Clock-pin slew | 60 ps at TT | 78.7 ps on 3 of 10,903 pins | second routed run | open (ECO) |
-| Signal slew | 320 ps | 4 pins over at SS (worst 379 ps) | second routed run | open (ECO) |
+| Core clock | 889 ps at SS with OCV | +9.1 ps worst setup at SS (a path through a memory: estimate); met in every mode and corner | run 2 | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +11.2 ps (SS), +7.7 ps (TT); -1.7 ps at FF on 1 endpoint in func and mbist, -1.8 ps on 2 in shift | run 2 | open |
+| Ring clock | 10 ns, asynchronous | met in every mode and corner | run 2 | met |
+| Port flops | within 5% of the period (44.45 ps) of their mean, each corner | 38.9 ps at SS | run 2 | met |
+| Clock-pin slew | 60 ps at TT | 45.8 ps | run 2 | met |
+| Signal slew | 320 ps | no pin over | run 2 | met |
 | Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | sign-off `bench`, `goals` | met |
 | MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done` | sign-off `bench` | met |
 | Lane latency | at most 18 cycles | 15 at P = 10 (16 at P = 12) | `rtl/sva_solver_array.sv` | met |
-| Utilization | 54% at floorplan, 2:1 outline | 54.08%, die 328.32 x 164.16 um | `make signoff` (own `check_floorplan` on `final.odb`) | met |
-| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan` | met |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | own `check_slvt` on `final.odb` | met |
-| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; shift simulated through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py` | met |
-| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 96.4 ps, write 304.2 ps on the routed block (estimate) | own `check_sram_paths.tcl` on `final.spef` | met |
-| Static IR drop | 3% per rail | 0.94% VDD, 0.91% VSS (estimate: memory power from the limits) | sign-off `ir` | met |
-| Routing and DRC | no marker | 0 router markers; 0 deck markers judged on the 113 sampled windows | sign-off `routing`, `drc` | met |
-| LVS | layout against netlist | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs` | met |
-| Cells | about 48,000 placed (plan's estimate) | 61,122 synthesized; 72,986 routed with 7,801 hold buffers | sign-off `size`, runs/sizing.rst | over (P = 10 kept, DR-8) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical open; the others pass or failed only on removed pending rows | second routed run | open |
+| Utilization | 54% at floorplan, 2:1 outline | 54.08%, die 328.32 x 164.16 um | own `check_floorplan` on `final.odb`, run 2 | met |
+| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan`, run 2 | met |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | own `check_slvt` on `final.odb`, run 2 | met |
+| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; shift simulated through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py`, run 2 | met |
+| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 93.3 ps, write 262.5 ps (estimate) | own `check_sram_paths.tcl` on `final.spef`, run 2 | met |
+| Static IR drop | 3% per rail | 0.94% (estimate: memory power from the limits) | sign-off `ir`, run 2 | met |
+| Routing and DRC | no marker | 0 router markers; 0 deck markers judged | sign-off `routing`, `drc`, run 2 | met |
+| LVS | layout against netlist | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs`, run 2 | met |
+| Cells | about 48,000 placed (plan's estimate) | 61,122 synthesized; 74,020 placed with the macros | sign-off `size`, runs/sizing.rst | over (P = 10 kept, DR-8) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: hold at FF open (`slack`); `electrical` failed only on its removed pending row; 25 checks pass | run 2 | open |
 
 The first routed run (runs/backend_route.rst) is superseded; its routed
 slack figures (+71.3 ps setup, -59.5 ps hold) were timed without wire
-parasitics, an error of the flow's extraction that this run found and
-fixed (doc/flow.rst, "Routing").
+parasitics, an error of the flow's extraction that the second routed run
+(runs/backend_signoff.rst, signed off without the ECO) found and fixed
+(doc/flow.rst, "Routing").
 
 ## Known weaknesses
 
@@ -86,19 +89,23 @@ fixed (doc/flow.rst, "Routing").
   RTL lines the bench leaves uncovered.
 - Figures through the macros rest on their typical-only Liberty view and are
   estimates.
-- The ECO stage (`flow/eco.tcl`) has not yet finished on this block: its
-  detailed route stopped twice with DRT-1231 on pins of unchanged flops
-  beside new cells. Without `ECO=0` a failed ECO stage falls back to the
-  routed database (`flow/eco_keep.tcl`), so `make signoff` reaches the GDS;
-  its log and `reports/9_eco.rpt` say so. Its port-flop balance, clock leaf
-  split and repair were seen to work on the database up to the router.
-- The memories' clock leads fall short of the planned 40 ps (2 to 48 ps,
-  two transposes trail by 13 ps): the delay rounds at the memory clock pins
-  overshoot. The hold buffers came to 7,801.
+- The ECO stage (`flow/eco.tcl`) routes the whole block again (about 40
+  minutes): an incremental detailed route that kept the unchanged nets'
+  wires stopped with DRT-1231 twice. Its repairs time the nets they create
+  on placement estimates, not on wires, and hold repaired to 10 ps lost 11.8
+  ps to routing at FF (runs/backend_eco.rst, run 2); the 20 ps margin that follows has not yet
+  been through sign-off. A failed ECO stage falls back to the routed
+  database (`flow/eco_keep.tcl`), so `make signoff` still reaches the GDS;
+  its log and `reports/9_eco.rpt` say so.
+- The memories' clock leads fall short of the planned 40 ps: the tree's
+  delay rounds put a `BUFx2` at each memory clock pin, which overshoots,
+  and transposes 4 to 7 came 70 to 100 ps after the other memories. The ECO
+  stage sizes those buffers to balance each memory's read and write slack
+  (runs/backend_eco.rst); the tree stage itself is unchanged.
 - The leaf split of the clock tree stage (`flow/cts.tcl`) repeats the code of
   `flow/clock_leaf.tcl`, which the ECO stage uses; the routed run was built
   with that copy.
-- The routed block holds 72,986 cells with the macros, against the plan's
+- The routed block holds 74,020 cells with the macros (run 2), against the plan's
   estimate of about 48,000 (runs/sizing.rst); P = 10 is the smallest value the
   plan allows.
 
@@ -134,8 +141,8 @@ scan shift simulation through all 16 chains of `final.v`, the four-state
 reset simulation of `final.v`, the SLVT share, the SRAM path slack at the
 slow corner on `final.spef` and the clock-path slew check, each script with
 its negative case. `ECO=0` keeps the routed database instead of running the
-ECO stage. A full build and sign-off take about two and a half hours on 8
-threads.
+ECO stage. A full build, sign-off and own checks took 2 hours 14 minutes on
+8 threads from a clean checkout (runs/backend_eco.rst, run 1).
 
 ## Layout of the repository
 
