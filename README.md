@@ -13,8 +13,8 @@ the project's own Yosys and OpenROAD scripts.
 
 ![Routed design](runs/routed.png)
 
-The picture is the routed block of the second routed run
-(runs/backend_signoff.rst): the macro row along the north, line-buffer banks
+The picture is the routed block after the ECO stage, run 2 of
+runs/backend_eco.rst (drawn by `make routed-image`): the macro row along the north, line-buffer banks
 at the west (each bank's lower macro 0.48 um below the upper one) and
 transpose strips at the east, collars in the channels between facing pin
 edges, and the solver arrays in the south band over the stream pins. Fill
