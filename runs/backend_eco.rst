@@ -159,3 +159,11 @@ Own checks: all passed, each with its bad input failing.
 
 Change (commit c722c44): the ECO stage repairs hold to 20 ps
 (``eco_hold_margin_ps``); the earlier stages keep 10 ps.
+
+Picture and paths
+-----------------
+
+``runs/routed.png`` is run 2's ``final.def`` drawn by ``flow/image.py``
+(``make routed-image``), scaled to 800 by 400 pixels with 64 colours.
+``runs/paths.rst`` holds run 2's worst path of each mode, corner and check,
+cut by ``scripts/path_excerpts.py`` from sign-off's reports.

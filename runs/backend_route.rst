@@ -309,6 +309,7 @@ Not done
 Picture
 -------
 
-``runs/routed.png`` is ``final.def`` drawn by ``flow/image.py`` (cell
-outlines and M4), scaled to 800 by 400 pixels. Fill and decap cells cover the
+``runs/routed.png`` was, as of this run's commit, ``final.def`` drawn by
+``flow/image.py`` (cell outlines and M4), scaled to 800 by 400 pixels; it
+now shows a later run (runs/backend_eco.rst). Fill and decap cells cover the
 free rows.

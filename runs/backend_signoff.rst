@@ -163,8 +163,9 @@ them passed, and the rows are now removed. Open, with the tool's lines:
 
 All three are what the ECO stage is written to repair (not seen to finish),
 and the port skew is met at TT
-(42.4 ps) and FF. The worst path of each mode and corner is in
-``runs/paths.rst``.
+(42.4 ps) and FF. The worst path of each mode and corner of this run was
+in ``runs/paths.rst`` as of commit 62c6db4; that file now holds the paths
+of a later run (runs/backend_eco.rst).
 
 .. list-table::
    :header-rows: 1
