@@ -344,12 +344,7 @@ repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
 read_eco_spef
 
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
-# Hold is repaired to a wider margin than in the earlier stages. The nets
-# that this stage creates have only placement estimates here, and on the
-# clean-checkout run of commit b97aa8f hold repaired to 10 ps came out at
-# -1.7 ps at FF after routing (sign-off, 1 endpoint in func, 2 in shift).
-set eco_hold_margin_ps 20
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
 # Cells that are unchanged are locked, so that only new and resized cells move.
 set locked {}

@@ -90,3 +90,14 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,413.4 (sign-off's cell and macro area)
+   * - ``backend_eco.rst``, run 3
+     - c722c44 in the same clone (ECO stage and later only),
+       ``make signoff RECORD=1``; the change was taken back
+     - as run 1; sign-off FAIL (hold in shift -38.5 ps at FF on 38
+       endpoints, -0.2 ps in func; the rest pass)
+     - +16.6 (SS, sign-off)
+     - 0
+     - -18.0 (SS), -38.5 (FF), sign-off, shift mode
+     - none
+     - 0 router markers
+     - \-

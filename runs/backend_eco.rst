@@ -1,9 +1,9 @@
 Clean-checkout runs with the ECO stage
 ======================================
 
-Two runs of ``make signoff RECORD=1`` in a fresh clone of the repository
-(``build/`` empty, 8 threads), one for each version of the ECO stage. The
-RTL is the frozen RTL of commit 1884d5b in both.
+Three runs of ``make signoff RECORD=1`` in a fresh clone of the repository
+(``build/`` empty at the first, 8 threads), one for each version of the ECO
+stage. The RTL is the frozen RTL of commit 1884d5b in all three.
 
 1. Commit 81ae691: the whole flow from synthesis to ``final.gds``, the whole
    sign-off and the project's own checks, from the clean checkout.
@@ -11,6 +11,11 @@ RTL is the frozen RTL of commit 1884d5b in both.
    changed only ``flow/eco.tcl`` and ``signoff/pending``, so make ran the
    ECO stage, the stream, the sign-off and the own checks again; every
    stage before the ECO kept its database.
+3. Commit c722c44, in the same clone after ``git pull`` (``flow/eco.tcl``
+   and ``signoff/pending`` changed), the same way.
+
+The flow in the repository is that of run 2: run 3's change made hold
+worse and was taken back (below).
 
 Every database up to ``8_route.odb`` of run 1 is byte for byte the one of
 the second routed run (runs/backend_signoff.rst; ``8_route.spef`` differs
@@ -157,8 +162,47 @@ deck markers, static drop 0.94% (estimate), power 167.79 mW (estimate),
 
 Own checks: all passed, each with its bad input failing.
 
-Change (commit c722c44): the ECO stage repairs hold to 20 ps
-(``eco_hold_margin_ps``); the earlier stages keep 10 ps.
+Run 3: commit c722c44
+---------------------
+
+The one change: the ECO stage repaired hold to 20 ps
+(``eco_hold_margin_ps``) in place of the 10 ps of the earlier stages. From
+``logs/9_eco.log``: ``repair_timing -hold`` found 12,424 endpoints under the
+20 ps margin and inserted 4,325 hold buffers; 19,915 nets changed and 83,560
+signal nets were routed again, with 0 router markers at the end. The flow's
+extraction after it (``reports/9_eco.rpt``): setup +16.6 ps at SS, hold
+-18.0 ps at SS (TNS -91.3) and -38.5 ps at FF (TNS -1,054.6), no slew or
+capacitance violation, port flops 420.7 to 447.7 ps around 433.2.
+
+The repair itself had stopped short: it ended at -53.8 ps against the
+margin with RSZ-0064 (``Unable to repair all hold checks within margin``),
+its worst endpoint the SI pin of ``u_bist.g_transpose[6].u_collar.bypass_q
+[67]``. Those SI pins are fed, along the scan chain, from the bypass flops of
+transpose 7's collar, whose clock gate the port-flop step moves 100.4 ps
+earlier (the same move as in runs 1 and 2, where the repair to 10 ps did
+mend these paths). Why the repair gave up at 20 ps and not at 10 was not
+found.
+
+Sign-off: ``SIGNOFF FAIL sva (not signed off): 26 passed; failed: slack``
+(``electrical`` and ``clocks`` passed with no pending row; setup +16.6 ps
+at SS; 83,006 placed cells; 169.99 mW, estimate). The tool's lines::
+
+    FAIL  slack        49 of 54 items passed
+      hold/func/FF: -0.000192 ns, u_range.g_lane[1].u_lane.g_digit[4].remainder_sum_q[10]$_DFF_P_/QN
+        to u_transpose.word_q[169]$_DFF_P_/SI; 1 of 23203 endpoints miss
+      hold/mbist/FF: the same path
+      hold/shift/SS: -0.018041 ns, u_bist.g_transpose[7].u_collar.bypass_q[10]$_DFF_P_/QN
+        to u_bist.g_transpose[6].u_collar.bypass_q[81]$_DFF_P_/SI; 14 of 26829 endpoints miss
+      hold/shift/TT: -0.03306 ns, the same path; 36 endpoints miss
+      hold/shift/FF: -0.038545 ns, the same path; 38 endpoints miss
+
+So the wider margin took func and mbist to -0.2 ps at FF and broke shift,
+at the cost of about 9,000 more cells. This run's ``runs/signoff.csv`` was not
+kept.
+
+The 20 ps margin is taken back: ``flow/eco.tcl`` is again that of commit
+b97aa8f (run 2), whose figures stand in ``runs/signoff.csv``, the README
+and ``signoff/pending``.
 
 Picture and paths
 -----------------

@@ -31,10 +31,12 @@ sign-off and own checks (commit b97aa8f, run 2): SIGNOFF FAIL with 25
 checks passing; `electrical` failed only on its `signoff/pending` row, which
 had nothing left under it and is removed, and `slack` is open on hold at
 FF: -1.7 ps on 1 endpoint in func and mbist and -1.8 ps on 2 in shift.
-Setup, port skew, clock-pin and signal slew, IR drop, DRC and LVS pass. The
-ECO stage now repairs hold to 20 ps (commit c722c44); that version has not
-yet been run through sign-off. The project's own checks on the routed block
-all pass. The function groups of sign-off pass in CI, as does the early
+Setup, port skew, clock-pin and signal slew, IR drop, DRC and LVS pass. A
+third run repaired hold to 20 ps in the ECO stage (commit c722c44): func
+and mbist came to -0.2 ps at FF, but shift to -38.5 ps on 38 endpoints
+(sign-off), with about 9,000 more cells; that change is taken back, and the flow
+is again run 2's. The project's own checks on run
+2's routed block all pass. The function groups of sign-off pass in CI, as does the early
 sign-off on the placed database.
 
 ## Targets and measured results
@@ -93,8 +95,10 @@ parasitics, an error of the flow's extraction that the second routed run
   minutes): an incremental detailed route that kept the unchanged nets'
   wires stopped with DRT-1231 twice. Its repairs time the nets they create
   on placement estimates, not on wires, and hold repaired to 10 ps lost 11.8
-  ps to routing at FF (runs/backend_eco.rst, run 2); the 20 ps margin that follows has not yet
-  been through sign-off. A failed ECO stage falls back to the routed
+  ps to routing at FF (runs/backend_eco.rst, run 2). A 20 ps margin gave
+  4,325 hold buffers, stopped short of it (RSZ-0064) on scan paths between
+  two transpose collars, and left shift at -38.5 ps at FF (run 3); it was
+  taken back. A failed ECO stage falls back to the routed
   database (`flow/eco_keep.tcl`), so `make signoff` still reaches the GDS;
   its log and `reports/9_eco.rpt` say so.
 - The memories' clock leads fall short of the planned 40 ps: the tree's
