@@ -235,7 +235,7 @@ own-final: $(B)/final.gds
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_final.log
 	$(MAKE) --no-print-directory -k check-place-negative check-stitch-negative \
 	  own-scan own-scan-negative own-reset own-reset-negative own-slvt own-slvt-negative \
-	  own-sram own-sram-negative own-clock-slew \
+	  own-sram own-sram-negative own-clock-slew own-tree own-tree-negative \
 	  FINAL_DB=$(B)/final.odb FINAL_NETLIST=$(B)/final.v RESET_NETLIST=$(B)/final.v SPEF=$(B)/final.spef
 
 clean-flow:
@@ -245,7 +245,7 @@ clean-flow:
 PYTHON ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci cases cases-check test-model test-solver function own-placed
+.PHONY: ci cases cases-check test-model test-solver formal function own-placed
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -262,7 +262,12 @@ test-solver:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-ci: test-model cases-check test-solver function place check-place check-place-negative check-sdc check-sdc-negative early \
+# The collar's bypass gate: the test enable proved to change no memory
+# output while test_mode is static, and seen to differ when it toggles
+formal:
+	FORMAL_BUILD_DIR=build/formal tests/formal/run.sh
+
+ci: test-model cases-check test-solver formal function place check-place check-place-negative check-sdc check-sdc-negative early \
 	own-placed
 
 # Own checks on the placed design. The inputs are named here, because the
@@ -272,3 +277,4 @@ own-placed: $(B)/5_place.odb
 	  FINAL_DB=$(B)/5_place.odb FINAL_NETLIST=build/own_scratch/netlist_from_db.v RESET_NETLIST=$(B)/1_synth.v
 
 include mk/own_checks.mk
+include mk/views.mk

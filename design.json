@@ -68,7 +68,8 @@
       "+test=both_resets +seed=5",
       "+test=ring",
       "+test=bist",
-      "+test=framing"
+      "+test=framing",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -640,6 +640,11 @@ of ``flow/floorplan.tcl``:
    * - utilization at the floorplan
      - 26,884.5 / 49,716.6 = 54.08%
 
+From the freeze on, ``flow/settings.tcl`` carries this outline as fixed
+figures (``fixed_die_width``, ``fixed_die_height``), and the floorplan stage
+stops when the utilization that it measures lies more than one point from
+54%.
+
 RTL freeze
 ----------
 
@@ -650,10 +655,20 @@ reason from a report, a review or a failing test, named in its commit.
 Sizing
 ======
 
-P is set at the first synthesis from a projection of the placed cell count
-(synthesized cells plus repair, clock tree and hold buffers) toward about
-48,000 placed cells, within 10 to 14. The count, the projection and the
-choice are recorded in runs/.
+The requirements estimate about 48,000 placed standard cells. P was set at
+the first synthesis from a projection of the placed count toward that
+figure, within 10 to 14, and the smallest P the plan allows (P = 10) gave
+61,100 synthesized cells (67,800 at P = 12, runs/sizing.rst). The estimate
+left out two groups that the RTL needs:
+
+- the operands that every lane carries down its pipeline beside the divider,
+- the 1,664 scan bypass flops of the memory collars with their muxes.
+
+The planned size at P = 10 is therefore the measured one: about 61,100
+synthesized cells, plus placement repair, the clock tree and hold buffers.
+Each routed run records its placed count in runs/. The ``cells`` limit in
+signoff/sva.limits.toml (96,000) is a ceiling that the size check reads
+(synthesized cells at most 1.5 times it), not the planned size.
 
 Verification plan
 =================
@@ -696,6 +711,11 @@ The testbench (``tb/``) is self-checking against the model's vectors
        start during a frame refused, BIST after idling
    * - ``test=framing``
      - short and long frames and wrong ``in_eol`` against the counts
+   * - ``test=scan``
+     - ``test_mode`` and ``scan_en`` at RTL: shift and capture through the
+       collar bypass, BIST and a frame in test mode, no memory enable or write
+       while in test mode, then a functional frame and BIST again; a directed
+       lane vector that needs the range lane's rounding carry
 
 Unit interfaces
 ===============

@@ -9,19 +9,28 @@ set scan_column_width 10.0         ;# um, width of a column of the snake
 # M5 has 19 ohm/um against the platform's default of 51 for clock wires.
 # BUFx12 throughout keeps the clock pin slew under the 60 ps limit at TT.
 set clock_wire_layer M5
+# Built to, and checked on the final layout by scripts/check_clock_tree.tcl
+set tree_insertion_ss_ps 330
+set tree_insertion_ff_ps 200
+set tree_skew_ss_ps 60
+set tree_skew_ff_ps 40
+set macro_lead_tolerance_ps 25
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers BUFx12_ASAP7_75t_L
 set branch_delay_buffer BUFx2_ASAP7_75t_R
-set branch_delay_step_ps 15
-set branch_delay_rounds 8
+set branch_delay_step_ps 30         ;# BUFx2 into a gate or a root buffer, slow corner
+set branch_delay_rounds 4
 set macro_clock_lead_ps 40
-set macro_branch_ps 150           ;# tap to memory pin, before any delay buffer (about 160 measured)
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_branch_ps 130           ;# tap to memory pin through the buffer at the tap, before any delay
+set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_delay_buffer BUFx2_ASAP7_75t_R
-set macro_delay_step_ps 15
-set macro_delay_rounds 16
+set macro_delay_step_ps 35          ;# BUFx2 into a memory clock pin, slow corner (25 to 46)
+set macro_delay_rounds 4
 set macro_retap_rounds 3
 set hold_margin_ps 10
+# The tree stage repairs setup on placement estimates to this margin, since
+# global routing took 36 to 75 ps of it on the routed runs.
+set cts_setup_margin_ps 40
 # Leaf nets whose sinks see more slew than this at the slow corner (placement
 # estimate) get a buffer for each group of sinks within leaf_group_um. The
 # first routed run read 225 ps at TT on collar flops strung along a memory's
@@ -34,8 +43,11 @@ set leaf_buffer BUFx4_ASAP7_75t_L
 # The first routed run had the fabric output flops, behind one gate, 115 ps
 # after the mean of the port flops (sign-off's port_skew, limit 44.45 ps).
 set branch_advance_min_ps 12
-set branch_buffer BUFx4_ASAP7_75t_L
-set branch_buffer_ps 25           ;# tap to gate clock pin, buffer and wire
+set branch_buffer BUFx12_ASAP7_75t_L
+set branch_buffer_ps 35           ;# tap to gate clock pin, buffer and wire
+set gate_master ICGx1_ASAP7_75t_R
+set large_gate_master ICGx4_ASAP7_75t_R
+set large_branch_sinks 200
 set hold_buffer_percent 20
 set eco_slew_margin_pct 25
 set port_skew_window_pct 2.5     ;# half of sign-off's 5% of the period
@@ -67,6 +79,12 @@ proc read_corner_libraries {} {
       read_liberty -corner $corner $lib
     }
   }
+}
+
+# The hold delay cells (HB1xp67 to HB4xp67) fall under the flow's *xp*
+# don't-use pattern. Hold repair may use them from the clock tree on.
+proc free_hold_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 }
 
 # The scan port and lockup latch constraints apply once the chains exist.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] clock_leaf.tcl]
 
 read_corner_libraries
 read_db $build_dir/6_stitch.odb
@@ -6,6 +7,7 @@ read_constraints
 read_scan_constraints
 set_flow_rc
 set_flow_dont_use
+free_hold_cells
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 
 # The platform prices clock wire at 51 ohm/um. The tree is routed on M5 and above.
@@ -35,8 +37,61 @@ foreach entry [flow_macros] {
 
 # CLOCK TREE
 # The builder's own clustering gave 117 ps of skew on clk. Sink clustering at
-# 20 flops and 40 um gave 313 ps.
+# 20 flops and 40 um gave 313 ps. The builder hangs the gates on a tree of
+# their own and then pads the trunk ahead of the registers and the branches
+# with chains of delay buffers, up to the latest gated branch (490 ps of
+# insertion on the first routed runs). Those chains are taken out again
+# below, and the branches are balanced at their own roots instead. With
+# -no_insertion_delay the gates became leaves of the register tree, six
+# levels down, and every branch came 100 to 250 ps late.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
+
+# TRUNK PADDING
+set trunk_delays 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr trunk_delays
+}
+puts "CTS trunk delay buffers removed: $trunk_delays"
+
+# LARGE BRANCHES
+# A gate over more than large_branch_sinks flops drives its branch's root
+# buffer through a stronger cell. ICGx1 took 60 ps there.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $gate_master} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks 0
+  set pending [list $gated]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        # the builder's dummy loads have no output net
+        set next [[$load findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend pending $next }
+      } else {
+        incr sinks
+      }
+    }
+  }
+  if {$sinks > $large_branch_sinks} {
+    $inst swapMaster [$db findMaster $large_gate_master]
+    puts "CTS [$inst getName]: $sinks flops, now $large_gate_master"
+  }
+}
 
 set ::clock_tree_built 1
 read_constraints
@@ -50,66 +105,8 @@ proc arrival {pin} {
 }
 
 # LEAF SLEW
-# A leaf net whose sinks are spread (collar flops along a memory's pin edge)
-# gets one buffer for each group of its sinks that fits in a square of
-# leaf_group_um, placed at the group's centre.
-proc clock_pin_slew {pin} {
-  return [get_property [get_pins $pin] slew_max_rise]
-}
-
-proc sink_groups {sinks size} {
-  # sinks: {pin x y}, sorted by x then y; greedy boxes of at most size
-  set groups {}
-  foreach sink [lsort -real -index 1 $sinks] {
-    lassign $sink pin x y
-    set placed 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i] pins x0 y0 x1 y1
-      set nx0 [expr {min($x0, $x)}]
-      set ny0 [expr {min($y0, $y)}]
-      set nx1 [expr {max($x1, $x)}]
-      set ny1 [expr {max($y1, $y)}]
-      if {$nx1 - $nx0 <= $size && $ny1 - $ny0 <= $size} {
-        lset groups $i [list [concat $pins [list $pin]] $nx0 $ny0 $nx1 $ny1]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend groups [list [list $pin] $x $y $x $y]
-    }
-  }
-  return $groups
-}
-
-set leaf_nets {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm CLK]
-  set pin [$inst getName]/CLK
-  if {[clock_pin_slew $pin] <= $leaf_slew_limit_ps} continue
-  dict lappend leaf_nets [[$iterm getNet] getName] $pin
-}
-set leaf_buffers 0
-dict for {net_name sinks} $leaf_nets {
-  set net [$block findNet $net_name]
-  # every flop sink of the net takes part, not only the slow ones
-  set all {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    lappend all [list [$inst getName]/CLK [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  }
-  foreach group [sink_groups $all $leaf_group_um] {
-    lassign $group pins x0 y0 x1 y1
-    insert_buffer -buffer_cell $leaf_buffer -load_pins [pins_of $pins] \
-      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] -buffer_name leaf_buffer_[incr leaf_buffers]
-  }
-}
-puts [format "CTS leaf slew: %d nets over %.0f ps, %d buffers" [dict size $leaf_nets] $leaf_slew_limit_ps $leaf_buffers]
+lassign [split_slow_leaves $leaf_slew_limit_ps $leaf_group_um $leaf_buffer leaf_buffer_] leaf_nets leaf_buffers
+puts [format "CTS leaf slew: %d nets over %.0f ps, %d buffers" $leaf_nets $leaf_slew_limit_ps $leaf_buffers]
 estimate_parasitics -placement
 
 # TAPS
@@ -173,8 +170,7 @@ proc branch_mean {pins} {
 # LATE BRANCHES
 # A gated branch whose flops come late on the mean of the ungated flops gets
 # its gate fed from an earlier tap of the ungated tree, through a buffer of
-# its own beside the gate. The delay rounds below then bring it back to the
-# mean.
+# its own at the tap that drives the wire to the gate.
 proc clock_tap_for {taps latest x y} {
   set best ""
   set best_distance inf
@@ -198,11 +194,21 @@ proc clock_tap_for {taps latest x y} {
   return $best
 }
 
-set target [branch_mean [dict get $branch_sinks clk]]
+proc branch_means {branch_sinks} {
+  set means {}
+  dict for {branch pins} $branch_sinks {
+    if {$branch eq "ring_clk"} continue
+    dict set means $branch [branch_mean $pins]
+  }
+  return $means
+}
+
+set means [branch_means $branch_sinks]
+set reference [dict get $means clk]
 set advanced 0
-dict for {branch pins} $branch_sinks {
-  if {$branch in {clk ring_clk}} continue
-  set late [expr {[branch_mean $pins] - $target}]
+dict for {branch mean} $means {
+  if {$branch eq "clk"} continue
+  set late [expr {$mean - $reference}]
   if {$late < $branch_advance_min_ps} continue
   set gate [$block findInst $branch]
   set gate_clock [$gate findITerm CLK]
@@ -212,14 +218,14 @@ dict for {branch pins} $branch_sinks {
   set gy [expr {$gy / double($dbu)}]
   set tap [clock_tap_for $taps $latest $gx $gy]
   set buffer [odb::dbInst_create $block [$db findMaster $branch_buffer] branch_advance_$advanced]
-  $buffer setLocation [expr {round($gx * $dbu)}] [expr {round($gy * $dbu)}]
+  $buffer setLocation [expr {round([lindex $tap 2] * $dbu)}] [expr {round([lindex $tap 3] * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [lindex $tap 0]
   set feed [odb::dbNet_create $block branch_advance_net_$advanced]
   [$buffer findITerm Y] connect $feed
   $gate_clock disconnect
   $gate_clock connect $feed
-  puts [format "CTS late branch %s: %.1f ps after the mean, gate fed from %s" $branch $late [lindex $tap 1]]
+  puts [format "CTS late branch %s: %.1f ps after the ungated mean, gate fed from %s" $branch $late [lindex $tap 1]]
   incr advanced
 }
 if {$advanced} {
@@ -228,31 +234,58 @@ if {$advanced} {
 }
 
 # BRANCH BALANCE
-# The builder balances the gated branches only roughly (their means spread
-# over 90 ps). Each ICG whose flops are early on the mean of the ungated flops
-# gets delay buffers at its clock pin, one a round.
+# Every branch is brought to the latest branch mean by delay buffers at its
+# own root: the gate's clock pin for a gated branch, and for the ungated
+# registers each leaf net, so that their spread narrows too. The first round
+# inserts the whole estimated delay, the later ones correct by one buffer.
+proc ungated_leaves {pins} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach pin $pins {
+    dict lappend leaves [[[$block findITerm $pin] getNet] getName] $pin
+  }
+  return $leaves
+}
+
+set means [branch_means $branch_sinks]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set branch_delays 0
 for {set round 0} {$round < $branch_delay_rounds} {incr round} {
-  set target [branch_mean [dict get $branch_sinks clk]]
   set added 0
-  dict for {branch pins} $branch_sinks {
-    if {$branch in {clk ring_clk}} continue
-    if {[branch_mean $pins] > $target - $branch_delay_step_ps / 2.0} continue
+  set roots {}
+  dict for {branch mean} $means {
+    if {$branch eq "clk"} continue
     set gate [$block findInst $branch]
-    lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell $branch_delay_buffer -load_pins [get_pins $branch/CLK] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name branch_delay_${round}_[incr branch_delays]
-    incr added
+    dict set roots $branch [list [get_pins $branch/CLK] $mean [$gate getLocation]]
+  }
+  dict for {net pins} [ungated_leaves [dict get $branch_sinks clk]] {
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    dict set roots $net [list [pins_of $pins] [branch_mean $pins] [$driver getLocation]]
+  }
+  dict for {root entry} $roots {
+    lassign $entry loads mean location
+    set early [expr {$target - $mean}]
+    if {$early < $branch_delay_step_ps / 2.0} continue
+    set count [expr {$round ? 1 : max(1, int($early / $branch_delay_step_ps + 0.5))}]
+    set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    for {set i 0} {$i < $count} {incr i} {
+      incr branch_delays
+      insert_buffer -buffer_cell $branch_delay_buffer -load_pins $loads -location $location \
+        -buffer_name branch_delay_$branch_delays -net_name branch_delay_net_$branch_delays
+    }
+    incr added $count
   }
   puts [format "CTS balance round %d: target %.1f ps, %d buffers" $round $target $added]
   if {!$added} break
   estimate_parasitics -placement
+  set means [branch_means $branch_sinks]
 }
 
 # MACRO TAPS
-# Each memory gets a buffer of its own at its clock pin, fed from the nearest
-# net of the ungated clk tree that is early enough. Delay buffers are then
-# added in front of the pin until it leads the mean arrival at the registers
-# that launch its inputs by macro_clock_lead_ps.
+# Each memory gets a buffer of its own, placed at the nearest net of the
+# ungated clk tree that is early enough, which drives the wire to the pin.
+# Delay buffers are then added in front of the pin until it leads the mean
+# arrival at the registers that launch its inputs by macro_clock_lead_ps.
 
 set macros {}
 set index 0
@@ -297,7 +330,7 @@ foreach iterm $macro_clock_pins {
   }
 
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] macro_clock_buffer_$index]
-  $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $buffer setLocation [expr {round([lindex $best 2] * $dbu)}] [expr {round([lindex $best 3] * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [lindex $best 0]
   set branch [odb::dbNet_create $block macro_clock_$index]
@@ -376,6 +409,7 @@ for {set round 0} {$round < $macro_retap_rounds} {incr round} {
     if {[[lindex $tap 0] getName] eq $tap_net} continue
     $buffer_input disconnect
     $buffer_input connect [lindex $tap 0]
+    [$buffer_input getInst] setLocation [expr {round([lindex $tap 2] * $dbu)}] [expr {round([lindex $tap 3] * $dbu)}]
     remove_unloaded $feed
     puts [format "CTS retap %s: %.1f ps late, branch %.1f ps, now from %s" $name \
       [expr {$clock - ($launch_mean - $macro_clock_lead_ps)}] $branch [lindex $tap 1]]
@@ -387,16 +421,22 @@ for {set round 0} {$round < $macro_retap_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
-# Each delay buffer adds about 15 ps at the slow corner.
+# Delay buffers in front of each memory's clock pin bring its lead back to
+# macro_clock_lead_ps. The first round inserts the estimated delay rounded
+# down (a buffer next to the pin adds 13 to 46 ps), the later ones add one.
 for {set round 0} {$round < $macro_delay_rounds} {incr round} {
   set added 0
   foreach entry $macros {
     lassign $entry name launch_mean pin_x pin_y index
-    set lead [expr {$launch_mean - [arrival $name/clk]}]
-    if {$lead < $macro_clock_lead_ps + $macro_delay_step_ps / 2.0} continue
-    insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins $name/clk] \
-      -location [list $pin_x $pin_y] -buffer_name macro_clock_delay_${index}_$round
-    incr added
+    set excess [expr {$launch_mean - [arrival $name/clk] - $macro_clock_lead_ps}]
+    if {$excess < $macro_delay_step_ps / 2.0} continue
+    set count [expr {$round ? 1 : max(1, int($excess / $macro_delay_step_ps))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins $name/clk] \
+        -location [list $pin_x $pin_y] -buffer_name macro_clock_delay_${index}_${round}_$i \
+        -net_name macro_clock_delay_net_${index}_${round}_$i
+    }
+    incr added $count
   }
   puts "CTS delay round $round: $added buffers"
   if {!$added} break
@@ -428,6 +468,20 @@ proc clock_root_net {net} {
   }
 }
 
+# Clock pins of the clk flops on port paths, scan ports included
+proc port_register_clock_pins {} {
+  set regs {}
+  set inputs [get_ports {in_valid in_eol in_eot in_data[*] out_ready scan_in[*]}]
+  set outputs [get_ports {in_ready out_valid out_eol out_eot out_data[*] bist_done bist_fail scan_out[*]}]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[regexp {^(.*)/(D|SI)$} [get_full_name $pin] -> reg]} { dict set regs $reg/CLK 1 }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[regexp {^(.*)/CLK$} [get_full_name $pin] -> reg]} { dict set regs $reg/CLK 1 }
+  }
+  return [dict keys $regs]
+}
+
 proc write_tree_report {name macro_rows} {
   global block
   set latencies {}
@@ -439,6 +493,10 @@ proc write_tree_report {name macro_rows} {
     set value [arrival [$inst getName]/CLK]
     dict lappend latencies $clock $value
     dict lappend latencies "$clock [expr {$gated ? "gated" : "ungated"}]" $value
+  }
+  foreach pin [port_register_clock_pins] {
+    set clock [lindex [clock_root_net [[$block findITerm [string map {[ \\[ ] \\]} $pin]] getNet]] 0]
+    dict lappend latencies "$clock ports" [arrival $pin]
   }
   set handle [open [report_file $name] w]
   puts $handle [format "%-16s %7s %9s %9s %9s %9s" group sinks min_ps mean_ps max_ps skew_ps]
@@ -470,7 +528,7 @@ report_clock_latency -digits 1
 # Slow and fast corners together, setup first, then hold with a margin.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
+repair_timing -setup -setup_margin $cts_setup_margin_ps -max_passes $repair_passes -skip_last_gasp
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]

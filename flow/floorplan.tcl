@@ -20,13 +20,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Die is twice as wide as tall. With the core margin m on every side,
-# (2H - 2m)(H - 2m) = A gives the die height H, rounded to whole rows.
-set core_target [expr {($cell_area + $macro_area) / $target_util}]
+# The outline is fixed at RTL freeze (doc/plan.rst, "Floorplan"). The stage
+# stops if the synthesized area moves the starting utilization by more than
+# util_tolerance from target_util.
 set m $core_margin
-set die_height [expr {(6.0 * $m + sqrt(4.0 * $m * $m + 8.0 * $core_target)) / 4.0}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width [expr {$die_aspect * $die_height}]
+set die_width $fixed_die_width
+set die_height $fixed_die_height
 set core_llx $m
 set core_lly $m
 set core_urx [expr {$die_width - $m}]
@@ -38,10 +37,13 @@ set util [expr {($cell_area + $macro_area) / $core_area}]
 
 puts [format "FLOORPLAN cell area      %10.1f um2" $cell_area]
 puts [format "FLOORPLAN macro area     %10.1f um2" $macro_area]
-puts [format "FLOORPLAN core target    %10.1f um2 at %.0f%%" $core_target [expr {100 * $target_util}]]
 puts [format "FLOORPLAN die            %.3f x %.3f um" $die_width $die_height]
 puts [format "FLOORPLAN core           %.3f x %.3f um, %.1f um2" $core_width $core_height $core_area]
 puts [format "FLOORPLAN utilization    %.2f%%" [expr {100 * $util}]]
+if {abs($util - $target_util) > $util_tolerance} {
+  error [format "utilization %.2f%% is more than %.0f points from %.0f%%" [expr {100 * $util}] \
+    [expr {100 * $util_tolerance}] [expr {100 * $target_util}]]
+}
 
 # Line buffers: b0 b1 | b2 b3 | b4, transpose: k0 k1 | k2 k3 | k4 k5 | k6 k7,
 # each pair with one pin channel, and bank 4 facing the middle gap.

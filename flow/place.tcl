@@ -24,7 +24,7 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
+repair_timing -setup -setup_margin $place_setup_margin_ps -max_passes $repair_passes -skip_last_gasp
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -27,7 +27,9 @@ set scan_pairs {
 
 # FLOORPLAN
 set target_util 0.54
-set die_aspect 2.0
+set util_tolerance 0.01
+set fixed_die_width 328.32
+set fixed_die_height 164.16
 set core_margin 4.32               ;# die edge to core, 16 rows and 80 sites
 set site_width 0.054
 set row_height 0.270
@@ -100,4 +102,7 @@ set signal_min_layer M2
 set signal_max_layer M7
 set clock_min_layer M4
 set setup_margin_ps 0
+# Placement repairs setup to this margin on placement estimates: global
+# routing took 36 to 62 ps of setup slack on the routed runs.
+set place_setup_margin_ps 50
 set repair_passes 20

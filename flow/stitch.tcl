@@ -9,7 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK DOMAINS
 # Before the tree a flop's clock net leads back to its port through ICGs only.
-proc clock_root {net} {
+proc clock_root {net {gated_name ""}} {
+  if {$gated_name ne ""} { upvar $gated_name gated }
+  set gated 0
   while {1} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -24,6 +26,7 @@ proc clock_root {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      set gated 1
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
@@ -39,13 +42,17 @@ proc centre {inst} {
 }
 
 set flops {}
+set ungated {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  set domain [clock_root [[$inst findITerm CLK] getNet] gated]
   if {$domain ni {clk ring_clk}} {
     error "[$inst getName] is clocked from $domain"
   }
   dict set flops [$inst getName] [list $inst $domain]
+  if {!$gated && $domain eq "clk"} {
+    dict set ungated [$inst getName] 1
+  }
 }
 
 # SYNCHRONIZER PAIRS
@@ -147,6 +154,41 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [concat $ring_members [list LOCKUP] $members]
   }
   lappend chains $members
+}
+
+# CHAIN ENDS
+# The last flop of a chain drives scan_out, so it counts among the port
+# flops whose clock latency sign-off holds to the mean. Each chain ends on
+# the flop of the ungated clk tree among its members that lies nearest its
+# scan_out pin, rather than on whatever gated branch the snake reaches last.
+# A chain without such a flop ends on its member nearest the pin.
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chains $chain]
+  lassign [pin_centre [$block findBTerm "scan_out\[$chain\]"]] px py
+  set best ""
+  foreach pass {ungated any} {
+    set best_distance inf
+    foreach name $members {
+      if {$name eq "LOCKUP" || [dict exists $paired $name]} continue
+      if {$pass eq "ungated" && ![dict exists $ungated $name]} continue
+      if {[lindex [dict get $flops $name] 1] ne "clk"} continue
+      lassign [centre [lindex [dict get $flops $name] 0]] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} break
+  }
+  set index [lsearch -exact $members $best]
+  lset chains $chain [concat [lreplace $members $index $index] [list $best]]
+  puts [format "SCAN chain %d ends on %s (%s), %.1f um from scan_out" $chain $best \
+    [expr {[dict exists $ungated $best] ? "ungated" : "gated"}] [expr {$best_distance / double($dbu)}]]
 }
 
 # STITCH

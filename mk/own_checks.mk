@@ -19,10 +19,12 @@ SLVT_DESIGN ?= $(FINAL_DB)
 SRAM_SDC ?= constraints/sva_func.sdc
 SPEF ?=
 CLOCK_SLEW_SDCS ?= $(wildcard constraints/*.sdc)
+TREE_SDC ?= constraints/sva_func.sdc constraints/sva_scan.sdc
+TREE_SPEF ?= $(or $(SPEF),$(wildcard $(OWN_FLOW)/final.spef))
 
 # TARGETS
 OWN_TARGETS := own-checks own-scan own-scan-negative own-reset own-reset-negative own-slvt own-slvt-negative \
-	own-sram own-sram-negative own-clock-slew
+	own-sram own-sram-negative own-clock-slew own-tree own-tree-negative
 .PHONY: $(OWN_TARGETS)
 
 # A check piped into tee must still fail the target.
@@ -30,7 +32,7 @@ $(OWN_TARGETS): SHELL := bash
 $(OWN_TARGETS): .SHELLFLAGS := -eo pipefail -c
 
 own-checks: own-scan own-scan-negative own-reset own-reset-negative own-slvt own-slvt-negative \
-	own-sram own-sram-negative own-clock-slew
+	own-sram own-sram-negative own-clock-slew own-tree own-tree-negative
 
 # Before routing there is no final.v, so the netlist is written from the database.
 $(OWN_BUILD)/netlist_from_db.v: $(FINAL_DB)
@@ -100,3 +102,24 @@ own-clock-slew:
 	@mkdir -p $(OWN_BUILD)
 	CHECK_SDCS="$(CLOCK_SLEW_SDCS)" CHECK_DESIGN=$(FINAL_DB) CHECK_SDC=$(SRAM_SDC) CHECK_SPEF=$(SPEF) \
 	  $(OWN_OPENROAD) scripts/check_clock_slew.tcl 2>&1 | tee $(OWN_BUILD)/own_clock_slew.log
+
+# CLOCK TREE
+# One session for each corner, with that corner's Liberty alone. FF still
+# runs when SS fails.
+own-tree:
+	@mkdir -p $(OWN_BUILD)
+	status=0; \
+	for corner in SS FF; do \
+	  CHECK_DESIGN=$(FINAL_DB) CHECK_SDC="$(TREE_SDC)" CHECK_SPEF=$(TREE_SPEF) CHECK_CORNER=$$corner \
+	    $(OWN_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(OWN_BUILD)/own_tree_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The BIST select flop behind 16 extra buffers must become the latest clk register.
+own-tree-negative:
+	@mkdir -p $(OWN_BUILD)
+	$(OWN_PYTHON) scripts/make_bad_inputs.py tree $(FINAL_DB) $(OWN_BUILD)/bad_tree.tcl
+	$(OWN_OPENROAD) $(OWN_BUILD)/bad_tree.tcl > $(OWN_BUILD)/bad_tree.log
+	! CHECK_DESIGN=$(OWN_BUILD)/bad_tree.odb CHECK_SDC="$(TREE_SDC)" CHECK_SPEF=$(TREE_SPEF) CHECK_CORNER=SS \
+	  $(OWN_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(OWN_BUILD)/own_tree_negative.log
+	grep -qE '^FAIL clk register insertion max [0-9.]+ ps at u_bist\.select_q[^ ]*/CLK,' $(OWN_BUILD)/own_tree_negative.log

@@ -258,6 +258,19 @@ def case_framing(rng):
     return stream_case(configs, beats, output)
 
 
+def case_scan():
+    # Its own generator, so that adding the case leaves the others as they are
+    rng = random.Random(0x5CA7)
+    g, a, b, wmax = ROUNDING_CARRY
+    config = model.make_config(32, 8, 1, wmax, 0x8000, bypass_azimuth=True)
+    lines = random_frame(rng, 32, 8, 1)
+    for line in lines:
+        for k in (5, 13, 21, 29):
+            line[k - 1], line[k], line[k + 1] = a, g, b
+    beats = frame_beats(lines)
+    return stream_case([config], beats, run(beats, [config]))
+
+
 # SOLVER VECTORS
 
 def random_operands(rng):
@@ -295,6 +308,11 @@ DIRECTED_LANES = [
 ]
 DIRECTED_WMAX = (0x0000, 0x0001, 0x8000, 0xFFFF)
 
+# g, a, b and wmax whose rounding, in the adder of the Q component, carries
+# from bits 7 and 8 through bits 9 to 18 into bit 19. The weight is clamped
+# to wmax, so the vector holds at every P.
+ROUNDING_CARRY = ((0, 3678), (0, -10500), (0, -10499), 0x0CDB)
+
 
 def solver_vector(g, a, b, wmax, pass_bits, P):
     y = [model.solve(g[lane], a[lane], b[lane], wmax, P, bool(pass_bits >> lane & 1))
@@ -316,6 +334,10 @@ def solver_vectors(rng, P, count):
             g, a, b = zip(lane, other)
             vectors.append(solver_vector(g, a, b, wmax, 0, P))
         vectors.append(solver_vector(g, a, b, 0xFFFF, index % 3 + 1, P))
+    *carry_lane, carry_wmax = ROUNDING_CARRY
+    for lanes in ((carry_lane, DIRECTED_LANES[0]), (DIRECTED_LANES[0], carry_lane)):
+        g, a, b = zip(*lanes)
+        vectors.append(solver_vector(g, a, b, carry_wmax, 0, P))
     while len(vectors) < count:
         lanes = [random_operands(rng) for _ in range(2)]
         g, a, b = zip(*lanes)
@@ -365,6 +387,7 @@ def all_cases():
         "ring": simple_case(rng, [model.make_config(32, 8, 1)]),
         "bist": simple_case(rng, [model.make_config(32, 8, 2)]),
         "framing": case_framing(rng),
+        "scan": case_scan(),
     }
     cases["solver"], cases["solver_bad"] = solver_cases()
     return cases

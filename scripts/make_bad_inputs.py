@@ -84,18 +84,53 @@ def sram(arguments):
     print(f"{arguments.output}: transpose macros derated by 3")
 
 
+TREE_DELAY = """read_db {@INPUT@}
+set block [ord::get_db_block]
+set flop [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_bist.select_q$_*}]
+if {$flop eq ""} {
+  puts "no BIST select flop in @INPUT@"
+  exit 1
+}
+set flop [$block findInst $flop]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set clock_pin [$flop findITerm CLK]
+set net [$clock_pin getNet]
+$clock_pin disconnect
+lassign [$flop getLocation] x y
+for {set i 0} {$i < @COUNT@} {incr i} {
+  set buffer [odb::dbInst_create $block $master tree_negative_buffer_$i]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block tree_negative_net_$i]
+  [$buffer findITerm Y] connect $net
+}
+$clock_pin connect $net
+write_db [file rootname [info script]].odb
+puts "[$flop getName]/CLK behind @COUNT@ BUFx2 buffers"
+"""
+
+
+def tree(arguments):
+    # The BIST select flop's clock pin goes behind 16 BUFx2, about 370 ps at SS.
+    # The buffers overlap the flop and their nets have no parasitics.
+    with open(arguments.output, "w") as handle:
+        handle.write(TREE_DELAY.replace("@INPUT@", arguments.input).replace("@COUNT@", "16"))
+    print(f"{arguments.output}: writes {os.path.splitext(arguments.output)[0]}.odb when run in openroad")
+
+
 def escape(net):
     return "\\" + net + " " if re.search(r"[^\w]", net) else net
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("scan", "reset", "slvt", "sram"))
+    parser.add_argument("kind", choices=("scan", "reset", "slvt", "sram", "tree"))
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--chains")
     arguments = parser.parse_args()
-    {"scan": scan_enable, "reset": reset, "slvt": slvt, "sram": sram}[arguments.kind](arguments)
+    {"scan": scan_enable, "reset": reset, "slvt": slvt, "sram": sram, "tree": tree}[arguments.kind](arguments)
 
 
 if __name__ == "__main__":

@@ -79,3 +79,19 @@ max = 0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 6000
+
+# Outline fixed at RTL freeze: 2:1 rectangle at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 53890
+max = 53905
+
+[[goal]]
+figure = "die_width_um"
+min = 328.30
+max = 328.34
+
+[[goal]]
+figure = "die_height_um"
+min = 164.14
+max = 164.18

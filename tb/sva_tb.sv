@@ -1613,6 +1613,40 @@ module sva_tb;
     sink_wait(20_000, what);
   endtask
 
+  // MACRO CONTENTS
+  localparam int MACROS = 18;
+
+  logic [63:0] saved_digest [string];
+
+  task automatic read_contents(string what);
+    contents_request++;
+    repeat (3) @(negedge clk);
+    if (contents_answer.num() != MACROS)
+      fail($sformatf("%s: %0d macro models answered, expected %0d", what, contents_answer.num(), MACROS));
+    foreach (contents_answer[path])
+      if (contents_answer[path] != contents_request) fail($sformatf("%s: %s did not answer", what, path));
+  endtask
+
+  // March C- ends with w0 and r0, so a passing run leaves every word zero
+  task automatic check_march_contents(string what);
+    read_contents(what);
+    foreach (contents_nonzero[path])
+      if (contents_nonzero[path] != 0)
+        fail($sformatf("%s: %s holds %0d words other than zero", what, path, contents_nonzero[path]));
+  endtask
+
+  task automatic save_contents(string what);
+    read_contents(what);
+    saved_digest = contents_digest;
+  endtask
+
+  task automatic compare_contents(string what);
+    read_contents(what);
+    foreach (saved_digest[path])
+      if (!contents_digest.exists(path) || contents_digest[path] != saved_digest[path])
+        fail($sformatf("%s: the words of %s changed", what, path));
+  endtask
+
   // One BIST run while idle, with or without a stuck read bit
   task automatic bist_run_stuck(string macro_path, int bit_index, bit value, logic [17:0] map, string what,
                                 bit read_map = 1'b1);
@@ -1741,6 +1775,7 @@ module sva_tb;
     ring_expect(REG_FAIL_MAP_1, 8'hFF, 8'h00, "FAIL_MAP_1 after a pass");
     ring_expect(REG_FAIL_MAP_2, 8'hFF, 8'h00, "FAIL_MAP_2 after a pass");
     ring_expect(REG_ERRORS, 8'hFF, 8'h00, "ERRORS after a pass");
+    check_march_contents("after a pass");
     for (int count = 0; count < 2000 && !in_ready; count++) @(negedge clk);
     if (!in_ready) fail("in_ready low after BIST");
 
@@ -1819,6 +1854,87 @@ module sva_tb;
     check_frames(3, "after BIST");
   endtask
 
+  // SCAN TEST MODE
+  localparam int SCAN_SHIFT_CYCLES = 800;   // longest chain of the stitched netlist is 786 flops
+  localparam int SCAN_PATTERNS     = 3;
+
+  // The scan case's frame with the set that the core holds, or after a commit
+  task automatic scan_frame(bit exact, string what);
+    bit committed;
+    apply_config(frame_config[0], committed);
+    reset_stream();
+    sink_arm(1'b0, frame_beats(0), exact ? frame_beats(0) : 0, expected_count, 0, 1, exact);
+    config_ready = 1;
+    @(negedge clk);
+    source_run(SOURCE_INPUT, input_count, 0, 1);
+    sink_wait(20_000, what);
+  endtask
+
+  task automatic test_scan();
+    longint start;
+
+    load_case("scan");
+    init_engine();
+
+    // Functional frame with the rounding carry in range lane 1
+    run_case(1'b0, 50_000);
+    final_checks(1, 0, 1);
+
+    // March C- in functional mode, then line data in the macros
+    bist_run('0, "BIST before test mode", 1'b1, start);
+    check_march_contents("after March C- before test mode");
+    scan_frame(1'b1, "frame before test mode");
+    save_contents("before test mode");
+
+    // Shift and capture. At RTL the chains are not stitched, so shift only
+    // opens every clock gate. On a netlist it scrambles both domains, hence
+    // the resets that follow, and the ring and sink rest meanwhile.
+    ring_check_on = 1'b0;
+    sink_live     = 1'b0;
+    sink_ignore   = 1'b1;
+    @(negedge clk);
+    test_mode         = 1'b1;
+    test_mode_watch   = 1'b1;
+    test_mode_enables = 0;
+    for (int pattern = 0; pattern < SCAN_PATTERNS; pattern++) begin
+      scan_en = 1'b1;
+      repeat (SCAN_SHIFT_CYCLES) begin
+        scan_in = 16'($urandom);
+        @(negedge clk);
+      end
+      scan_en = 1'b0;
+      @(negedge clk);
+    end
+    scan_in = '0;
+    both_reset_pulse(6, 1'b0, 3);
+    sink_ignore = 1'b0;
+    sink_live   = 1'b1;
+    ring_settle(20);
+
+    // Every BIST read in test mode returns the bypass, which holds the
+    // background with the address, we and ce of the read folded in, so
+    // every collar fails.
+    bist_run(18'h3FFFF, "BIST in test mode", 1'b1, start);
+
+    // A frame in test mode keeps its beats and flags, and its data comes
+    // from the bypass registers instead of the lines in the macros
+    scan_frame(1'b0, "frame in test mode");
+    if (sink_checksum == case_checksum)
+      fail("frame in test mode: the output equals the functional output, so the macros were read");
+
+    @(negedge clk);
+    test_mode       = 1'b0;
+    test_mode_watch = 1'b0;
+    if (test_mode_enables != 0)
+      fail($sformatf("a macro had ce high on %0d edges in test mode", test_mode_enables));
+    compare_contents("after test mode");
+
+    // Functional again, with no reset after test mode
+    scan_frame(1'b1, "frame after test mode");
+    bist_run('0, "BIST after test mode", 1'b1, start);
+    check_march_contents("after March C- after test mode");
+  endtask
+
   // WATCHDOG AND MAIN
   initial begin
     longint limit_ns = 400_000;
@@ -1844,6 +1960,7 @@ module sva_tb;
       "ring":        test_ring();
       "bist":        test_bist();
       "framing":     test_plain("framing", 1'b1);
+      "scan":        test_scan();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_test();

@@ -17,6 +17,16 @@ package sva_tb_pkg;
     return stuck_enable && contains(path, stuck_instance);
   endfunction
 
+  // MACRO CONTENTS AND TEST MODE WATCH
+  // The bench raises contents_request, and every macro model answers on its
+  // next clock edge with a digest of its words, keyed by its %m path.
+  int unsigned contents_request = 0;
+  int unsigned contents_answer  [string];
+  int unsigned contents_nonzero [string];   // words other than zero
+  logic [63:0] contents_digest  [string];
+  bit          test_mode_watch   = 1'b0;    // set by the bench while test_mode is high
+  int unsigned test_mode_enables = 0;       // macro edges with ce high under the watch
+
   // REGISTER MAP
   localparam byte unsigned REG_ID          = 8'h00;
   localparam byte unsigned REG_CTRL        = 8'h01;
@@ -98,6 +108,10 @@ package sva_tb_pkg;
     state = state ^ (state >> 7);
     state = state ^ (state << 17);
     return state;
+  endfunction
+
+  function automatic logic [63:0] digest_word(logic [63:0] digest, logic [127:0] word);
+    return xorshift(digest ^ word[63:0] ^ 64'h1) ^ word[127:64];
   endfunction
 
 endpackage

@@ -32,4 +32,25 @@ module fakeram_256x128 (
     rd_out <= word;
   end
 
+  // Contents digest and the test mode watch
+  int unsigned answered = 0;
+  logic [63:0] digest;
+  int unsigned nonzero;
+
+  always @(posedge clk) begin
+    if (sva_tb_pkg::test_mode_watch && ce_in) sva_tb_pkg::test_mode_enables++;
+    if (answered != sva_tb_pkg::contents_request) begin
+      digest  = '0;
+      nonzero = 0;
+      for (int address = 0; address < 256; address++) begin
+        digest = sva_tb_pkg::digest_word(digest, 128'(mem[address]));
+        if (mem[address] != '0) nonzero++;
+      end
+      sva_tb_pkg::contents_digest[path]  = digest;
+      sva_tb_pkg::contents_nonzero[path] = nonzero;
+      sva_tb_pkg::contents_answer[path]  = sva_tb_pkg::contents_request;
+      answered = sva_tb_pkg::contents_request;
+    end
+  end
+
 endmodule

@@ -1,0 +1,394 @@
+=============================
+SVA engine: integration notes
+=============================
+
+``sva`` is delivered as one flat hardened ASAP7 block, 328.32 x 164.16 um,
+with 18 SRAM macros inside. It takes the stream from the frame-buffer
+fabric's hardened port on its south edge and returns tiles to it there, and
+it is configured as one node of the payload's register ring. Everything else
+enters on the north edge. The block uses M1 to M7 for signals and carries
+its supply on an M8 and M9 mesh with pins on M9.
+
+The block is not signed off yet (see "Limits and open items"). Figures below
+come from run 2 of ``runs/backend_eco.rst``, the flow of commit b97aa8f built
+from a clean checkout and recorded in ``runs/signoff.csv``, unless another
+run is named. Figures through the memories rest on their typical-only
+Liberty view and are estimates.
+
+Pins
+====
+
+Every signal pin is on M5, 0.024 um wide and 0.400 um deep at the die edge,
+at a pitch of 0.960 um. Positions are pin centres in um from the die's
+lower-left corner, as ``flow/floorplan.tcl`` places them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Pins, west to east
+     - x of first and last pin
+   * - fabric input
+     - south
+     - ``in_valid``, ``in_ready``, ``in_eol``, ``in_eot``, ``in_data[0]`` to
+       ``in_data[63]``
+     - 99.324 to 163.644
+   * - fabric output
+     - south
+     - ``out_data[63]`` to ``out_data[0]``, ``out_eot``, ``out_eol``,
+       ``out_ready``, ``out_valid``
+     - 164.604 to 228.924
+   * - scan in
+     - north
+     - ``scan_in[0]`` to ``scan_in[15]``
+     - 47.916 to 62.316
+   * - ring
+     - north
+     - ``ring_in_valid``, ``ring_in_frame``, ``ring_in_data[7]`` to
+       ``ring_in_data[0]``, ``ring_clk``, ``ring_rst_n``, ``ring_out_valid``,
+       ``ring_out_frame``, ``ring_out_data[7]`` to ``ring_out_data[0]``
+     - 120.108 to 140.268
+   * - core and test
+     - north
+     - ``test_mode``, ``scan_en``, ``clk``, ``rst_n``, ``bist_done``,
+       ``bist_fail``
+     - 169.740 to 174.540
+   * - scan out
+     - north
+     - ``scan_out[0]`` to ``scan_out[15]``
+     - 231.900 to 246.300
+
+The 136 south pins follow the fabric port's own pin order, pin for pin, so
+the port connects straight across without crossing wires.
+``scripts/check_floorplan.tcl`` checks that order on ``final.odb``. The
+ports' functions and protocols are in the interface document
+(``doc/interface.rst``), and the ring registers in ``doc/ring_map.rst``.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Loads
+   * - ``clk``
+     - 889 ps (1.125 GHz)
+     - the payload's core clock, which also clocks the fabric port
+     - 12,284 flops, 18 memories
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - the payload's register ring clock, shared with the other ring nodes
+     - 282 flops (the ring node and the synchronizers on its side), the scan
+       lockup latch
+
+The two clocks are asynchronous to each other in ``func`` and ``mbist``.
+Every crossing between them is a two-flop synchronizer or a bus held still
+under a four-phase handshake, so the chip needs no relation between them. In
+``shift`` the tester drives both pins with one 10 ns waveform, and the two
+must rise together, because ``sva_shift.sdc`` times the scan path from the
+``ring_clk`` flops into the ``clk`` flops with the two clocks in phase.
+
+The block has its own clock trees (``BUFx12`` under a ``BUFx16f`` root).
+The port flops of ``clk`` see their clock 418.5 to 453.9 ps after the
+``clk`` pin at SS (mean 431.8 ps, the flow's extraction in run 2), and
+sign-off holds them within 5% of the period of their mean (38.9 ps at SS in
+run 2). The flop counts are those of ``scripts/check_floorplan.tcl`` and
+``flow/stitch.tcl`` on the second routed run (``runs/backend_signoff.rst``),
+whose databases run 2 reuses up to the route.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Entered by
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 889 ps, ``ring_clk`` 10 ns
+     - both resets, then the configuration and CTRL.ENABLE written on the
+       ring, and a write of 1 to COMMIT
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``
+     - CTRL.ENABLE cleared with a commit, STATUS.IDLE read back as 1, then a
+       write of 1 to BIST_CTRL. The block returns to ``func`` by itself when
+       ``bist_done`` rises
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns from the tester, in phase
+     - the two pins set with the clocks stopped or at 10 ns
+
+In ``func`` the engine takes beats once it holds a configuration with ENABLE
+set. STATUS.CONFIGURED and STATUS.ENABLED show that, and ``in_ready`` rises.
+``mbist`` differs from ``func`` only in the BIST select register
+(``u_bist.select_q``), which a BIST start sets and which clears as
+``bist_done`` rises.
+Streams stay idle in ``mbist``, with ``in_ready`` low. ``test_mode`` and
+``scan_en`` must be held at 0 outside scan test. Every mode SDC holds both
+constant, and the flow bounds their fan-out to 5 ns, half the shift period.
+They must therefore change only with the clocks stopped or at 10 ns, never
+with ``clk`` at speed.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Minimum low time
+     - After release
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles, with ``clk`` running
+     - ``in_ready`` low for about 85 ``clk`` cycles (up to about 140 while a
+       ring reset is still in progress) until the core holds a copy of the
+       committed configuration
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles (40 ns), with ``ring_clk`` running
+     - staging and committed registers at their defaults, STATUS.RING_RESET
+       set, the node drops beats until the next ``ring_in_frame``
+
+Both pins are active low and asynchronous at the pin. Each is taken through
+a two-flop synchronizer in its own domain, and every flop has a synchronous
+reset or none, so the clock must run during reset. At power-up both resets
+are asserted together, and the order of release is free. The core then holds
+the default set, with ENABLE clear, so ``in_ready`` stays low until a commit
+with ENABLE set. A core reset loses the output of any frame in flight, so the
+fabric port must discard a partial frame it holds when the engine's core is
+reset. The host that drives the resets arranges this.
+
+Power
+=====
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal (ASAP7 TT).
+The slow corner is 0.63 V at 100 C and the fast corner 0.77 V at 0 C. The
+supply pins are the M9 stripes of the mesh, which run over the whole die
+height, and the M8 stripes reach the east and west die edges. The chip grid
+connects on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Centres (um), k = 0 to 15
+   * - M9, ``VSS``
+     - vertical
+     - 1.6
+     - 20
+     - x = 6.32 + 20 k
+   * - M9, ``VDD``
+     - vertical
+     - 1.6
+     - 20
+     - x = 8.42 + 20 k
+   * - M8, ``VSS``
+     - horizontal
+     - 1.6
+     - 10
+     - y = 6.32 + 10 k
+   * - M8, ``VDD``
+     - horizontal
+     - 1.6
+     - 10
+     - y = 8.42 + 10 k
+
+``flow/settings.tcl`` sets the mesh as width 1.6 um, spacing 0.5 um and
+offset 2.0 um from the core edge (4.32 um inside the die) on both layers,
+with a pitch of 10 um on M8 and 20 um on M9. Under the mesh, M7 straps (0.544
+um every 10.8 um) join the M6 straps to M8, and M5 and M6 straps (5.4 um
+pitch) feed the M1 and M2 rails and the memories' M4 supply bars.
+
+Sign-off's ``power`` check gives 167.79 mW at TT in run 2 (estimate). It
+times ``func`` mode on the extracted parasitics with ``clk`` at 889 ps and
+takes its activity from the bench's ``test=workload`` run (N = 2, a 1,024 x
+1,024 frame between two short frames, the sink always ready). The memories'
+share rests on the typical-only fakeram model. In the sign-off report of
+the second routed run (``runs/backend_signoff.rst``, 167.61 mW in all) the
+memories took 101.4 mW, the clock network 21.5 mW and leakage 2.4 mW. The
+static drop is 0.94% of the supply (estimate, run 2), computed with 2.0 mW
+added on each 256x64 and 3.0 mW on each 256x128 macro.
+
+Views
+=====
+
+``make views`` builds the hand-off views into ``build/views/`` from the
+flow's final database. The LEF and the three Liberty files are also
+committed under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``sva.gds``
+     - the layout. The memories are empty cells (``fakeram_256x64``,
+       ``fakeram_256x128``), because the kit gives them no layout
+   * - ``sva.v``
+     - the final netlist, with the scan chains stitched
+   * - ``sva_scan_chains`` description
+     - each chain with its ports, length and flop order
+   * - ``sva.lef``
+     - the abstract: pins, obstructions on M1 to M7, supply pins on M9
+   * - ``sva_ss.lib``, ``sva_tt.lib``, ``sva_ff.lib``
+     - timing models of the ports at each corner
+   * - ``sva_ss.spef``, ``sva_tt.spef``, ``sva_ff.spef``
+     - parasitics. ASAP7 has one set of extraction rules, so the three come
+       from the same extraction
+   * - mode SDCs
+     - the constraints that sign-off reads for ``func``, ``mbist`` and
+       ``shift``
+
+Timing budgets
+==============
+
+The budgets count from the clock edge as it reaches the block's registers
+(their mean arrival), not from the clock pin. Every minimum delay is 0, and
+uncertainty is 27 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - ``in_*``, ``out_*`` (fabric)
+     - ``clk``
+     - 355 ps
+     - 400 ps
+   * - ``ring_*``
+     - ``ring_clk``
+     - 5 ns
+     - 5 ns
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``bist_done``, ``bist_fail``
+     - ``clk``
+     - 444.5 ps (half the period)
+     - 444.5 ps
+   * - every port in ``shift``
+     - ``clk`` or ``ring_clk``
+     - 5 ns
+     - 5 ns
+
+So a fabric input may reach its pin up to 355 ps after the edge at the
+block's registers, and the fabric has 400 ps from an output pin to its own
+capture, setup included. ``scan_en`` and ``test_mode`` are constants in
+every mode SDC (see "Modes"), and ``scan_in`` reaches SI pins only and is
+bounded to 5 ns in ``func`` and ``mbist`` too. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and every port carries 4 fF. The signal slew limit is
+320 ps.
+
+The Liberty models are written on the routed parasitics with these budgets
+and with no driving cell on ``clk`` and ``ring_clk``. Their arcs therefore
+start at an ideal edge on the clock pin and include the block's own clock
+insertion, and the chip's clock driver and its slew are left to chip timing.
+Arcs through the memories are estimates.
+
+Scan
+====
+
+Every flop is an ``SDFH`` scan flop, and the 16 chains each run from
+``scan_in[i]`` to ``scan_out[i]`` through a ``BUFx2`` at each end. In test
+mode the memories are disabled and the logic reads a bypass register in each
+collar in their place, so the memory contents are left to MBIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - ``scan_out``
+   * - 1, 3, 6, 9, 11, 14
+     - 786
+     - equal to ``scan_in`` (even count)
+   * - 0, 2, 4, 5, 7, 8, 10, 12, 13, 15
+     - 785
+     - ``scan_in`` inverted (odd count)
+
+Each flop stores its SI value and passes it on inverted from QN, so the flop
+in position k of a chain (counting flops only) holds ``scan_in`` XOR (k mod
+2). Chain 6 begins with the 282 ``ring_clk`` flops, then passes through the
+lockup latch ``scan_lockup_latch`` (``DLLx1``, transparent while ``ring_clk``
+is low, not inverting) into its ``clk`` flops. A full load takes 786 shifts,
+7.86 us at 10 ns. The lengths are those of the second routed run, which run
+2 reuses, and the ``sva_scan_chains`` description is the reference for the
+order. Our shift simulation (``scripts/scan_flush.py``) passed through all
+16 chains of run 2's ``final.v``.
+
+MBIST
+=====
+
+March C- runs on all 18 macros at once and takes 2,613 ``clk`` cycles from
+the ring's data beat of the BIST_CTRL write to the rise of ``bist_done``
+(sign-off's bench, run 2). The host runs it in five steps:
+
+1. Clear CTRL.ENABLE, write COMMIT, and read STATUS until IDLE is 1.
+2. Write 1 to BIST_CTRL.
+3. Wait for ``bist_done``, or for BIST_STATUS.DONE on the ring.
+4. Read ``bist_fail`` or BIST_STATUS.FAIL, and then FAIL_MAP_0, FAIL_MAP_1
+   and FAIL_MAP_2 in that order.
+5. Set CTRL.ENABLE again with a commit.
+
+A start while a frame is in flight is refused and sets ERRORS.BIST_REFUSED.
+``bist_done`` and ``bist_fail`` hold until the next accepted start or core
+reset. Each fail map bit, with its macro instance, function and place, is
+listed in ``doc/ring_map.rst``.
+
+Limits and open items
+=====================
+
+The items below stand as of run 2 (commit b97aa8f), ``signoff/pending`` and
+the README's "Known weaknesses".
+
+- Hold at FF is open, at -1.7 ps on 1 endpoint in ``func`` and ``mbist`` and
+  -1.8 ps on 2 endpoints in ``shift`` (collar bypass flops into SI), so
+  sign-off reads SIGNOFF FAIL. Setup, clocks, slew, IR drop, DRC and LVS
+  pass.
+- The memories have a typical Liberty view only. Every timing, power and
+  drop figure through them is an estimate, and the block's Liberty inherits
+  that.
+- The memories have no layout in ``sva.gds``, and LVS traces metal to cell
+  pins only, because ASAP7 has no device deck. ASAP7 has no antenna rules
+  either.
+- No mode SDC times scan capture (``test_mode`` 1, ``scan_en`` 0), so the
+  capture paths, including the collar bypass registers' outputs, have not
+  been timed in that state.
+- No bench run uses ``test_mode`` or ``scan_en``. The collar bypass is
+  exercised only by the scan shift simulation.
+- Three mutants of the sign-off draw survive the bench (27 of 30 caught,
+  20 of 20 in control logic). Two change no port value by our reading of the
+  RTL, and the third (a carry term of the range lane's rounding adder stuck
+  at 0) has not been analysed to the end.
+- The ECO stage routes the whole block again (about 40 minutes), and its
+  hold repair times its new nets on placement estimates, which lost 11.8 ps
+  at FF in run 2. A 20 ps hold margin (run 3, commit c722c44) left
+  ``shift`` at -38.5 ps at FF and was taken back. A failed ECO stage falls
+  back to the routed database, and ``reports/9_eco.rpt`` then reads
+  ``eco_applied 0``, which must be checked before views are handed over.
+- The memory clock leads fall short of the planned 40 ps, and the ECO stage
+  sizes the memory clock buffers to balance read and write slack.
+- The leaf split of the clock tree stage (``flow/cts.tcl``) repeats the code
+  of ``flow/clock_leaf.tcl``, which the ECO stage uses.
+- The block holds 74,020 cells with the macros, against the plan's estimate
+  of about 48,000. The locked limits judge the size against 96,000.
+- The views are built by ``make views`` from the final database. The
+  committed LEF and Liberty will be written again from the signed-off
+  database.

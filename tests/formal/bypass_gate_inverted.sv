@@ -1,0 +1,16 @@
+module sva_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Mutant 13 of the sign-off draw: the test enable inverted at the cell's SE pin
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (~test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -79,16 +79,36 @@ parasitics, an error of the flow's extraction that the second routed run
 
 ## Known weaknesses
 
-- Three mutants of the sign-off draw survive the bench (27 of 30 caught, 1
-  proved equivalent; 20 of 20 in control logic). Two change no port value by
-  our reading of the RTL: an inverted test enable of a collar's bypass clock
-  gate only clocks a register that is read in test mode alone, and an inverted
-  BIST background register in one collar inverts both the written and the
-  expected data. The third, a carry term of the range lane's rounding adder
-  stuck at 0, has not been analysed to the end.
-- No bench run uses `test_mode` or `scan_en`; the collar bypass is exercised
-  only by the scan shift script, and the two lines that drive it are the only
-  RTL lines the bench leaves uncovered.
+- One mutant of the sign-off draw survives the bench (29 of 30 caught, 1
+  proved equivalent, 20 of 20 in control logic, in sign-off `mutants` with
+  the `test=scan` run). It inverts the test enable at the SE pin of the
+  bypass clock gate in line-buffer collar 2, so the bypass register is also
+  clocked while `test_mode` is low. The read data then differs only in the
+  first cycle after `test_mode` rises. The interface document makes
+  `test_mode` a static pin and the specification does not say what the
+  bypass holds when test mode is entered, so no bench check can tell the
+  two apart. `tests/formal/run.sh` proves the mutant collar equal to the
+  original at `rdata` and `fail` while `test_mode` keeps its first value,
+  and finds the counterexample when `test_mode` may change. In the proof a
+  one-word memory stands in for the macro. `make ci` runs the script
+  (`make formal`).
+  The other two former survivors are caught. March C- must leave every macro
+  word at zero in `test=bist` and `test=scan`, which the inverted background
+  register of line-buffer collar 6 breaks with 256 words of ones. The `scan`
+  case carries a range triplet whose rounding needs the carry that the
+  stuck term of range lane 1 drops (`ROUNDING_CARRY` in
+  `model/make_cases.py`, also among the solver vectors).
+- `test=scan` drives `test_mode` and `scan_en` at RTL: shift and capture,
+  BIST in test mode (every collar fails, because each read returns the
+  bypass with the read's address and `ce` folded in), a frame in test mode,
+  and a check that no macro is enabled and no word changes in test mode. The
+  chains are stitched only in the layout, so at RTL the shift just opens the
+  clock gates, and the chains themselves are exercised only by the scan
+  shift script. The data of the frame in test mode is checked only to differ
+  from the functional output, because the bypass follows the units' write
+  registers cycle by cycle, which the specification does not fix. The whole
+  sign-off, whose `gatesim` runs it on both netlists, has not been run since
+  `test=scan` was added.
 - Figures through the macros rest on their typical-only Liberty view and are
   estimates.
 - The ECO stage (`flow/eco.tcl`) routes the whole block again (about 40
