@@ -26,7 +26,7 @@ proc clock_root {net {gated_name ""}} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      set gated 1
+      if {$gated eq 0} { set gated [$inst getName] }
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
@@ -43,6 +43,7 @@ proc centre {inst} {
 
 set flops {}
 set ungated {}
+set branch_of {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set domain [clock_root [[$inst findITerm CLK] getNet] gated]
@@ -50,7 +51,8 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is clocked from $domain"
   }
   dict set flops [$inst getName] [list $inst $domain]
-  if {!$gated && $domain eq "clk"} {
+  dict set branch_of [$inst getName] [expr {$gated eq 0 ? $domain : $gated}]
+  if {$gated eq 0 && $domain eq "clk"} {
     dict set ungated [$inst getName] 1
   }
 }
@@ -78,32 +80,40 @@ dict for {prefix stages} $pairs {
   if {[lindex [dict get $flops $second] 1] ne $domain} {
     error "synchronizer $prefix has stages in two domains"
   }
-  lappend units [list {*}[centre [lindex [dict get $flops $first] 0]] $domain [list $first $second]]
+  lappend units [list {*}[centre [lindex [dict get $flops $first] 0]] $domain [list $first $second] \
+    [dict get $branch_of $first]]
   dict set paired $first 1
   dict set paired $second 1
 }
 dict for {name entry} $flops {
   if {[dict exists $paired $name]} continue
   lassign $entry inst domain
-  lappend units [list {*}[centre $inst] $domain [list $name]]
+  lappend units [list {*}[centre $inst] $domain [list $name] [dict get $branch_of $name]]
 }
 puts "SCAN [dict size $flops] flops, [dict size $pairs] synchronizer pairs"
 
 # ORDER
 # Columns of scan_column_width run west to east, and the order snakes up one
-# column and down the next. Contiguous runs of that order become the chains.
+# column and down the next. Each column is cut into segments of
+# scan_segment_height, and inside a segment the flops of one clock branch
+# follow each other. Contiguous runs of that order become the chains. A
+# chain that steps between branches at every flop needed a hold buffer on
+# 3,414 of its SI pins at the tree stage.
 proc snake_key {unit} {
-  global scan_column_width dbu
-  lassign $unit x y
+  global scan_column_width scan_segment_height dbu
+  lassign $unit x y domain names branch
   set column [expr {int($x / ($scan_column_width * $dbu))}]
+  set segment [expr {int($y / ($scan_segment_height * $dbu))}]
   set along [expr {$column % 2 ? -$y : $y}]
-  return [list $column $along]
+  return [list $column [expr {$column % 2 ? -$segment : $segment}] $branch $along]
 }
 proc snake_order {units} {
   set keyed [lmap unit $units {list {*}[snake_key $unit] $unit}]
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
-  return [lmap entry $keyed {lindex $entry 2}]
+  return [lmap entry $keyed {lindex $entry 4}]
 }
 
 set core_units {}
