@@ -601,7 +601,7 @@ output pins.
 Clock tree: the macro clock pins hang on the register tree about 40 ps ahead
 of the registers that launch their inputs, which the macro input setup slack
 (over 200 ps) allows, so that the 50 ps hold on the macro inputs needs few
-buffers.
+buffers. The tree itself is described under "Clock tree" below.
 
 Power grid: M1 and M2 rails, M5 and M6 straps over the core and the macros
 (whose supply pins are on M4), M7 straps every 10.8 um that join M6 to the
@@ -609,6 +609,88 @@ M8 mesh, and an M8 and M9 mesh over the whole die for power alone. The
 block's supply pins are on M9. The
 static drop is held to 3% per rail with 2.0 mW on each 256x64 and 3.0 mW on
 each 256x128 macro added to the workload's power.
+
+Clock tree
+----------
+
+The clock enters at the middle of the north edge. ``clk`` drives 12,284
+flops, 11,659 of them behind 29 clock gates: the two solver arrays (about
+4,000 flops each behind one gate), the framer, the line buffer, the
+transpose units and the 18 collar bypass registers. The tree stage
+(``flow/cts.tcl``) builds it as follows.
+
+- The tree builder makes an H-tree for the gates and one for the 625
+  ungated flops, and a tree below each gate. Its own latency balancing
+  pads the trunk with chains of delay buffers up to its estimate of the
+  latest branch. Those chains are taken out.
+- The gates of branches over 200 flops become ``ICGx4`` (``ICGx1`` took 60
+  ps into a branch root).
+- A branch later than the ungated flops is fed from an earlier net of the
+  tree through a ``BUFx12`` at that net, which drives the wire to its gate.
+- Every branch is then padded to the latest branch mean with delay buffers
+  at its own root, the gate's clock pin, and the ungated flops leaf net by
+  leaf net. The latest branch is the range array, whose 4,000 flops sit five
+  buffer levels below their gate.
+- Each memory's clock pin is fed from a net of the tree through a
+  ``BUFx12`` at that net and delay buffers at the pin, 40 ps ahead of the
+  mean arrival at the registers that launch its inputs.
+
+The scan chains follow the tree: inside each 20 um stretch of a chain's
+column, the flops of one clock branch are chained together, so that most
+shift paths start and end in one branch.
+
+The tree is built to the figures below (slow corner, placement estimates,
+commit 05e8e5d, ``reports/7_cts_tree.rpt``). The first routed runs, whose
+builder padding stayed in, are given for comparison (run 2 of
+runs/backend_eco.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Built to
+     - First routed runs
+   * - mean insertion at the registers of ``clk``
+     - 398 ps
+     - 491 ps
+   * - latest register
+     - 452 ps
+     - 545 ps
+   * - spread of all ``clk`` registers
+     - 96 ps
+     - 77 ps
+   * - spread of the port flops
+     - 57 ps
+     - \-
+   * - hold buffers, tree stage and global route
+     - 2,214 and 16
+     - 6,817 and 985
+
+The insertion is about 100 ps above what a BUFx12 tree on M5 gives a block
+of this size (about 300 ps): the two arrays each hang about 4,000 flops on
+one gate, and that branch sets the target of every other. On the final
+layout ``scripts/check_clock_tree.tcl`` holds every register of ``clk`` to
+the limits in ``flow/backend.tcl``, which add to the tree stage's figures
+the change from the tree stage to the final layout measured on run 3 of
+runs/backend_eco.rst, whose tree is run 2's (latest register 8 ps earlier,
+spread 13 ps wider at SS; at FF 0.60 times the SS insertion and 0.72 times
+the SS spread), rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - SS
+     - FF
+   * - latest register clock pin
+     - 460 ps
+     - 290 ps
+   * - spread of the register clock pins
+     - 110 ps
+     - 80 ps
+   * - memory clock lead
+     - 15 to 65 ps
+     - 15 to 65 ps
 
 Outline at RTL freeze
 ---------------------

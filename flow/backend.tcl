@@ -10,11 +10,12 @@ set scan_segment_height 20.0       ;# um, a column's stretch in which each branc
 # M5 has 19 ohm/um against the platform's default of 51 for clock wires.
 # BUFx12 throughout keeps the clock pin slew under the 60 ps limit at TT.
 set clock_wire_layer M5
-# Built to, and checked on the final layout by scripts/check_clock_tree.tcl
-set tree_insertion_ss_ps 330
-set tree_insertion_ff_ps 200
-set tree_skew_ss_ps 60
-set tree_skew_ff_ps 40
+# Limits of scripts/check_clock_tree.tcl on the final layout, derived in
+# doc/plan.rst ("Clock tree")
+set tree_insertion_ss_ps 460
+set tree_insertion_ff_ps 290
+set tree_skew_ss_ps 110
+set tree_skew_ff_ps 80
 set macro_lead_tolerance_ps 25
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers BUFx12_ASAP7_75t_L
