@@ -144,17 +144,24 @@ $(B)/final.gds: $(B)/9_eco.odb flow/stream.py
 $(B)/9_eco.stamp: FORCE
 	$(call stamp,flow/eco.tcl flow/eco_keep.tcl flow/clock_leaf.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC) ECO=$(ECO))
 
-# ECO=0 skips the repair and keeps the routed database as final.*. Without
-# it, a failed ECO stage does the same, so that the flow still reaches the
-# GDS and sign-off; the log and reports/9_eco.rpt say so.
+# ECO=0 skips the repair and keeps the routed database as final.*. An ECO
+# stage that ends with violations left writes its last pass as final.* and
+# a FAIL line in reports/9_eco.rpt, and the flow goes on to the GDS and
+# sign-off, which report the misses. An ECO stage that stops before that
+# keeps the routed database instead; the log and reports/9_eco.rpt say so.
 ECO ?= 1
 
 $(B)/9_eco.odb: $(B)/8_route.odb $(B)/9_eco.stamp
+	@rm -f $(B)/final.odb $(B)/reports/9_eco.rpt
 	@if [ "$(ECO)" = 0 ]; then \
 	  ECO_KEEP_REASON="skipped by ECO=0" $(OPENROAD) flow/eco_keep.tcl 2>&1 | tee $(B)/logs/9_eco_keep.log; \
 	elif ! $(MAKE) --no-print-directory eco-run; then \
-	  echo "ECO STAGE FAILED: the routed database is kept, see $(B)/logs/9_eco.log"; \
-	  ECO_KEEP_REASON="the ECO stage failed, see logs/9_eco.log" $(OPENROAD) flow/eco_keep.tcl 2>&1 | tee $(B)/logs/9_eco_keep.log; \
+	  if [ -f $(B)/final.odb ] && grep -q '^FAIL .* violations left' $(B)/reports/9_eco.rpt; then \
+	    echo "ECO STAGE FAILED: $$(grep '^FAIL' $(B)/reports/9_eco.rpt); final.* is its last pass"; \
+	  else \
+	    echo "ECO STAGE FAILED: the routed database is kept, see $(B)/logs/9_eco.log"; \
+	    ECO_KEEP_REASON="the ECO stage failed, see logs/9_eco.log" $(OPENROAD) flow/eco_keep.tcl 2>&1 | tee $(B)/logs/9_eco_keep.log; \
+	  fi; \
 	fi
 
 eco-run:

@@ -52,7 +52,7 @@ set large_gate_master ICGx4_ASAP7_75t_R
 set large_branch_sinks 200
 set hold_buffer_percent 20
 set eco_slew_margin_pct 25
-set port_skew_window_pct 2.5     ;# half of sign-off's 5% of the period
+set port_skew_window_pct 4.0     ;# of sign-off's 5%: the ECO acts only on flops near the limit
 set port_skew_rounds 8
 set eco_cap_margin_pct 10
 

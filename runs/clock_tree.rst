@@ -1,0 +1,141 @@
+Clock tree rebuilt at the branch roots
+======================================
+
+The clean-checkout runs of runs/backend_eco.rst closed setup but left hold
+at FF a few ps short, and their tree carried most of the block's extra
+cells. These runs rebuilt the tree stage and judged each change at the tree
+stage and at global route, in ``build/flow`` (8 threads), before any
+detailed routing. Figures are the flow's own, at placement estimates (tree
+stage) or global-route parasitics, slow corner unless marked.
+
+Diagnosis
+---------
+
+In the baseline tree (run 2, commit b97aa8f) every register path began with
+a chain of delay buffers. The builder's log shows where they came from::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 29 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 625 sinks.
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 38 delay buffers
+
+The builder treats the 29 clock gates as macro sinks on a tree of their own,
+estimates the latency below each, and pads the trunk ahead of the ungated
+registers (nine ``BUFx16f`` in series before ``clkbuf_regs_0_clk``) and
+ahead of most branches up to the latest one. The flow's own branch balance
+then added ``BUFx2`` at the gates again. Traced from the port (a probe of
+``7_cts.odb``): the range array's gate saw its clock at 237 ps behind two
+balance buffers, the ungated registers' root at 283 ps behind nine delay
+buffers, and every register ended at 467 to 545 ps. With 5% OCV on the
+part of that path that launch and capture do not share, hold repair then
+needed 6,817 buffers at the tree stage and 985 at global route.
+
+A count of the tree stage's hold buffers by what they drive (a probe on
+the first rebuilt tree) gave 3,414 on scan-in pins, 760 into logic, 326 on
+data pins and 6 on memory addresses: the chains, ordered by place alone,
+stepped between clock branches at almost every flop.
+
+Changes
+-------
+
+1. Hold delay cells freed (``HB1xp67`` to ``HB4xp67``, barred by the
+   ``*xp*`` pattern) from the tree stage on; placement repairs setup to 50
+   ps and the tree stage to 40 ps.
+2. ``-no_insertion_delay`` tried and dropped: the gates became leaves of
+   the register tree six levels down, and the latest branch came 254 ps
+   after the ungated registers (mean 446 ps, spread 126 ps).
+3. The builder's delay chains removed after the tree is built, gates of
+   branches over 200 flops sized to ``ICGx4``, late branches fed from an
+   earlier net through a ``BUFx12`` at that net, every branch padded at
+   its own root (the ungated registers leaf by leaf), memory clock buffers
+   at their tap.
+4. Scan order by branch inside 20 um stretches of each column
+   (``flow/stitch.tcl``), and each chain ends on an ungated flop near its
+   ``scan_out`` pin.
+5. A correction of the memory clock leads at global route was tried and
+   taken out: delay buffers inserted there stopped the legalizer (SIGFPE in
+   ``dpl::Opendp::pointOffMacro``), and buffers added or bypassed by hand
+   left the parasitics out of step (``[ERROR EST-0104] inconsistent
+   parasitics state``). Global route now reports the leads only.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline (run 2)
+     - Change 1
+     - Changes 1, 3
+     - Changes 1, 3, 4 (commit 05e8e5d)
+   * - tree stage: mean / latest register of ``clk``
+     - 491 / 545 ps
+     - 480 / 538 ps
+     - 401 / 452 ps
+     - 399 / 452 ps
+   * - tree stage: spread of ``clk`` registers
+     - 77 ps
+     - 90 ps
+     - 96 ps
+     - 96 ps
+   * - tree stage: hold buffers
+     - 6,817
+     - 3,934
+     - 3,924
+     - 2,214
+   * - tree stage: cells
+     - 78,684
+     - 75,811
+     - 75,991
+     - 74,281
+   * - tree stage: setup WNS / hold WNS at FF
+     - -25.6 / -0.1 ps
+     - +0.3 / -0.7 ps
+     - +18.2 / -6.7 ps
+     - +28.6 / -6.5 ps
+   * - global route before repair: setup WNS (TNS)
+     - -61.8 (-2,136) ps
+     - \-
+     - -63.5 (-451) ps
+     - -13.0 (-38) ps
+   * - global route before repair: hold WNS (TNS) at FF
+     - -36.6 (-2,333) ps
+     - \-
+     - -28.5 (-568) ps
+     - -35.3 (-705) ps
+   * - global route after repair: setup WNS (TNS)
+     - -34.1 (-153) ps
+     - \-
+     - -69.8 (-218) ps
+     - -6.1 (-38) ps
+   * - global route after repair: hold WNS (TNS) at FF
+     - -18.5 (-145) ps
+     - \-
+     - -4.8 (-52) ps
+     - -7.2 (-12) ps
+   * - global route: hold buffers
+     - 985
+     - \-
+     - \-
+     - 16
+
+The column "Changes 1, 3" is the run with the memory buffers at their tap
+and the tree stage's setup margin of 40 ps. Global route had no overflow in
+any of them.
+
+Open
+----
+
+- Insertion stays near 400 ps against the 300 ps that a BUFx12 tree on M5
+  gives a block of this size. The range array's branch, five buffer levels
+  below its gate, is the latest, and every other branch is padded to it.
+- The spread of all registers is wider than the baseline's (96 against 77
+  ps), from the spread inside the gated branches that the builder leaves
+  (the line buffer's branch runs from 407 to 460 ps).
+- Memory clock leads at global route run from -18 to +66 ps against the
+  planned 40 ps: the tree stage sets them on placement estimates, and the
+  correction at global route could not be made (change 5). The ECO stage
+  still sizes the memory clock drivers on extracted parasitics.
+- Detailed routing, the ECO stage and sign-off of this tree are the
+  clean-checkout run recorded in runs/backend_tree.rst.
