@@ -77,10 +77,11 @@ target with no adder map, so FAx1 and HAxp5 are never used.
 Floorplan
 ---------
 
-The die is twice as wide as it is tall. With a core margin *m* of 4.32 um on
-each side and a core area *A*, the die height *H* follows from
-(2H - 2m)(H - 2m) = A, rounded to whole rows of 0.27 um. *A* is the cell area of
-the synthesized netlist plus the macro area, divided by 0.54.
+The die is 328.32 x 164.16 um, fixed at RTL freeze (``fixed_die_width`` and
+``fixed_die_height`` in ``flow/settings.tcl``), with a core margin of 4.32 um
+on each side. The figures come from the synthesized area by the rule in the
+plan (doc/plan.rst, "Outline at RTL freeze"). The stage stops when the
+utilization that it measures lies more than one point from 54%.
 
 The macro area is 10 x 16.72 x 42.00 + 8 x 16.72 x 84.00 = 18,258 um2. The macro
 row needs 5 x 16.72 + 2 x 9 = 101.6 um for the line buffers and
@@ -155,8 +156,12 @@ which needs no tie cells.
 ``flow/stitch.tcl`` builds the 16 chains on the placed design. The flops are
 ordered along a snake that runs up one 10 um column of the core and down the
 next, from west to east, and the order is cut into 16 runs of equal length.
-The flops are found by tracing each clock pin back through the clock gates to
-its port:
+Each column is cut into 20 um stretches, and inside a stretch the flops of
+one clock branch (the nearest clock gate above them, or none) follow each
+other. Ordered by place alone, the chains stepped between branches at almost
+every flop, and 3,414 scan-in pins needed a hold buffer at the tree stage
+(1,405 with the branch order). The flops are found by tracing each clock pin
+back through the clock gates to its port:
 
 - The 282 ``ring_clk`` flops head the chain whose stripe holds their centroid
   (chain 6). A lockup latch (``scan_lockup_latch``, DLLx1, transparent low on
@@ -168,6 +173,11 @@ its port:
 - Every chain starts at a ``BUFx2`` from ``scan_in[i]`` and ends at a
   ``BUFx2`` that drives ``scan_out[i]``. The RTL's tie cell on ``scan_out[i]``
   is removed.
+- The last flop of a chain drives ``scan_out`` and so counts among the port
+  flops whose clock latency sign-off holds to their mean. Each chain ends on
+  the flop of the ungated ``clk`` tree among its members that lies nearest
+  its ``scan_out`` pin (one chain has none and ends on its member nearest
+  the pin).
 
 Every SDFH stores its SI value and passes it on inverted from QN, so the
 chains invert. The flop in position *k* of a chain (counting flops only)
@@ -232,6 +242,7 @@ Placement
 
 Placement is timed at the slow corner only (SS Liberty, LVT and RVT, with the
 typical-only memory views), with the scan flops and the clock gate in place.
+Setup is repaired to a margin of 50 ps, which global routing takes back.
 It reads ``sva_flow.sdc``, which has the functional clocks and budgets but no
 case analysis. With ``scan_en`` held at 0, ``repair_design`` leaves the scan
 enable net unbuffered (``runs/skeleton_place.rst``). Left free, it gets its
@@ -251,45 +262,66 @@ instead of the platform's 51 ohm/um, and the tree uses ``BUFx12`` under a
 ``BUFx16f`` root. We keep the builder's own sink clustering. Clusters of 20
 flops within 40 um gave 313 ps of skew on ``clk`` against 117 ps.
 
-After the builder, in this order, all at the slow corner on placement
-estimates:
+The builder puts the 29 clock gates on an H-tree of their own and the 625
+ungated flops on another, builds a tree below each gate, and then pads the
+trunk with chains of ``BUFx16f`` delay buffers up to its estimate of the
+latest branch (CTS-0033, 38 buffers). After the builder, in this order, all
+at the slow corner on placement estimates:
 
-1. Leaf slew. Every leaf net with a flop clock pin over 45 ps of slew gets a
+1. Trunk padding. The builder's ``delaybuf_*`` chains are taken out.
+   ``-no_insertion_delay`` would avoid them, but it made the gates leaves of
+   the register tree, six levels down (runs/clock_tree.rst).
+2. Large branches. The gate of every branch over 200 flops becomes
+   ``ICGx4`` (``ICGx1`` took 60 ps into the branch's root buffer).
+3. Leaf slew. Every leaf net with a flop clock pin over 45 ps of slew gets a
    ``BUFx4`` for each group of its flops that fits in a 16 um square, at the
-   group's centre. The first routed run read up to 225 ps at TT on collar
-   flops strung along a memory's pin edge, against sign-off's 60 ps.
-2. Late branches. A gated branch whose flops come more than 12 ps after the
-   mean of the ungated flops has its ICG fed, through a ``BUFx4`` of its own,
-   from the nearest net of the ungated tree that is early enough by the
-   branch's own delay.
-3. Branch balance. ``BUFx2`` (RVT) delay buffers go at the clock pin of each
-   ICG whose branch is early on the ungated flops, one a round, until every
-   branch is within 7.5 ps of that target or later.
-4. Memory taps. The 18 memory clock pins are taken off ``clk`` before the
+   group's centre (``flow/clock_leaf.tcl``, which the ECO stage uses too).
+   The first routed run read up to 225 ps at TT on collar flops strung along
+   a memory's pin edge, against sign-off's 60 ps.
+4. Late branches. A gated branch whose flops come more than 12 ps after the
+   mean of the ungated flops has its gate fed from the nearest net of the
+   ungated tree that is early enough by the branch's lateness, through a
+   ``BUFx12`` placed at that net, which drives the wire to the gate.
+5. Branch balance. The latest branch mean is the target. Every other branch
+   gets ``BUFx2`` (RVT) delay buffers at its root: the gate's clock pin, or,
+   for the ungated flops, each leaf net, which also narrows their spread.
+   The first round inserts the whole estimated delay at 30 ps a buffer, the
+   later rounds one buffer where a branch is still more than 15 ps early.
+6. Memory taps. The 18 memory clock pins are taken off ``clk`` before the
    tree is built, so that the builder does not give them a tree of their
-   own. Afterwards every memory gets a ``BUFx4`` at its clock pin, fed from
-   the nearest net of the ungated tree that arrives at least 150 ps before
-   the memory's target (the first run measured about 160 ps from tap to
-   pin). The target is the mean clock arrival at the registers that launch
-   the memory's inputs, less 40 ps. A memory that still trails its target is
-   moved, up to three times, to a tap earlier by the branch delay just
-   measured, and the wire is repaired again. ``BUFx2`` delay buffers are then
-   added in front of the pin, one a round, while the memory is more than
-   7.5 ps ahead of its target. The lead costs the memory inputs 40 ps of
-   setup slack and gives their 50 ps hold requirement that much.
+   own. Afterwards every memory gets a ``BUFx12`` placed at the nearest net
+   of the ungated tree that arrives at least 130 ps before the memory's
+   target, and that buffer drives the wire to the pin. The target is the
+   mean clock arrival at the registers that launch the memory's inputs, less
+   40 ps. A memory that still trails its target is moved, up to three times,
+   to a tap earlier by the branch delay just measured. ``BUFx2`` delay
+   buffers then go in front of the pin: the estimated delay at 35 ps a
+   buffer, rounded down, and then one a round while the memory is more than
+   17.5 ps ahead of its target (a buffer next to the pin adds 13 to 46 ps).
+   The lead costs the memory inputs 40 ps of setup slack and gives their 50
+   ps hold requirement that much.
+
+The figures the tree is built to, and the limits that
+``scripts/check_clock_tree.tcl`` holds the final layout to, are in the plan
+(doc/plan.rst, "Clock tree").
 
 After the tree the stage sets ``::clock_tree_built``, reads the SDCs again,
 so that the port budgets count from the mean arrival, and propagates the
-clocks. It then runs ``repair_design``, ``repair_timing -setup`` and
-``repair_timing -hold`` with a hold margin of 10 ps, and detailed placement.
+clocks. It then runs ``repair_design``, ``repair_timing -setup`` with a
+margin of 40 ps (global routing took 36 to 75 ps of setup slack on the
+routed runs) and ``repair_timing -hold`` with a margin of 10 ps, and
+detailed placement. From this stage on, hold repair may use the kit's hold
+delay cells ``HB1xp67`` to ``HB4xp67``, which the flow's ``*xp*`` don't-use
+pattern bars before it.
 ``reports/7_cts_tree.rpt`` gives the latency of every group of flops and each
 memory's lead, and ``reports/7_cts.rpt`` the slack at each corner.
 
 Placement estimates misjudge the latency of whole branches: on the first
 routed run the fabric output flops, behind one ICG, were 22 ps after the
 fabric input flops by the estimate and 100 ps after them by extraction. The
-flops on port paths are therefore balanced once more in the ECO stage, on
-extracted parasitics.
+ECO stage therefore checks the flops on port paths once more on extracted
+parasitics, and moves a branch only where its flops lie more than 4% of the
+period from the mean (sign-off allows 5%).
 
 Routing
 -------
@@ -299,7 +331,10 @@ and clocks on M4 to M7. M1 is used for pin access only, as the platform
 does, and M8 and M9 carry the supply mesh alone. Global routing runs with
 the platform's layer adjustment of 0.25 and stops the stage on any overflow,
 before detailed routing. The stage writes a timing report at that point, so
-that congestion and slack can be judged there. It then repairs design, setup
+that congestion and slack can be judged there, with the worst setup paths
+and each memory's clock lead on global-route parasitics. The leads are only
+reported: delay buffers added there by hand left the timer's parasitics out
+of step (EST-0104), and ``insert_buffer`` stopped in the legalizer. It then repairs design, setup
 and hold once more on global-route parasitics, legalizes, routes the changed
 nets again and writes ``8_global_route.odb`` with the guides.
 

@@ -20,12 +20,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 # Sign-off's SPEF for each corner when ECO_SPEF_SLOW and ECO_SPEF_FAST name
-# them, otherwise the route stage's extraction. Extracting here would drop
-# the router's patches from the database (on the first try the router then
-# met 2,069,615 markers in its first pass and crashed).
-proc read_eco_spef {} {
+# them, otherwise the route stage's extraction, and after each pass of the
+# loop below the stage's own.
+proc read_eco_spef {{spef ""}} {
   global build_dir
-  if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+  if {$spef ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  } elseif {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
   } else {
@@ -34,6 +37,7 @@ proc read_eco_spef {} {
     }
   }
 }
+file delete -force [report_file 9_eco.rpt]
 read_eco_spef
 write_timing_report 9_eco_before.rpt
 
@@ -50,13 +54,30 @@ proc violations {} {
   return $count
 }
 
-# Every cell's place and master before any change: new and changed cells are
-# legalized and their nets routed again below. The fill goes first, and the
-# incremental global route tracks every later edit.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Each cell's place, master and nets, taken before every pass. Cells that
+# differ are legalized and their nets routed again. The first record, with
+# the route stage's fill, serves to explain the router's stops.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
 }
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [cell_state $inst]
+  }
+  return $states
+}
+
+set routed_states [cell_states]
+set before $routed_states
 remove_fillers
 global_route -start_incremental
 
@@ -111,9 +132,6 @@ proc port_arrivals {regs} {
   return $arrivals
 }
 
-# Nets whose loads changed without a cell moving; their wires go too.
-set rewired_nets {}
-
 # The clock pin of the nearest ICG above a flop, or of the leaf buffer when
 # the flop is ungated
 proc branch_clock_pin {reg} {
@@ -137,7 +155,7 @@ proc branch_clock_pin {reg} {
 # Moves a clock input pin to the nearest net above it that arrives at least
 # advance_ps earlier, through a buffer of its own beside the pin.
 proc advance_clock_pin {iterm advance_ps name} {
-  global branch_buffer branch_buffer_ps rewired_nets
+  global branch_buffer branch_buffer_ps
   set block [ord::get_db_block]
   set inst [$iterm getInst]
   set old [$iterm getNet]
@@ -165,7 +183,6 @@ proc advance_clock_pin {iterm advance_ps name} {
   [$buffer findITerm Y] connect $feed
   $iterm disconnect
   $iterm connect $feed
-  dict set rewired_nets [$old getName] $old
   puts [format "ECO advanced %s by about %.1f ps from %s" $pin_name $advance_ps [$net getName]]
   return 1
 }
@@ -316,109 +333,323 @@ if {[catch {
 puts "ECO memory clock drivers looked at: $memory_resized"
 
 
-# The slow corner's parasitics go to final.spef for the SRAM path check.
-proc write_final {} {
-  global build_dir
-  write_db $build_dir/9_eco.odb
-  write_db $build_dir/final.odb
-  write_def $build_dir/final.def
-  write_verilog $build_dir/final.v
-}
-
-# REPAIR
-# The stage always repairs and routes again, even with nothing to mend: the
-# fill was removed above, and the router's markers, if any, are cleared here.
-puts "ECO violations before repair: [violations]"
-# Sign-off's extraction read slews up to 20% above this extraction's on the
-# first routed run (48 pins over 320 ps at SS where this saw none).
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
-
-# The route stage's SPEF has no wires for new and split nets (EST-0027):
-# on the clean-checkout run of commit 81ae691, repair_design put a BUFx2
-# repeater ahead of scan_out[2] whose net read no wire here, 41 ps of slew,
-# and 347 ps in sign-off (SS). Placement estimates gave it 300 ps. So
-# repair_design runs again on placement estimates for every net, with the
-# same margins, and the SPEF is then read again for the timing repair.
-estimate_parasitics -placement
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
-read_eco_spef
-
-repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-
-# Cells that are unchanged are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets whose pins moved or changed lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+# NETS TO ROUTE AGAIN
+# The nets of every cell that was added, removed, moved, resized or rewired
+# since the record, by name (some are gone).
+proc changed_nets {before} {
+  set nets {}
+  set rewired {}
+  set removed {}
+  set now [cell_states]
+  dict for {name state} $now {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach {pin net} [lindex $state 3] { dict set nets $net 1 }
+    if {[dict exists $before $name]} {
+      set old [dict get $before $name]
+      foreach {pin net} [lindex $old 3] { dict set nets $net 1 }
+      if {[lrange $old 0 2] eq [lrange $state 0 2]} { lappend rewired $name }
     }
   }
+  dict for {name state} $before {
+    if {[dict exists $now $name]} continue
+    foreach {pin net} [lindex $state 3] { dict set nets $net 1 }
+    if {[llength [lindex $state 3]]} { lappend removed $name }
+  }
+  # Cells that kept place and master but changed nets, and removed cells:
+  # their nets' wires would otherwise stay.
+  puts "ECO cells rewired in place: [llength $rewired] [lrange $rewired 0 4]"
+  puts "ECO cells removed: [llength $removed] [lrange $removed 0 4]"
+  return [dict keys $nets]
 }
-dict for {name net} $rewired_nets {
-  dict set touched $name $net
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# LEGALIZATION
+# Cells that kept their place and master are locked, so that only new and
+# resized cells move.
+proc legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lrange [dict get $before $name] 0 2] ne [lrange [cell_state $inst] 0 2]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-puts "ECO [dict size $touched] nets changed"
-global_route -end_incremental
 
+# HOLD DELAY CELLS
+# Endpoints that repair_timing leaves under the hold margin (RSZ-0064) get a
+# delay cell right at their D or SI pin, the smallest that meets the margin
+# and keeps setup at the pin. The HB cells are barred by the flow's dont-use
+# list (*xp*) and are freed only for this. insert_buffer crashes unless it is
+# given both the cell and the net name.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_delay_limit 20
+set hold_delay_index 0
 
-# Every signal net then loses its wires, and the router routes the whole
-# block on the global route's guides (the incremental route's for the
-# changed nets, the route stage's for the rest). A detailed route that kept
-# the unchanged nets' wires stopped in its second iteration with DRT-1231
-# (a pin without access point) on the pin of an unchanged flop, on two
-# tries with different pins (runs/backend_signoff.rst); the full route of
-# these guides is the one that ended with 0 markers at the route stage.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc insert_hold_delays {} {
+  global hold_delay_cells hold_delay_limit hold_delay_index hold_margin_ps setup_margin_ps
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin_ps -sort_by_slack] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {![regexp {/(D|SI)$} $name] || [dict exists $ends $name]} continue
+    dict set ends $name [get_property $path slack]
   }
-  incr rerouted
+  set ends [lrange [lsort -real -stride 2 -index 1 $ends] 0 [expr {2 * $hold_delay_limit - 1}]]
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  set added 0
+  foreach {name start} $ends {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set buffer_name eco_hold_delay_[incr hold_delay_index]
+    insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins $pin \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set buffer [$other getInst] }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne [lindex $hold_delay_cells 0]} {
+      error "insert_buffer left no [lindex $hold_delay_cells 0] ahead of $name"
+    }
+    set buffer_name [$buffer getName]
+    set chosen ""
+    set best ""
+    set best_score -1e9
+    foreach cell $hold_delay_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      set hold [worst_slack -to $pin -path_delay min]
+      set setup [worst_slack -to $pin -path_delay max]
+      if {$hold >= $hold_margin_ps && $setup >= $setup_margin_ps} {
+        set chosen $cell
+        break
+      }
+      set score [expr {min($hold - $hold_margin_ps, $setup - $setup_margin_ps)}]
+      if {$score > $best_score} {
+        set best $cell
+        set best_score $score
+      }
+    }
+    if {$chosen eq ""} { set chosen $best }
+    $buffer swapMaster [[ord::get_db] findMaster $chosen]
+    puts [format "ECO hold delay %s at %s: %s, hold %.1f to %.1f ps, setup %.1f ps" $buffer_name $name $chosen \
+      $start [worst_slack -to $pin -path_delay min] [worst_slack -to $pin -path_delay max]]
+    incr added
+  }
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  return $added
 }
-puts "ECO $rerouted signal nets to route again"
 
-# ROUTE AND FILL
-filler_placement [concat {*}[lmap vt $vt_list {lmap cell $fill_cells {string cat $cell [vt_tag $vt]}}]]
-global_connect
-check_supplies
-check_placement -verbose -report_file_name [report_file 9_eco_check.rpt]
+# ROUTER STOPS
+# The cell of each pin that the router found no access point for, and its
+# neighbours within a micron in its own and the adjacent rows, against the
+# routed database and the pass's record.
+proc explain_access {iterm routed before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set reach [expr {$dbu}]
+  set row [expr {round($::row_height * $dbu)}]
+  set lines {}
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} continue
+    if {[$near yMax] < [$box yMin] - $row || [$near yMin] > [$box yMax] + $row} continue
+    set name [$other getName]
+    set state [cell_state $other]
+    set master [lindex $state 2]
+    if {![dict exists $routed $name]} {
+      set history new
+    } elseif {[lrange [dict get $routed $name] 0 2] ne [lrange $state 0 2]} {
+      lassign [dict get $routed $name] location orient old
+      set history "was $old at $location"
+    } else {
+      set history unchanged
+    }
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
+      append history ", changed in this pass"
+    }
+    lappend lines [format "  %s %s at %s: %s" $name $master [$other getLocation] $history]
+  }
+  return [join $lines \n]
+}
+
+# The router met DRT-1231 (a pin without an access point) on pins of
+# unchanged flops in earlier versions of this stage. Each such pin's net
+# loses its wires too and the router starts again, up to route_tries times.
+set route_tries 3
+proc route_incremental {pass routed before} {
+  global route_end_iteration route_tries
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= $route_tries} {incr try} {
+    file delete -force [report_file 9_eco_drc.rpt]
+    set status [catch {
+      tee -variable route_log [list detailed_route -output_drc [report_file 9_eco_drc.rpt] \
+        -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1]
+    } message]
+    if {!$status} { return $try }
+    set stops [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $route_log]
+    if {![llength $stops]} { error $message }
+    set nets {}
+    foreach line $stops {
+      puts "ECO pass $pass route try $try stopped: $line"
+      foreach word [split $line " "] {
+        set word [string trimright $word ".,:;"]
+        set iterm [$block findITerm $word]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        puts "ECO DRT-1231 pin $word, net [expr {$net eq "NULL" ? "none" : [$net getName]}]:"
+        puts [explain_access $iterm $routed $before]
+        if {$net ne "NULL"} { lappend nets [$net getName] }
+      }
+    }
+    if {![llength $nets]} { error "DRT-1231 on pins not found in the database: $stops" }
+    puts "ECO pass $pass: [destroy_wires $nets] nets around the stop lose their wires"
+  }
+  return 0
+}
+
+# EXTRACTION
+# Extraction drops the router's patches from the database it runs on (the
+# router met 2,069,615 markers on such a database and crashed), and the
+# next pass routes on this one. So each pass's database is extracted in a
+# session of its own, with the rules of extract_for_corners, and read here.
+set flow_dir [file normalize [file dirname [info script]]]
+proc extract_pass {pass} {
+  global build_dir flow_dir
+  set odb $build_dir/9_eco_pass$pass.odb
+  set spef $build_dir/9_eco_pass$pass.spef
+  write_db $odb
+  set script $build_dir/9_eco_extract.tcl
+  set handle [open $script w]
+  puts $handle "source $flow_dir/backend.tcl"
+  puts $handle "read_db $odb"
+  puts $handle "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules"
+  puts $handle "write_spef $spef"
+  close $handle
+  exec openroad -no_init -exit -threads $::env(THREADS) $script >& $build_dir/logs/9_eco_extract_pass$pass.log
+  if {![file exists $spef]} { error "extraction of pass $pass wrote no $spef" }
+  read_eco_spef $spef
+  file delete $odb
+  return $spef
+}
+
+# REPAIR, ROUTE AND TIME
+# Up to eco_passes passes, each on the parasitics of the one before: repair,
+# legalize, route the changed nets, extract and time. The stage always makes
+# its first pass, even with nothing to mend, since the fill was removed.
+set eco_passes 3
 set_thread_count $::env(THREADS)
-# A failure here fails the stage; make then keeps the routed database.
-detailed_route -output_drc [report_file 9_eco_drc.rpt] -droute_end_iter $route_end_iteration \
-  -drc_report_iter_step 5 -verbose 1
-set markers [expr {[file exists [report_file 9_eco_drc.rpt]] ? [llength [regexp -all -inline {violation type} [read [set handle [open [report_file 9_eco_drc.rpt]]]]]] : 0}]
-puts "ECO $markers router markers"
+set fill_masters [concat {*}[lmap vt $vt_list {lmap cell $fill_cells {string cat $cell [vt_tag $vt]}}]]
+set hold_delays 0
+set pass_lines {}
 
-global_connect
-check_supplies
-write_final
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set pass_start [clock seconds]
+  if {$pass > 1} {
+    set before [cell_states]
+    remove_fillers
+    global_route -start_incremental
+  }
+  puts "ECO pass $pass violations before repair: [violations]"
 
-extract_for_corners $build_dir/final.spef
+  # Sign-off's extraction read slews up to 20% above this extraction's on
+  # the first routed run (48 pins over 320 ps at SS where this saw none).
+  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
+
+  # The route stage's SPEF has no wires for nets that the first pass
+  # creates (EST-0027). On the clean-checkout run of commit 81ae691 a
+  # repeater ahead of scan_out[2] read 41 ps of slew here and 347 ps in
+  # sign-off (SS). The first pass therefore repairs slew again on placement
+  # estimates before the timing repair.
+  if {$pass == 1} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
+    read_eco_spef
+  }
+
+  repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+  set added [insert_hold_delays]
+  incr hold_delays $added
+  puts "ECO pass $pass: $added hold delay cells"
+
+  legalize $before
+  set nets [changed_nets $before]
+  set destroyed [destroy_wires $nets]
+  puts "ECO pass $pass: [llength $nets] nets changed, $destroyed lose their wires"
+  global_route -end_incremental
+
+  filler_placement $fill_masters
+  global_connect
+  check_supplies
+  check_placement -verbose -report_file_name [report_file 9_eco_check.rpt]
+
+  set route_start [clock seconds]
+  set tries [route_incremental $pass $routed_states $before]
+  if {!$tries} {
+    # Every signal net loses its wires, and the whole block is routed on
+    # the guides as at the route stage.
+    set all {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { lappend all [$net getName] }
+    }
+    puts "ECO pass $pass: incremental route gave up, [destroy_wires $all] nets routed again"
+    file delete -force [report_file 9_eco_drc.rpt]
+    detailed_route -output_drc [report_file 9_eco_drc.rpt] -droute_end_iter $route_end_iteration \
+      -drc_report_iter_step 5 -verbose 1
+  }
+  set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+  set markers 0
+  if {[file exists [report_file 9_eco_drc.rpt]]} {
+    set handle [open [report_file 9_eco_drc.rpt]]
+    set markers [llength [regexp -all -inline {violation type} [read $handle]]]
+    close $handle
+  }
+  global_connect
+  check_supplies
+
+  set spef [extract_pass $pass]
+  write_timing_report 9_eco_pass$pass.rpt
+  set left [violations]
+  lappend pass_lines [format "pass %d: %d nets changed, %d hold delay cells, route %.1f min (tries %d), %d router markers, %d violations left, %.1f min" \
+    $pass [llength $nets] $added $route_minutes $tries $markers $left [expr {([clock seconds] - $pass_start) / 60.0}]]
+  puts "ECO [lindex $pass_lines end]"
+  if {!$left} break
+}
+set passes [expr {min($pass, $eco_passes)}]
+
+# WRITE
+# The slow corner's parasitics go to final.spef for the SRAM path check.
+write_db $build_dir/9_eco.odb
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+file copy -force $spef $build_dir/final.spef
+
+# REPORT
 write_timing_report 9_eco.rpt
 set handle [open [report_file 9_eco.rpt] a]
 puts $handle "router_markers $markers"
@@ -431,8 +662,34 @@ if {![catch {port_arrivals [port_registers]} arrivals]} {
   puts $handle "port_flops unmeasured: $arrivals"
 }
 puts $handle "cells [llength [$block getInsts]]"
+# Added and removed against the routed database, fill left out
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $routed_states [$inst getName]] && [[$inst getMaster] getName] ni $fill_masters} { incr added }
+}
+set removed 0
+dict for {name state} $routed_states {
+  if {[lindex $state 2] ni $fill_masters && [$block findInst $name] eq "NULL"} { incr removed }
+}
+puts $handle "cells_added $added"
+puts $handle "cells_removed $removed"
+puts $handle "hold_delay_cells $hold_delays"
+puts $handle "passes $passes"
+foreach line $pass_lines {
+  puts $handle "# $line"
+}
+set left [violations]
+if {$left} {
+  puts $handle "FAIL $left setup, hold, slew or capacitance violations left after $passes passes"
+} else {
+  puts $handle "PASS no setup, hold, slew or capacitance violation after $passes passes"
+}
 close $handle
 # Markers left are sign-off's routing check to report.
 if {$markers > 0} {
   puts "ECO $markers router markers left, see [report_file 9_eco_drc.rpt]"
+}
+if {$left} {
+  puts "ECO FAIL: $left setup, hold, slew or capacitance violations left after $passes passes, see [report_file 9_eco.rpt]"
+  exit 1
 }

@@ -11,8 +11,25 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 file copy -force $build_dir/8_route.spef $build_dir/final.spef
-set handle [open [report_file 9_eco.rpt] w]
+
+# A report that the ECO stage left is moved aside, and its FAIL line, if
+# any, is repeated here.
+set failed {}
+set report [report_file 9_eco.rpt]
+if {[file exists $report]} {
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  if {[lindex $lines 0] ne "eco_applied 0"} {
+    file rename -force $report [report_file 9_eco_not_applied.rpt]
+    set failed [lsearch -all -inline -glob $lines {FAIL *}]
+  }
+}
+set handle [open $report w]
 puts $handle "eco_applied 0"
 puts $handle "reason $::env(ECO_KEEP_REASON)"
+foreach line $failed {
+  puts $handle "eco_stage $line"
+}
 close $handle
 puts "ECO NOT APPLIED ($::env(ECO_KEEP_REASON)): final.* is the routed database"
