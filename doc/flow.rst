@@ -379,41 +379,58 @@ every later edit is tracked. Then, in order:
    ``bist_done``, ``bist_fail`` and the ends of the scan chains) are
    balanced on their latency as the port budgets measure it
    (``/opt/signoff/sdc.tcl``: midway between early and late, slow corner).
-   Flops more than 2.5% of the period (22 ps) before the mean get a ``BUFx2``
-   delay buffer at their clock pins, one for each leaf net a round, for up
-   to eight rounds. Sign-off's limit is 5% of the period from the mean at
-   every corner.
+   The branch (gate, or leaf buffer when ungated) of flops more than 4% of
+   the period (35.6 ps) after the median is fed from an earlier net, and
+   flops as far before the mean, or twice as far before the latest flop,
+   get a ``BUFx2`` delay buffer at their clock pins, one for each leaf net a
+   round, for up to eight rounds. Sign-off's limit is 5% of the period from
+   the mean at every corner.
 3. Memory clock pins. Where a memory's worst read setup slack (from its
    clock pin, SS) is under 45 ps and under its worst write slack, the buffer
    at its clock pin takes the size of its family that gives the largest of
    the smaller of the two slacks, with its reads' hold at FF above the hold
-   margin. The tree's delay rounds leave a ``BUFx2`` there, which made
-   transposes 4 to 7 come 70 to 100 ps after the other memories
-   (runs/backend_eco.rst).
-4. Repair. ``repair_design`` with a 25% slew margin (sign-off read slews up
-   to 20% above the flow's on the first run); then ``repair_design`` again
-   on placement estimates for every net, because the route stage's SPEF has
-   no wires for the nets that the first pass creates (EST-0027: a repeater
-   ahead of ``scan_out[2]`` read 41 ps here and 347 ps in sign-off); then
-   the SPEF is read again and ``repair_timing`` runs for setup and for
-   hold.
+   margin. The tree stage sets the memories' clock leads on placement
+   estimates, and global route found them between -18 and +66 ps against
+   the planned 40 ps (runs/clock_tree.rst).
 
-New and changed cells are legalized with every other cell locked, and the
-incremental global route routes the nets that changed. Then every signal
-net loses its wires and the router routes the whole block on the global
-route's guides, as at the route stage (about 40 minutes at 8 threads). An
-incremental detailed route that kept the unchanged nets' wires stopped
-twice in its second pass with DRT-1231 (a pin without an access point) on
-pins of unchanged flops (runs/backend_signoff.rst, "ECO"). The stage then
-fills and writes ``final.odb``, ``final.def``, ``final.v`` and
-``final.spef`` (its own extraction, for the SRAM path check). It runs all of
-this even when nothing needs mending. The router's own markers are left to
-sign-off's ``routing`` check.
+Then the stage repairs in a loop of at most three passes
+(runs/eco_loop.rst). Each pass:
 
-When the stage fails, ``flow/eco_keep.tcl`` writes the routed database as
-``final.*`` with the route stage's parasitics, so that the flow still
-reaches the GDS and sign-off, and ``reports/9_eco.rpt`` reads
-``eco_applied 0`` with the reason. ``make ECO=0`` takes that path at once.
+1. repairs slew (``repair_design`` with a 25% slew margin: sign-off read
+   slews up to 20% above the flow's on the first run), in the first pass
+   once more on placement estimates, because the route stage's SPEF has no
+   wires for the nets that the pass creates (EST-0027: a repeater ahead of
+   ``scan_out[2]`` read 41 ps here and 347 ps in sign-off);
+2. repairs setup, and hold to a margin of 10 ps, and puts a hold delay cell
+   (``HB1xp67`` to ``HB4xp67``) at each of up to 20 ``D`` or ``SI`` pins that
+   ``repair_timing`` leaves under the margin;
+3. legalizes the new and resized cells with every other cell locked;
+4. takes the wires off every signal net of a cell that is new, removed,
+   moved, resized or rewired, closes the incremental global route, fills,
+   and routes those nets with the detailed router, keeping every other
+   wire;
+5. writes its database, extracts it in a session of its own (extraction
+   drops the router's patches from the database it runs on, and the next
+   pass routes on this one) and times it at both corners.
+
+The loop ends after the first pass that leaves no setup, hold, slew or
+capacitance violation. If the router stops with DRT-1231 (a pin without an
+access point), which it did twice on unchanged flops in an earlier version
+(runs/backend_signoff.rst, "ECO"), the pin's net loses its wires and the
+route is tried again, up to three times, and then the whole block is
+routed again on the guides. The stage writes ``final.odb``, ``final.def``,
+``final.v`` and ``final.spef`` (its last extraction, for the SRAM path
+check), and ``reports/9_eco.rpt`` with one line a pass and a ``PASS`` or
+``FAIL`` line. With violations left it exits non-zero, and make keeps its
+last pass as ``final.*`` and goes on to the GDS and sign-off, which report
+the misses. The router's own markers are left to sign-off's ``routing``
+check.
+
+When the stage stops before writing its result, ``flow/eco_keep.tcl``
+writes the routed database as ``final.*`` with the route stage's
+parasitics, so that the flow still reaches the GDS and sign-off, and
+``reports/9_eco.rpt`` reads ``eco_applied 0`` with the reason. ``make
+ECO=0`` takes that path at once.
 
 Sign-off
 --------

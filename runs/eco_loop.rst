@@ -8,10 +8,12 @@ extracts the routed database and times it at both corners with the flow
 SDC and the scan SDC. The loop stops after the first pass that leaves no
 setup, hold, slew or capacitance violation, and after three passes at most.
 If violations remain, ``reports/9_eco.rpt`` ends with a ``FAIL`` line and
-the stage exits non-zero, so that make falls back to ``flow/eco_keep.tcl``.
-That script now moves the stage's report to
-``reports/9_eco_not_applied.rpt`` and repeats its ``FAIL`` line in the new
-``reports/9_eco.rpt``. The clock leaf split, the port flop balance and the
+the stage exits non-zero after writing its last pass as ``final.*``. Make
+then keeps that pass, says so, and goes on to the GDS and sign-off, which
+report the misses. Only a stage that stops before writing its result falls
+back to ``flow/eco_keep.tcl``, which now moves the stage's report to
+``reports/9_eco_not_applied.rpt`` and repeats any ``FAIL`` line of it in
+the new ``reports/9_eco.rpt``. The clock leaf split, the port flop balance and the
 memory clock sizing run once, ahead of the first pass, as before.
 
 We ran the stage on a copy of ``8_route.odb`` and ``8_route.spef`` made by
