@@ -556,6 +556,24 @@ proc extract_pass {pass} {
   return $spef
 }
 
+# A repair that stops with GRT-0703 (a net edited since the incremental
+# global route began has a pin off its route) is tried once more after the
+# incremental route is closed and opened again, which routes the edited
+# nets. On the clean-checkout run of commit 410103d the first setup repair
+# stopped so, after 66 clock leaf buffers and 9 port delay buffers. A repair
+# that stops twice is left out of the pass, and the pass's timing says what
+# remains.
+proc guarded_repair {args} {
+  for {set try 1} {$try <= 2} {incr try} {
+    if {![catch {uplevel #0 $args} message]} { return 1 }
+    puts "ECO [lrange $args 0 1] stopped: $message"
+    if {![string match *GRT-0703* $message]} { error $message }
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+  return 0
+}
+
 # REPAIR, ROUTE AND TIME
 # Up to eco_passes passes, each on the parasitics of the one before: repair,
 # legalize, route the changed nets, extract and time. The stage always makes
@@ -590,9 +608,13 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     read_eco_spef
   }
 
-  repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-  set added [insert_hold_delays]
+  guarded_repair repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
+  guarded_repair repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+  if {[catch {insert_hold_delays} added]} {
+    puts "ECO pass $pass: hold delay cells stopped: $added"
+    if {![string match *GRT-0703* $added]} { error $added }
+    set added 0
+  }
   incr hold_delays $added
   puts "ECO pass $pass: $added hold delay cells"
 
