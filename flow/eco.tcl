@@ -332,6 +332,18 @@ if {[catch {
 }
 puts "ECO memory clock drivers looked at: $memory_resized"
 
+# PORT BUDGETS
+# The port budgets count from the clock tree (at_mean_arrival), as the SDC
+# finds it when it is read. After the clock edits above they are read
+# again, so that the repairs below meet the budgets that sign-off computes
+# on the final netlist. Read once at the start only, the clean-checkout run
+# of commit 18ee9a6 passed its own timing, and sign-off found hold misses of
+# up to 22 ps at SS from scan_in onto chain heads whose clock pins the port
+# flop step had delayed.
+read_constraints
+read_scan_constraints
+set_propagated_clock [all_clocks]
+
 
 # NETS TO ROUTE AGAIN
 # The nets of every cell that was added, removed, moved, resized or rewired
@@ -663,6 +675,35 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 }
 set passes [expr {min($pass, $eco_passes)}]
 
+# DANGLING CELLS
+# A repair that stops in the middle of a move can leave a cell with no pin
+# connected (hold12975, an HB4xp67, on the clean-checkout run of commit
+# 18ee9a6, which sign-off's structure check found undriven). Such cells go,
+# and fill takes their place.
+set dangling 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set signal_pins 0
+  set connected 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    if {[$iterm getNet] ne "NULL"} {
+      set connected 1
+      break
+    }
+  }
+  if {$signal_pins && !$connected} {
+    puts "ECO dangling cell removed: [$inst getName] ([[$inst getMaster] getName])"
+    odb::dbInst_destroy $inst
+    incr dangling
+  }
+}
+if {$dangling} {
+  filler_placement $fill_masters
+  global_connect
+}
+
 # WRITE
 # The slow corner's parasitics go to final.spef for the SRAM path check.
 write_db $build_dir/9_eco.odb
@@ -696,6 +737,7 @@ dict for {name state} $routed_states {
 puts $handle "cells_added $added"
 puts $handle "cells_removed $removed"
 puts $handle "hold_delay_cells $hold_delays"
+puts $handle "dangling_cells_removed $dangling"
 puts $handle "passes $passes"
 foreach line $pass_lines {
   puts $handle "# $line"
