@@ -5,6 +5,7 @@ set scan_chains 16
 set scan_spread 0.10               ;# longest chain over shortest, less one
 set scan_column_width 10.0         ;# um, width of a column of the snake
 set scan_segment_height 20.0       ;# um, a column's stretch in which each branch runs together
+set scan_end_slack_um 20.0         ;# an ungated chain end may lie this much further from scan_out
 
 # CLOCK TREE
 # M5 has 19 ohm/um against the platform's default of 51 for clock wires.

@@ -168,10 +168,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # CHAIN ENDS
 # The last flop of a chain drives scan_out, so it counts among the port
-# flops whose clock latency sign-off holds to the mean. Each chain ends on
-# the flop of the ungated clk tree among its members that lies nearest its
-# scan_out pin, rather than on whatever gated branch the snake reaches last.
-# A chain without such a flop ends on its member nearest the pin.
+# flops whose clock latency sign-off holds to their mean, and its path to
+# the pin has half a period. Each chain ends on its member nearest its
+# scan_out pin, or on the nearest flop of the ungated clk tree when that
+# lies at most scan_end_slack_um further. Ends chosen among ungated flops
+# alone lay up to 282 um from their pins and missed the scan_out budget by
+# 2 to 8 ps (runs/backend_tree.rst).
 proc pin_centre {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -179,26 +181,29 @@ proc pin_centre {bterm} {
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
   lassign [pin_centre [$block findBTerm "scan_out\[$chain\]"]] px py
-  set best ""
-  foreach pass {ungated any} {
-    set best_distance inf
-    foreach name $members {
-      if {$name eq "LOCKUP" || [dict exists $paired $name]} continue
-      if {$pass eq "ungated" && ![dict exists $ungated $name]} continue
-      if {[lindex [dict get $flops $name] 1] ne "clk"} continue
-      lassign [centre [lindex [dict get $flops $name] 0]] x y
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
+  set nearest ""
+  set nearest_ungated ""
+  foreach name $members {
+    if {$name eq "LOCKUP" || [dict exists $paired $name]} continue
+    if {[lindex [dict get $flops $name] 1] ne "clk"} continue
+    lassign [centre [lindex [dict get $flops $name] 0]] x y
+    set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $name $distance]
     }
-    if {$best ne ""} break
+    if {[dict exists $ungated $name] && ($nearest_ungated eq "" || $distance < [lindex $nearest_ungated 1])} {
+      set nearest_ungated [list $name $distance]
+    }
   }
+  set end $nearest
+  if {$nearest_ungated ne "" && [lindex $nearest_ungated 1] <= [lindex $nearest 1] + $scan_end_slack_um} {
+    set end $nearest_ungated
+  }
+  lassign $end best best_distance
   set index [lsearch -exact $members $best]
   lset chains $chain [concat [lreplace $members $index $index] [list $best]]
   puts [format "SCAN chain %d ends on %s (%s), %.1f um from scan_out" $chain $best \
-    [expr {[dict exists $ungated $best] ? "ungated" : "gated"}] [expr {$best_distance / double($dbu)}]]
+    [expr {[dict exists $ungated $best] ? "ungated" : "gated"}] $best_distance]
 }
 
 # STITCH
@@ -283,7 +288,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       error "scan_out\[$chain\] also drives [$inst getName]"
     }
   }
+  # The buffer stands at the pin, so that the long wire from the chain end
+  # hangs on a cell pin, which the slew repair buffers. Driving the port's
+  # wire itself from the chain end, it saw 0.75 ns of slew at the port and
+  # missed the scan_out budget (runs/backend_tree.rst).
   set buffer [new_cell $buffer_master scan_out_buffer_$chain $tail]
+  lassign [pin_centre [$block findBTerm "scan_out\[$chain\]"]] px py
+  $buffer setLocation $px [expr {[[$block getCoreArea] yMax] - round($row_height * $dbu)}]
   attach $buffer A $previous
   attach $buffer Y $out_net
   puts "SCAN chain $chain: $length flops, [llength $members] cells, scan_out [expr {$length % 2 ? "inverted" : "true"}]"
