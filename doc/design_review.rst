@@ -116,7 +116,10 @@ Findings
        clean-checkout runs (runs/backend_eco.rst) transposes 4 to 7 came 70
        to 100 ps after the other memories; the ECO stage sizes the buffer at
        such a memory's clock pin to balance its read and write slack (run 2:
-       74,020 cells, setup met).
+       74,020 cells, setup met). With the rebuilt tree and the scan order by
+       clock branch (runs/clock_tree.rst, commit 05e8e5d) the tree stage
+       needed 2,214 hold buffers and global route 16, against 6,817 and
+       985; the memory leads read -18 to +66 ps at global route.
    * - DR-9
      - A BIST start during a 1,024 by 1,024 frame waited about 520,000 cycles
        for the frame to end.

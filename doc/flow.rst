@@ -405,20 +405,21 @@ Then the stage repairs in a loop of at most three passes
    (``HB1xp67`` to ``HB4xp67``) at each of up to 20 ``D`` or ``SI`` pins that
    ``repair_timing`` leaves under the margin;
 3. legalizes the new and resized cells with every other cell locked;
-4. takes the wires off every signal net of a cell that is new, removed,
-   moved, resized or rewired, closes the incremental global route, fills,
-   and routes those nets with the detailed router, keeping every other
-   wire;
+4. takes the wires off every signal net, closes the incremental global
+   route, fills, and routes the whole block on the guides, as the route
+   stage does;
 5. writes its database, extracts it in a session of its own (extraction
    drops the router's patches from the database it runs on, and the next
    pass routes on this one) and times it at both corners.
 
 The loop ends after the first pass that leaves no setup, hold, slew or
-capacitance violation. If the router stops with DRT-1231 (a pin without an
-access point), which it did twice on unchanged flops in an earlier version
-(runs/backend_signoff.rst, "ECO"), the pin's net loses its wires and the
-route is tried again, up to three times, and then the whole block is
-routed again on the guides. The stage writes ``final.odb``, ``final.def``,
+capacitance violation. An incremental detailed route, which kept the wires
+of every net that no changed cell touches, closed one run (runs/eco_loop.rst)
+but took as long as a full route, and on the clean-checkout run of commit
+af84fe9 it stopped twice with DRT-1231 (a pin without an access point) on
+unchanged flops (runs/backend_tree.rst), as an earlier version had
+(runs/backend_signoff.rst, "ECO"). The code that retries it after taking
+the stopped pin's net off (``route_tries``) is kept, set to no tries. The stage writes ``final.odb``, ``final.def``,
 ``final.v`` and ``final.spef`` (its last extraction, for the SRAM path
 check), and ``reports/9_eco.rpt`` with one line a pass and a ``PASS`` or
 ``FAIL`` line. With violations left it exits non-zero, and make keeps its

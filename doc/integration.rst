@@ -243,18 +243,28 @@ committed under ``views/``.
        ``fakeram_256x128``), because the kit gives them no layout
    * - ``sva.v``
      - the final netlist, with the scan chains stitched
-   * - ``sva_scan_chains`` description
-     - each chain with its ports, length and flop order
+   * - ``sva_scan_chains.txt``
+     - each chain with its ports, length and flop order, walked from the
+       database (``scripts/views_scan_chains.tcl``)
    * - ``sva.lef``
-     - the abstract: pins, obstructions on M1 to M7, supply pins on M9
+     - the abstract: signal pins on M5, obstructions on M1 to M7, VDD and VSS
+       on the M9 mesh and its M8 straps
    * - ``sva_ss.lib``, ``sva_tt.lib``, ``sva_ff.lib``
      - timing models of the ports at each corner
    * - ``sva_ss.spef``, ``sva_tt.spef``, ``sva_ff.spef``
      - parasitics. ASAP7 has one set of extraction rules, so the three come
        from the same extraction
-   * - mode SDCs
-     - the constraints that sign-off reads for ``func``, ``mbist`` and
-       ``shift``
+   * - ``sva_func.sdc``, ``sva_mbist.sdc``, ``sva_shift.sdc``
+     - the constraints that sign-off reads for each mode, with their
+       ``source`` lines inlined
+
+``make views-integration`` reads the committed LEF and the SS and FF views,
+checks the LEF's south pins against the fabric order pin for pin, and times
+a minimal top (``tests/cases/integration/``) with a register of the fabric
+port on every stream pin and a ring node on the ring pins, at the budgets
+of ``constraints/sva_budgets.sdc``. ``views/README.md`` says what the timing
+views assume: the top propagates its clocks, and applies the early ratio
+given in each file's header as an early derate on the ``sva`` instance.
 
 Timing budgets
 ==============
@@ -355,13 +365,17 @@ listed in ``doc/ring_map.rst``.
 Limits and open items
 =====================
 
-The items below stand as of run 2 (commit b97aa8f), ``signoff/pending`` and
-the README's "Known weaknesses".
+The items below stand as of the clean-checkout run of commit af84fe9
+(runs/backend_tree.rst), ``signoff/pending`` and the README's "Known
+weaknesses".
 
-- Hold at FF is open, at -1.7 ps on 1 endpoint in ``func`` and ``mbist`` and
-  -1.8 ps on 2 endpoints in ``shift`` (collar bypass flops into SI), so
-  sign-off reads SIGNOFF FAIL. Setup, clocks, slew, IR drop, DRC and LVS
-  pass.
+- The block is not signed off. The last whole sign-off is that of run 2 of
+  runs/backend_eco.rst (earlier clock tree, hold at FF -1.7 ps). With the
+  rebuilt tree, sign-off of the clean-checkout run of commit 18ee9a6 failed
+  ``structure`` (one unconnected hold cell) and ``slack`` (hold -22.2 ps at
+  SS from ``scan_in`` onto chain heads, output setup -2.3 ps on
+  ``scan_out[3]``), and the run with their fixes stopped in its ECO stage
+  (runs/backend_tree.rst). Both misses stand in ``signoff/pending``.
 - The memories have a typical Liberty view only. Every timing, power and
   drop figure through them is an estimate, and the block's Liberty inherits
   that.
@@ -371,24 +385,12 @@ the README's "Known weaknesses".
 - No mode SDC times scan capture (``test_mode`` 1, ``scan_en`` 0), so the
   capture paths, including the collar bypass registers' outputs, have not
   been timed in that state.
-- No bench run uses ``test_mode`` or ``scan_en``. The collar bypass is
-  exercised only by the scan shift simulation.
-- Three mutants of the sign-off draw survive the bench (27 of 30 caught,
-  20 of 20 in control logic). Two change no port value by our reading of the
-  RTL, and the third (a carry term of the range lane's rounding adder stuck
-  at 0) has not been analysed to the end.
-- The ECO stage routes the whole block again (about 40 minutes), and its
-  hold repair times its new nets on placement estimates, which lost 11.8 ps
-  at FF in run 2. A 20 ps hold margin (run 3, commit c722c44) left
-  ``shift`` at -38.5 ps at FF and was taken back. A failed ECO stage falls
-  back to the routed database, and ``reports/9_eco.rpt`` then reads
-  ``eco_applied 0``, which must be checked before views are handed over.
-- The memory clock leads fall short of the planned 40 ps, and the ECO stage
-  sizes the memory clock buffers to balance read and write slack.
-- The leaf split of the clock tree stage (``flow/cts.tcl``) repeats the code
-  of ``flow/clock_leaf.tcl``, which the ECO stage uses.
-- The block holds 74,020 cells with the macros, against the plan's estimate
-  of about 48,000. The locked limits judge the size against 96,000.
-- The views are built by ``make views`` from the final database. The
-  committed LEF and Liberty will be written again from the signed-off
-  database.
+- One mutant of the sign-off draw survives the bench (an inverted test
+  enable of one collar's bypass gate); a formal run proves that it changes
+  no memory output while ``test_mode`` is static (``tests/formal/``).
+- Clock insertion is about 400 ps at SS (tree stage), and the memory clock
+  leads read -18 to +66 ps at global route against the planned 40 ps
+  (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
+- The views are built by ``make views`` from the final database of that
+  run. Shift mode is not timed at the top by the integration check, and no
+  top-level router has read the LEF.

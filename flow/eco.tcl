@@ -511,7 +511,11 @@ proc explain_access {iterm routed before} {
 # The router met DRT-1231 (a pin without an access point) on pins of
 # unchanged flops in earlier versions of this stage. Each such pin's net
 # loses its wires too and the router starts again, up to route_tries times.
-set route_tries 3
+# On the clean-checkout run of commit af84fe9 the incremental route stopped
+# so twice on neighbouring SI pins, 30 minutes into each try, and where it
+# went through it took as long as a full route. So the stage routes the
+# whole block on the guides at once.
+set route_tries 0
 proc route_incremental {pass routed before} {
   global route_end_iteration route_tries
   set block [ord::get_db_block]

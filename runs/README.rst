@@ -101,3 +101,26 @@ that stage.
      - none
      - 0 router markers
      - \-
+   * - ``clock_tree.rst``
+     - 05e8e5d and the commits before it, ``make global-route`` in
+       ``build/flow``
+     - global route, repaired, no overflow
+     - -6.1 (SS, global-route parasitics)
+     - -37.9
+     - +14.3 (SS), -7.2 (FF)
+     - none
+     - \-
+     - \-
+   * - ``backend_tree.rst``, tries 1 to 3
+     - 410103d, 18ee9a6 and e489099 in one clean clone (built to global
+       route at a1f871a), ``make signoff RECORD=1``
+     - try 1: ECO stopped (GRT-0703), routed database kept; try 2: ECO
+       passed its own timing in one pass, sign-off stopped after 15 checks
+       (structure and slack failed); try 3: stopped in the ECO for the
+       chain-end fix
+     - routed -28.4 (SS); try 2: +5.0 (ECO), sign-off -2.3 on ``scan_out[3]``
+     - -63.2 routed
+     - try 2: +2.6 (FF, ECO), sign-off -22.2 (SS), -13.4 (FF)
+     - none
+     - 0 router markers
+     - \-

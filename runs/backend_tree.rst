@@ -13,7 +13,10 @@ stage and sign-off anew:
 1. commit 410103d: the route stage, then the ECO stage, which stopped;
 2. commit 18ee9a6: the ECO stage and part of sign-off, stopped by hand
    once two misses were read;
-3. commit e489099: the ECO stage, the whole sign-off and the own checks.
+3. commit e489099: the ECO stage, stopped by hand in its first route once
+   its repair had left a setup miss on ``scan_out[6]``;
+4. commit af84fe9 (chain ends and the ``scan_out`` buffers, in
+   ``flow/stitch.tcl``): make ran again from the scan stitch on.
 
 Stage times from the log files: synthesis to placement 6 minutes, stitch
 and tree 4, global route 5, detailed route and extraction 46.
@@ -79,4 +82,82 @@ edits, and removes cells with no pin connected (fill takes their place).
 Try 3: commit e489099
 ---------------------
 
-(Recorded when the run ends.)
+With the budgets read again after the clock edits (49 clock leaves split,
+16 port delay buffers), the hold repair found 600 endpoints (worst -62.4
+ps, ``u_ring.held_config_q[15]`` SI) and inserted 684 buffers, and the setup
+repair stopped short on the chain end of ``scan_out[6]``::
+
+    0* | ... |  -19.872 | -37.6 | -49.3 | 10 | scan_out[6]
+    final | ... | -8.016 | -8.0 | -8.0 | 1 | scan_out[6]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The sign-off path of try 2 shows why::
+
+    u_framer.skid[6]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)   0.0885  0.4971
+    scan_out_buffer_3/Y (BUFx6f_ASAP7_75t_L)  52.58 fF   0.0365  0.5336
+    scan_out[3] (out)                       slew 0.7530  0.2506  0.7842
+
+The chain-end buffer stood beside the last flop and drove the whole wire
+to the pin, 282 um, as one net into a port, which no repair buffers,
+and the chain ends had been chosen among ungated flops alone (up to 282 um
+from their pins). Fix (commit af84fe9): each chain ends on its member
+nearest its ``scan_out`` pin, or on an ungated flop at most 20 um further,
+and the ``scan_out`` buffer stands at the pin, so that the long wire hangs
+on the flop's QN, which the slew repair buffers. The run was stopped and
+started again from the stitch.
+
+Try 4: commit af84fe9
+---------------------
+
+Make ran again from the scan stitch (stitch and tree 4 minutes, global
+route 6, detailed route and extraction 47, from the log files). The chain ends now
+lie 26 to 255 um from their pins (chain 6 ends on an ungated flop 255 um
+away; the ends of the western chains are far from the ``scan_out`` pins in
+the east in any case).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Try 1 to 3 (commit a1f871a stitch)
+     - Try 4 (commit af84fe9 stitch)
+   * - tree stage: hold buffers, cells
+     - 2,214, 74,281
+     - 2,210, 74,296
+   * - tree stage: port flops of ``clk``
+     - 380 to 438 ps (57 ps)
+     - 356 to 438 ps (82 ps)
+   * - global route before repair: setup, hold at FF (TNS)
+     - -13.0 (-38), -35.3 (-705) ps
+     - -22.9 (-23), -53.1 (-2,256) ps
+   * - global route after repair: setup (TNS), hold at FF
+     - -6.1 (-38), -7.2 ps
+     - -19.8 (-166), -7.0 ps
+   * - global route hold buffers
+     - 16
+     - 432
+   * - route stage: setup (TNS), hold at FF (TNS)
+     - -28.4 (-63), -6.5 (-16) ps
+     - -53.3 (-255), -15.1 (-55) ps
+
+The new ends made the port flops and global route worse: the paths behind
+these figures were not read before the session ended. The ECO stage split
+49 clock leaves (64 buffers), added 16 port delay buffers, repaired setup to
++1.4 ps and hold to the 10 ps margin with 668 buffers, and gave 3,424 of
+4,233 changed nets to the router. The incremental route stopped twice,
+each time after about 30 minutes, in its second optimization iteration::
+
+    [ERROR DRT-1231] Pin u_azimuth.g_lane\[1\].u_lane.u_sample_delay.stage_q\[321\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_azimuth.g_lane\[1\].u_lane.u_sample_delay.stage_q\[393\]$_DFF_P_/SI does not have access point
+
+Both are SI pins of unchanged ``SDFHx1`` in one cluster of the azimuth
+lane's sample delay, beside an unchanged leaf buffer and unchanged fill,
+as the stage's own listing of their neighbours shows; the retry that takes
+one net's wires off did not get past the next pin. The run was stopped
+there, because a third try and the full route after it would not have left
+time for sign-off in the session.
+
+Sign-off of the routed database (``make signoff ECO=0``)
+--------------------------------------------------------
+
+The sign-off of the routed database without the ECO stage was started at the end of the session; its result is given below when it ran to its end.

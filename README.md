@@ -21,23 +21,23 @@ edges, and the solver arrays in the south band over the stream pins. Fill
 and decap cells cover the free rows.
 
 **Status: not signed off.** The RTL is frozen (doc/plan.rst, "RTL freeze").
-`make signoff RECORD=1` in a fresh clone of commit 81ae691 built the block
-from synthesis to `final.gds` through the ECO stage (1 hour 46 minutes on 8
-threads), ran the whole sign-off in all three modes at SS, TT and FF with
-extracted parasitics, and ran the project's own checks
-(runs/backend_eco.rst, run 1). The ECO stage was then changed (memory clock
-drivers, a second slew repair) and run again in that clone with the
-sign-off and own checks (commit b97aa8f, run 2): SIGNOFF FAIL with 25
-checks passing; `electrical` failed only on its `signoff/pending` row, which
-had nothing left under it and is removed, and `slack` is open on hold at
-FF: -1.7 ps on 1 endpoint in func and mbist and -1.8 ps on 2 in shift.
-Setup, port skew, clock-pin and signal slew, IR drop, DRC and LVS pass. A
-third run repaired hold to 20 ps in the ECO stage (commit c722c44): func
-and mbist came to -0.2 ps at FF, but shift to -38.5 ps on 38 endpoints
-(sign-off), with about 9,000 more cells; that change is taken back, and the flow
-is again run 2's. The project's own checks on run
-2's routed block all pass. The function groups of sign-off pass in CI, as does the early
-sign-off on the placed database.
+The flow was last signed off whole on run 2 of runs/backend_eco.rst (commit
+b97aa8f, earlier clock tree): SIGNOFF FAIL with 25 checks passing and hold
+at FF open by 1.7 ps. Since then the clock tree stage was rebuilt (insertion
+about 400 ps instead of 491 ps at the tree stage, 2,214 hold buffers there
+instead of 6,817: runs/clock_tree.rst), the scan chains follow the clock
+branches, the outline is fixed, and the ECO stage repairs in a bounded loop
+on extracted parasitics (runs/eco_loop.rst). The clean-checkout run of
+that flow (runs/backend_tree.rst) needed three fixes to the ECO stage and
+the chain ends, each found by a try of it: try 2 (commit 18ee9a6) reached
+sign-off, which passed 15 checks before it was stopped and failed
+`structure` (one unconnected hold cell) and `slack` (hold -22.2 ps at SS and
+-13.4 ps at FF from `scan_in` onto chain heads, output setup -2.3 ps on
+`scan_out[3]`). The fixes (commits e489099 and af84fe9) are in the flow, and
+the run of commit af84fe9 stopped in its ECO stage, whose incremental route
+met DRT-1231 twice; the ECO stage now routes the whole block in each pass,
+which has not been run to its end. Both misses stand in `signoff/pending`. The function groups
+of sign-off and the early sign-off on the placed database pass in CI.
 
 ## Targets and measured results
 
@@ -106,32 +106,39 @@ parasitics, an error of the flow's extraction that the second routed run
   clock gates, and the chains themselves are exercised only by the scan
   shift script. The data of the frame in test mode is checked only to differ
   from the functional output, because the bypass follows the units' write
-  registers cycle by cycle, which the specification does not fix. The whole
-  sign-off, whose `gatesim` runs it on both netlists, has not been run since
-  `test=scan` was added.
+  registers cycle by cycle, which the specification does not fix. Sign-off's
+  `gatesim` runs it on the synthesized and the final netlist.
 - Figures through the macros rest on their typical-only Liberty view and are
   estimates.
-- The ECO stage (`flow/eco.tcl`) routes the whole block again (about 40
-  minutes): an incremental detailed route that kept the unchanged nets'
-  wires stopped with DRT-1231 twice. Its repairs time the nets they create
-  on placement estimates, not on wires, and hold repaired to 10 ps lost 11.8
-  ps to routing at FF (runs/backend_eco.rst, run 2). A 20 ps margin gave
-  4,325 hold buffers, stopped short of it (RSZ-0064) on scan paths between
-  two transpose collars, and left shift at -38.5 ps at FF (run 3); it was
-  taken back. A failed ECO stage falls back to the routed
-  database (`flow/eco_keep.tcl`), so `make signoff` still reaches the GDS;
-  its log and `reports/9_eco.rpt` say so.
-- The memories' clock leads fall short of the planned 40 ps: the tree's
-  delay rounds put a `BUFx2` at each memory clock pin, which overshoots,
-  and transposes 4 to 7 came 70 to 100 ps after the other memories. The ECO
-  stage sizes those buffers to balance each memory's read and write slack
-  (runs/backend_eco.rst); the tree stage itself is unchanged.
-- The leaf split of the clock tree stage (`flow/cts.tcl`) repeats the code of
-  `flow/clock_leaf.tcl`, which the ECO stage uses; the routed run was built
-  with that copy.
-- The routed block holds 74,020 cells with the macros (run 2), against the plan's
-  estimate of about 48,000 (runs/sizing.rst); P = 10 is the smallest value the
-  plan allows.
+- No mode SDC times scan capture (`test_mode` 1, `scan_en` 0), so the capture
+  paths, the collar bypass registers' outputs among them, are not timed in
+  that state.
+- Clock insertion is about 400 ps at SS at the tree stage (placement
+  estimates), against the 300 ps that a `BUFx12` tree on M5 gives a block of
+  this size: each solver array hangs about 4,000 flops on one clock gate,
+  five buffer levels deep, and every other branch is padded to it. The
+  spread of all `clk` registers at the tree stage is 96 ps, wider than the
+  earlier tree's 77 ps (runs/clock_tree.rst).
+- The memory clock leads are set by the tree stage on placement estimates
+  and read -18 to +66 ps at global route against the planned 40 ps. A
+  correction at global route stopped the legalizer (SIGFPE) or left the
+  parasitics out of step (EST-0104), so it was taken out; the ECO stage
+  still sizes a memory's clock buffer where its read slack is short.
+- The ECO stage routes the whole block again in each pass (about 40
+  minutes at 8 threads): its incremental detailed route took as long and
+  stopped twice with DRT-1231 on unchanged flops in the last clean-checkout
+  run, whose cause was not found (runs/backend_tree.rst, runs/eco_loop.rst).
+  Its first setup repair stopped with GRT-0703 in three of four tries and is retried
+  after the incremental global route is closed and opened again; a repair
+  that stops in the middle of a move can leave an unconnected cell, which
+  the stage removes. The loop with the full route and these two fixes has
+  not been run to its end.
+- The ECO's port flop step delays early port flops, the heads of some scan
+  chains among them, to bring them toward the mean; the hold repair then
+  buffers their `scan_in` paths (runs/backend_tree.rst).
+- P = 10 is the smallest value the plan allows, and the block is larger than
+  the requirements' estimate of about 48,000 placed cells (doc/plan.rst,
+  "Sizing").
 
 ## Using it
 
@@ -147,11 +154,14 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-test (`model/test_sva_model.py`), checks that the
 committed cases regenerate exactly, the solver-level comparison
-(`tests/solver/run.sh`), `signoff run signoff/sva.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and SDC
-checks with their negative cases, `signoff run --early` on the placed
-database, and the project's own checks on the placed design (four-state reset
-simulation, SLVT share, SRAM path slack), each with a negative case.
+(`tests/solver/run.sh`), the formal proof of the collar's bypass gate
+(`tests/formal/run.sh`, with its own failing case), `signoff run
+signoff/sva.toml --only lock,design,bench,coverage,mutants`, the flow through
+placement, the floorplan and SDC checks with their negative cases, `signoff
+run --early` on the placed database, and the project's own checks on the
+placed design (four-state reset simulation, SLVT share, SRAM path slack),
+each with a negative case. It took 18 minutes 45 seconds in a clean clone
+of commit af84fe9 with an empty `HOME`.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model;
 `make synth floorplan scan pdn place stitch cts global-route route eco gds`
@@ -163,21 +173,39 @@ checks on the routed block (`own-final`): the floorplan, pin order and chain
 check on `final.odb` with the negative cases of the pin and chain checks, the
 scan shift simulation through all 16 chains of `final.v`, the four-state
 reset simulation of `final.v`, the SLVT share, the SRAM path slack at the
-slow corner on `final.spef` and the clock-path slew check, each script with
-its negative case. `ECO=0` keeps the routed database instead of running the
-ECO stage. A full build, sign-off and own checks took 2 hours 14 minutes on
-8 threads from a clean checkout (runs/backend_eco.rst, run 1).
+slow corner on `final.spef`, the clock-path slew check, and the clock tree
+check (`scripts/check_clock_tree.tcl`: insertion and spread of every register
+and memory clock pin at SS and FF, against the limits derived in
+doc/plan.rst, "Clock tree"), each script with its negative case. `ECO=0`
+keeps the routed database instead of running the ECO stage.
+
+## Hand-off
+
+`make views` writes the views of the block into `build/views/` from the
+flow's final files (run `make gds` or `make signoff` first): `sva.gds`,
+the final netlist `sva.v`, the scan chain description `sva_scan_chains.txt`,
+the LEF abstract `sva.lef`, timing views `sva_ss.lib`, `sva_tt.lib` and
+`sva_ff.lib`, the parasitics of each corner and the SDC of each mode. The
+LEF and Liberty are also committed under `views/` with their generators
+named in them, and `make views-check` fails when a new build differs from
+them. `make views-integration` times the views in a minimal top against the
+fabric's budgets and checks the LEF's south pins against the fabric order
+(`make views-integration-negative` shows it failing). The views, the modes,
+the pins and the budgets are described in doc/integration.rst, the ring
+registers and the BIST fail map in doc/ring_map.rst, and the release in
+doc/release.rst.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | `plan.rst` (the specification and plan), `interface.rst` (ports, ring, registers), `design_review.rst`, `flow.rst` |
+| `doc/` | `plan.rst` (the specification and plan), `interface.rst` (ports, ring, registers), `ring_map.rst`, `integration.rst`, `release.rst`, `design_review.rst`, `flow.rst` |
 | `rtl/` | the SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and the macro models |
 | `model/` | the bit-exact Python model, its self-test and the case generator |
-| `tests/` | generated cases (`tests/cases/`) and the solver-level comparison (`tests/solver/`) |
+| `tests/` | generated cases (`tests/cases/`, the integration top in `tests/cases/integration/`), the solver-level comparison (`tests/solver/`) and the formal proof of the collar bypass gate (`tests/formal/`) |
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`) and the flow's SDC |
-| `flow/`, `scripts/` | flow stages and own checks |
+| `flow/`, `scripts/`, `mk/` | flow stages, own checks and view scripts, and their make rules |
+| `views/` | the committed LEF abstract and Liberty views |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run records and the table of runs |
