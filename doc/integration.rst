@@ -375,7 +375,9 @@ weaknesses".
   ``structure`` (one unconnected hold cell) and ``slack`` (hold -22.2 ps at
   SS from ``scan_in`` onto chain heads, output setup -2.3 ps on
   ``scan_out[3]``), and the run with their fixes stopped in its ECO stage
-  (runs/backend_tree.rst). Both misses stand in ``signoff/pending``.
+  (runs/backend_tree.rst). Its routed database, signed off without the ECO
+  stage, failed ``slack``, ``clocks`` and ``electrical``. The misses stand
+  in ``signoff/pending``.
 - The memories have a typical Liberty view only. Every timing, power and
   drop figure through them is an estimate, and the block's Liberty inherits
   that.

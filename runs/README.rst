@@ -124,3 +124,15 @@ that stage.
      - none
      - 0 router markers
      - \-
+   * - ``backend_tree.rst``, try 4 and run 4
+     - af84fe9 in the same clone from the scan stitch on; ``make signoff
+       RECORD=1`` stopped in the ECO stage (DRT-1231 twice), then ``make
+       signoff ECO=0 RECORD=1``
+     - routed, 0 router markers, ``final.gds`` of the routed database;
+       sign-off FAIL (slack, clocks, electrical; 24 checks pass)
+     - -18.6 (SS, sign-off, 10 endpoints)
+     - -53.3 route stage
+     - -1.0 (SS), -15.1 (FF), sign-off
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,073.6 (sign-off's cell and macro area)

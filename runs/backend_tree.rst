@@ -160,4 +160,53 @@ time for sign-off in the session.
 Sign-off of the routed database (``make signoff ECO=0``)
 --------------------------------------------------------
 
-The sign-off of the routed database without the ECO stage was started at the end of the session; its result is given below when it ran to its end.
+After the run was stopped, ``make signoff ECO=0 RECORD=1`` in the same clone
+signed off the routed database of try 4 as it is, without the ECO stage, to
+see the rebuilt tree's routed block whole. The tool's lines of the checks
+that failed::
+
+    FAIL  electrical   16 of 19 items passed
+      fail slew/func/SS: 16 pins over; worst _102946_/B 0.3664 ns (at most 0.32)
+    FAIL  slack        43 of 54 items passed
+      fail setup/func/SS: -0.018628 ns (at least 0), u_transpose.word_beat_q[0]$_SDFFE_PP0P_/QN
+        to u_transpose.out_data_q[10]$_DFFE_PN_/D; 10 of 23460 endpoints miss
+      fail hold/func/FF: -0.015109 ns (at least 0), u_linebuf.write_data[13]$_DFF_P_/QN
+        to u_linebuf.hold_a[4]$_DFF_P_/SI; 7 of 23458 endpoints miss
+      fail hold/shift/FF: the same path; 7 of 26829 endpoints miss
+    FAIL  clocks       19 of 24 items passed
+      fail port_skew/func/SS/clk: 0.049579 ns (at most 0.04445),
+        u_bist.g_linebuf[5].u_collar.command_addr_q[7]$_DFF_P_/CLK at 0.386, mean 0.3364; 2 of 219 port registers over
+      fail slew/func/TT: 106.69 ps (at most 60), u_transpose.word_q[508]$_DFF_P_/CLK; 169 of 10903 pins over
+
+These are the misses that the ECO stage exists to mend (slew, setup, hold,
+port skew, clock-pin slew), and the route stage's own timing had the same
+hold figure at FF (-15.1 ps). The clock-pin slew shows that the tree
+stage's leaf split, judged at 45 ps on placement estimates at SS, leaves
+169 pins over sign-off's 60 ps at TT once routed; the ECO stage split 49
+leaves for it in try 4.
+
+``SIGNOFF FAIL sva (not signed off): 24 passed; failed: slack, clocks,
+electrical``. Passed: size, placement, structure, design, grid, equiv, lvs,
+crossings, macros, coverage, parasitics, corners, bench, exceptions,
+constrained, sdc, power, routing, rtl, ir, drc, mutants, gatesim (24 of 24,
+``test=scan`` and March C- on the final netlist among them) and goals (the
+outline among them). Sign-off's figures (``runs/signoff.csv`` and its
+report): 68,277 placed cells with the macros (74,020 in run 2 of
+runs/backend_eco.rst), mean clock arrival at the ``clk`` registers 336 ps at
+SS, 247 ps at TT and 198 ps at FF, power 167.2 mW at TT on the workload
+(101.4 mW in the memories; estimate), static drop 0.93% (estimate), 0 router
+and 0 judged deck markers. Own checks (``make own-final`` within ``make
+signoff``): the floorplan, pin and chain check on ``final.odb``, the scan
+flush of all 16 chains on ``final.v``, the four-state reset simulation, the
+SLVT share (0 of 68,277 cells) and the SRAM paths (read 141.4 ps, write 95.9
+ps at SS: estimate) pass, each with its bad input failing; the clock-path
+slew check is N/A (no SDC sets a clock-path transition). The clock tree
+check fails on the memory clock leads alone: the registers lie within its
+limits (latest 436.8 ps and spread 93.9 ps at SS, 268.8 and 76.1 ps at FF),
+and 14 of 18 memories at SS (15 at FF) lead their launching registers by
+less than 15 ps, from -21.8 to +64.5 ps at SS. The check counts only the
+registers that launch a memory's inputs in func mode, where the tree stage
+counts those of the flow's SDC, BIST registers included.
+
+
+

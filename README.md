@@ -13,8 +13,9 @@ the project's own Yosys and OpenROAD scripts.
 
 ![Routed design](runs/routed.png)
 
-The picture is the routed block after the ECO stage, run 2 of
-runs/backend_eco.rst (drawn by `make routed-image`): the macro row along the north, line-buffer banks
+The picture is the routed block of run 4 (below: commit af84fe9 from a clean
+checkout, routed, without the ECO stage), drawn by `flow/image.py` as
+`make routed-image` does: the macro row along the north, line-buffer banks
 at the west (each bank's lower macro 0.48 um below the upper one) and
 transpose strips at the east, collars in the channels between facing pin
 edges, and the solver arrays in the south band over the stream pins. Fill
@@ -36,40 +37,50 @@ sign-off, which passed 15 checks before it was stopped and failed
 `scan_out[3]`). The fixes (commits e489099 and af84fe9) are in the flow, and
 the run of commit af84fe9 stopped in its ECO stage, whose incremental route
 met DRT-1231 twice; the ECO stage now routes the whole block in each pass,
-which has not been run to its end. Both misses stand in `signoff/pending`. The function groups
+which has not been run to its end. That run's routed database, signed off
+without the ECO stage (run 4 below), passed 24 checks and failed `slack`,
+`clocks` and `electrical`, the misses that the ECO stage exists to mend;
+the own checks passed but for the memory clock leads of the clock tree
+check. The misses stand in `signoff/pending`. The function groups
 of sign-off and the early sign-off on the placed database pass in CI.
 
 ## Targets and measured results
 
-Figures name their run. "Run 2" is run 2 of runs/backend_eco.rst: the flow
-of commit b97aa8f from a clean checkout (every stage before the ECO of
-commit 81ae691, which is the same), sign-off output in `build/signoff/full`,
-figures in `runs/signoff.csv`. Timing there is sign-off's, on extracted
-parasitics, at SS (0.63 V, 100 C), TT and FF, with 5% derates, 10% on the
-memories and 27 ps / 8 ps uncertainty. The memories have a typical Liberty
-view only, so every figure through them is an estimate.
+Figures name their run. "Run 4" is the sign-off of the routed database of
+try 4 of runs/backend_tree.rst (commit af84fe9 from a clean checkout,
+`make signoff ECO=0 RECORD=1`: the rebuilt tree, routed, without the ECO
+stage), whose figures are in `runs/signoff.csv`. "Run 2" is run 2 of
+runs/backend_eco.rst (commit b97aa8f, the earlier tree, with the ECO
+stage), the last run of the whole flow through the ECO stage. Timing is
+sign-off's, on extracted parasitics, at SS (0.63 V, 100 C), TT and FF, with
+5% derates, 10% on the memories and 27 ps / 8 ps uncertainty. The memories
+have a typical Liberty view only, so every figure through them is an
+estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 889 ps at SS with OCV | +9.1 ps worst setup at SS (a path through a memory: estimate); met in every mode and corner | run 2 | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +11.2 ps (SS), +7.7 ps (TT); -1.7 ps at FF on 1 endpoint in func and mbist, -1.8 ps on 2 in shift | run 2 | open |
-| Ring clock | 10 ns, asynchronous | met in every mode and corner | run 2 | met |
-| Port flops | within 5% of the period (44.45 ps) of their mean, each corner | 38.9 ps at SS | run 2 | met |
-| Clock-pin slew | 60 ps at TT | 45.8 ps | run 2 | met |
-| Signal slew | 320 ps | no pin over | run 2 | met |
-| Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | sign-off `bench`, `goals` | met |
-| MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done` | sign-off `bench` | met |
+| Core clock | 889 ps at SS with OCV | -18.6 ps at SS on 10 endpoints (run 4, routed without the ECO stage); +9.1 ps (run 2) | run 4, run 2 | open |
+| Hold at SS, TT and FF | 8 ps uncertainty | -1.0 ps (SS), -10.0 ps (TT), -15.1 ps (FF) on 7 endpoints (run 4); -1.7 ps at FF (run 2) | run 4, run 2 | open |
+| Ring clock | 10 ns, asynchronous | met in every mode and corner | run 4 | met |
+| Port flops | within 5% of the period (44.45 ps) of their mean, each corner | 49.6 ps at SS, 2 of 219 over (run 4); 38.9 ps (run 2) | run 4, run 2 | open |
+| Clock-pin slew | 60 ps at TT | 106.7 ps, 169 pins over (run 4, before the ECO's leaf split); 45.8 ps (run 2) | run 4, run 2 | open |
+| Signal slew | 320 ps | 16 pins over, worst 366 ps at SS (run 4); none (run 2) | run 4, run 2 | open |
+| Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | sign-off `bench`, `goals`, run 4 | met |
+| MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done`; March C- passes on the final netlist (`gatesim`) | sign-off `bench`, `gatesim`, run 4 | met |
 | Lane latency | at most 18 cycles | 15 at P = 10 (16 at P = 12) | `rtl/sva_solver_array.sv` | met |
-| Utilization | 54% at floorplan, 2:1 outline | 54.08%, die 328.32 x 164.16 um | own `check_floorplan` on `final.odb`, run 2 | met |
-| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan`, run 2 | met |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | own `check_slvt` on `final.odb`, run 2 | met |
-| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; shift simulated through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py`, run 2 | met |
-| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 93.3 ps, write 262.5 ps (estimate) | own `check_sram_paths.tcl` on `final.spef`, run 2 | met |
-| Static IR drop | 3% per rail | 0.94% (estimate: memory power from the limits) | sign-off `ir`, run 2 | met |
-| Routing and DRC | no marker | 0 router markers; 0 deck markers judged | sign-off `routing`, `drc`, run 2 | met |
-| LVS | layout against netlist | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs`, run 2 | met |
-| Cells | about 48,000 placed (plan's estimate) | 61,122 synthesized; 74,020 placed with the macros | sign-off `size`, runs/sizing.rst | over (P = 10 kept, DR-8) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: hold at FF open (`slack`); `electrical` failed only on its removed pending row; 25 checks pass | run 2 | open |
+| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan, die 328.32 x 164.16 um (`goals`) | sign-off `goals`, own `check_floorplan`, run 4 | met |
+| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan`, run 4 | met |
+| SLVT share | at most 25% of cells | 0 of 68,277 cells (LVT and RVT only) | own `check_slvt`, run 4 | met |
+| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py`, run 4 | met |
+| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 141.4 ps, write 95.9 ps (estimate) | own `check_sram_paths.tcl`, run 4 | met |
+| Clock tree | limits of doc/plan.rst, "Clock tree" | registers within the limits (latest 436.8 ps and spread 93.9 ps at SS, 268.8 and 76.1 ps at FF); memory clock leads -21.8 to +64.5 ps at SS, 14 of 18 outside 15 to 65 ps | own `check_clock_tree.tcl`, run 4 | open (memory leads) |
+| Static IR drop | 3% per rail | 0.93% (estimate: memory power from the limits) | sign-off `ir`, run 4 | met |
+| Routing and DRC | no marker | 0 router markers; 0 deck markers judged | sign-off `routing`, `drc`, run 4 | met |
+| LVS and equivalence | layout against netlist, netlist against RTL | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs`, `equiv`, run 4 | met |
+| Cells | about 48,000 placed (requirements' estimate) | 61,122 synthesized; 68,277 placed with the macros (run 4, before the ECO stage); 74,020 (run 2) | sign-off `size`, `placement` | over (P = 10, doc/plan.rst, "Sizing") |
+| Hold buffers | under about 3,000 (plan) | 2,210 at the tree stage and 432 at global route (run 4); the ECO stage added 491 to 684 more in tries 2 to 4 | runs/backend_tree.rst | open |
+| Power | (estimate) | 167.2 mW at TT on the workload, 101.4 mW of it in the memories | sign-off `power`, run 4 | \- |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical fail on the routed database without the ECO stage; 24 checks pass | run 4 | open |
 
 The first routed run (runs/backend_route.rst) is superseded; its routed
 slack figures (+71.3 ps setup, -59.5 ps hold) were timed without wire
