@@ -230,8 +230,9 @@ Views
 =====
 
 ``make views`` builds the hand-off views into ``build/views/`` from the
-flow's final database. The LEF and the three Liberty files are also
-committed under ``views/``.
+flow's final database. At a release the LEF and the three Liberty files
+are also committed under ``views/``; no release has been made yet
+(doc/release.rst).
 
 .. list-table::
    :header-rows: 1

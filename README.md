@@ -196,12 +196,15 @@ keeps the routed database instead of running the ECO stage.
 flow's final files (run `make gds` or `make signoff` first): `sva.gds`,
 the final netlist `sva.v`, the scan chain description `sva_scan_chains.txt`,
 the LEF abstract `sva.lef`, timing views `sva_ss.lib`, `sva_tt.lib` and
-`sva_ff.lib`, the parasitics of each corner and the SDC of each mode. The
-LEF and Liberty are also committed under `views/` with their generators
-named in them, and `make views-check` fails when a new build differs from
-them. `make views-integration` times the views in a minimal top against the
-fabric's budgets and checks the LEF's south pins against the fabric order
-(`make views-integration-negative` shows it failing). The views, the modes,
+`sva_ff.lib`, the parasitics of each corner and the SDC of each mode. At a
+release the LEF and Liberty are committed under `views/` (`make
+views-update`, their generators named in them), and `make views-check` then
+fails when a new build differs from them; none is committed yet, because
+no release has been made. `make views-integration` times the committed
+views in a minimal top against the fabric's budgets and checks the LEF's
+south pins against the fabric order (`make views-integration-negative`
+shows it failing); it was run only on views built from the routed database
+of run 3 of runs/backend_eco.rst. The views, the modes,
 the pins and the budgets are described in doc/integration.rst, the ring
 registers and the BIST fail map in doc/ring_map.rst, and the release in
 doc/release.rst.
@@ -216,7 +219,6 @@ doc/release.rst.
 | `model/` | the bit-exact Python model, its self-test and the case generator |
 | `tests/` | generated cases (`tests/cases/`, the integration top in `tests/cases/integration/`), the solver-level comparison (`tests/solver/`) and the formal proof of the collar bypass gate (`tests/formal/`) |
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`) and the flow's SDC |
-| `flow/`, `scripts/`, `mk/` | flow stages, own checks and view scripts, and their make rules |
-| `views/` | the committed LEF abstract and Liberty views |
+| `flow/`, `scripts/`, `mk/` | flow stages, own checks and view scripts, and their make rules (`mk/views.mk` for the views) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run records and the table of runs |
