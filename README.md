@@ -22,9 +22,9 @@ edges, and the solver arrays in the south band over the stream pins. Fill
 and decap cells cover the free rows.
 
 **Status: not signed off.** The RTL is frozen (doc/plan.rst, "RTL freeze").
-The flow was last signed off whole on run 2 of runs/backend_eco.rst (commit
-b97aa8f, earlier clock tree): SIGNOFF FAIL with 25 checks passing and hold
-at FF open by 1.7 ps. Since then the clock tree stage was rebuilt (insertion
+The whole flow, ECO stage included, last went through sign-off in run 2 of
+runs/backend_eco.rst (commit b97aa8f, earlier clock tree): SIGNOFF FAIL
+with 25 checks passing and hold at FF open by 1.7 ps. Since then the clock tree stage was rebuilt (insertion
 about 400 ps instead of 491 ps at the tree stage, 2,214 hold buffers there
 instead of 6,817: runs/clock_tree.rst), the scan chains follow the clock
 branches, the outline is fixed, and the ECO stage repairs in a bounded loop
