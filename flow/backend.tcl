@@ -24,10 +24,10 @@ set branch_delay_buffer BUFx2_ASAP7_75t_R
 set branch_delay_step_ps 30         ;# BUFx2 into a gate or a root buffer, slow corner
 set branch_delay_rounds 4
 set macro_clock_lead_ps 40
-set macro_branch_ps 130           ;# tap to memory pin through the buffer at the tap, before any delay
+set macro_branch_ps 100           ;# tap to memory pin through the BUFx12 at the tap (af84fe9: 31 ps at the buffer, up to about 60 with a long wire into the pin)
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_delay_buffer BUFx2_ASAP7_75t_R
-set macro_delay_step_ps 35          ;# BUFx2 into a memory clock pin, slow corner (25 to 46)
+set macro_delay_step_ps 24          ;# BUFx2 into a buffer input, slow corner (22.6 to 24.6 ps on the tree of af84fe9)
 set macro_delay_rounds 4
 set macro_retap_rounds 3
 set hold_margin_ps 10
@@ -88,6 +88,29 @@ proc read_corner_libraries {} {
 # don't-use pattern. Hold repair may use them from the clock tree on.
 proc free_hold_cells {} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+}
+
+# Clock pins of the registers that launch a memory's inputs in the
+# functional mode: the case analysis of constraints/sva_func.sdc (test_mode
+# and scan_en low, the BIST select off) is set while the fan-in is traced,
+# as scripts/check_clock_tree.tcl measures the lead on that SDC. With the
+# flow SDC alone, the BIST registers count too (86 launches into a line
+# buffer memory against 74).
+proc memory_launch_pins {name} {
+  set held_ports [get_ports {test_mode scan_en}]
+  set held_pins [get_pins {u_bist.select_q$_*/QN}]
+  set_case_analysis 0 $held_ports
+  set_case_analysis 1 $held_pins
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction==input"]
+  set pins {}
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    set pin_name [get_full_name $pin]
+    if {[string match */CLK $pin_name]} { lappend pins $pin_name }
+  }
+  unset_case_analysis $held_ports
+  unset_case_analysis $held_pins
+  if {![llength $pins]} { error "no register launches the inputs of $name" }
+  return $pins
 }
 
 # The scan port and lockup latch constraints apply once the chains exist.

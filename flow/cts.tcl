@@ -292,17 +292,7 @@ set index 0
 foreach iterm $macro_clock_pins {
   set macro [$iterm getInst]
   set name [$macro getName]
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction==input"]
-  set launch {}
-  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
-    set pin_name [get_full_name $pin]
-    if {[string match */CLK $pin_name]} {
-      lappend launch [arrival $pin_name]
-    }
-  }
-  if {![llength $launch]} {
-    error "no register launches the inputs of $name"
-  }
+  set launch [lmap pin_name [memory_launch_pins $name] {arrival $pin_name}]
   set launch_mean [expr {[tcl::mathop::+ {*}$launch] / double([llength $launch])}]
   set target [expr {$launch_mean - $macro_clock_lead_ps}]
 
@@ -421,9 +411,14 @@ for {set round 0} {$round < $macro_retap_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
-# Delay buffers in front of each memory's clock pin bring its lead back to
-# macro_clock_lead_ps. The first round inserts the estimated delay rounded
-# down (a buffer next to the pin adds 13 to 46 ps), the later ones add one.
+# Delay buffers bring each memory's lead back to macro_clock_lead_ps. They
+# stand at the tap, in front of the memory's BUFx12, so that each drives one
+# buffer input and the BUFx12 alone drives the wire and the pin's 25 fF. On
+# the clean-checkout run of commit af84fe9 they stood at the pin instead:
+# the last one took 98 to 142 ps into the pin at 194 ps of slew (placement
+# estimates), and the leads moved by -37 to +38 ps from the tree stage to
+# the routed database. The first round inserts the estimated delay rounded
+# down, the later ones add one.
 for {set round 0} {$round < $macro_delay_rounds} {incr round} {
   set added 0
   foreach entry $macros {
@@ -431,9 +426,12 @@ for {set round 0} {$round < $macro_delay_rounds} {incr round} {
     set excess [expr {$launch_mean - [arrival $name/clk] - $macro_clock_lead_ps}]
     if {$excess < $macro_delay_step_ps / 2.0} continue
     set count [expr {$round ? 1 : max(1, int($excess / $macro_delay_step_ps))}]
+    set buffer [$block findInst macro_clock_buffer_$index]
+    lassign [$buffer getLocation] buffer_x buffer_y
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins $name/clk] \
-        -location [list $pin_x $pin_y] -buffer_name macro_clock_delay_${index}_${round}_$i \
+      insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins macro_clock_buffer_$index/A] \
+        -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+        -buffer_name macro_clock_delay_${index}_${round}_$i \
         -net_name macro_clock_delay_net_${index}_${round}_$i
     }
     incr added $count

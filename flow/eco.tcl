@@ -273,6 +273,109 @@ proc larger_sizes {inst} {
   return [lmap item [lsort -integer -index 1 $sizes] {lindex $item 0}]
 }
 
+# MEMORY CLOCK LEADS
+# The tree stage sets each memory's clock lead (macro_clock_lead_ps on the
+# mean of its functional launch registers) on placement estimates. On the
+# clean-checkout run of commit af84fe9 the leads then moved by -37 to +38
+# ps to the routed database, and 14 of 18 fell outside the window of the
+# own tree check (macro_clock_lead_ps +/- macro_lead_tolerance_ps). Here,
+# on extracted parasitics, a memory more than half a delay step off its
+# lead gets delay buffers added in front of its BUFx12 at the tap, or the
+# tree stage's delay buffers there taken out again.
+proc memory_lead {name} {
+  set launch [lmap pin [memory_launch_pins $name] {get_property [get_pins $pin] arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$launch] / double([llength $launch])}]
+  return [expr {$mean - [get_property [get_pins $name/clk] arrival_max_rise]}]
+}
+
+# The delay buffer that drives a memory's BUFx12, or "".
+proc memory_delay_ahead {buffer} {
+  global macro_delay_buffer
+  set net [[$buffer findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $macro_delay_buffer
+        && [regexp {^(macro_clock_delay|eco_memory_delay)_} [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+set memory_delays_added 0
+set memory_delays_removed 0
+if {[catch {
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    # The memory's BUFx12 at the tap, through the buffers that the tree
+    # stage's repair put on the wire to the pin
+    set driver ""
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL"} {
+      set up ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set up [$iterm getInst] }
+      }
+      if {$up eq "" || ![string match BUF* [[$up getMaster] getName]]} break
+      if {[string match macro_clock_buffer_* [$up getName]]} {
+        set driver $up
+        break
+      }
+      set net [[$up findITerm A] getNet]
+    }
+    if {$driver eq ""} {
+      puts "ECO memory lead $name: no tap buffer above the clock pin, left alone"
+      continue
+    }
+    set index [string range [$driver getName] [string length macro_clock_buffer_] end]
+    set lead [memory_lead $name]
+    set excess [expr {$lead - $macro_clock_lead_ps}]
+    set count [expr {int(abs($excess) / $macro_delay_step_ps + 0.5)}]
+    if {abs($excess) <= $macro_delay_step_ps / 2.0 || !$count} {
+      puts [format "ECO memory lead %s: %.1f ps, kept" $name $lead]
+      continue
+    }
+    if {$excess > 0} {
+      lassign [$driver getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins [$driver getName]/A] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name eco_memory_delay_${index}_$i -net_name eco_memory_delay_net_${index}_$i
+        incr memory_delays_added
+      }
+      set action "$count delay buffers added"
+    } else {
+      set removed 0
+      while {$removed < $count} {
+        set delay [memory_delay_ahead $driver]
+        if {$delay eq ""} break
+        set input [[$delay findITerm A] getNet]
+        set output [[$delay findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $input
+          }
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        incr removed
+      }
+      incr memory_delays_removed $removed
+      set action "$removed of $count delay buffers removed"
+    }
+    puts [format "ECO memory lead %s: %.1f ps, %s, now %.1f ps (before routing)" $name $lead $action [memory_lead $name]]
+  }
+} message]} {
+  puts "ECO memory lead correction stopped: $message"
+}
+puts "ECO memory leads: $memory_delays_added delay buffers added, $memory_delays_removed removed"
+if {$memory_delays_added || $memory_delays_removed} {
+  global_connect
+}
+
 # MEMORY CLOCK PINS
 # The tree's delay rounds put a BUFx2 ahead of each memory clock pin. On
 # the clean-checkout run of commit 81ae691 (runs/backend_eco.rst) it took
