@@ -290,14 +290,20 @@ at the slow corner on placement estimates:
 6. Memory taps. The 18 memory clock pins are taken off ``clk`` before the
    tree is built, so that the builder does not give them a tree of their
    own. Afterwards every memory gets a ``BUFx12`` placed at the nearest net
-   of the ungated tree that arrives at least 130 ps before the memory's
+   of the ungated tree that arrives at least 100 ps before the memory's
    target, and that buffer drives the wire to the pin. The target is the
-   mean clock arrival at the registers that launch the memory's inputs, less
-   40 ps. A memory that still trails its target is moved, up to three times,
-   to a tap earlier by the branch delay just measured. ``BUFx2`` delay
-   buffers then go in front of the pin: the estimated delay at 35 ps a
-   buffer, rounded down, and then one a round while the memory is more than
-   17.5 ps ahead of its target (a buffer next to the pin adds 13 to 46 ps).
+   mean clock arrival at the registers that launch the memory's inputs in
+   the functional mode (the case analysis of ``constraints/sva_func.sdc``
+   is set while their fan-in is traced), less 40 ps. A memory that still
+   trails its target is moved, up to three times, to a tap earlier by the
+   branch delay just measured. ``BUFx2`` delay buffers then go in front of
+   the ``BUFx12``, at the tap: the estimated delay at 24 ps a buffer,
+   rounded down, and then one a round while the memory is more than 12 ps
+   ahead of its target. Each delay buffer drives one buffer input, and the
+   ``BUFx12`` alone drives the wire and the pin's 25 fF. Until commit
+   70a67b1 the delay buffers stood at the pin, where the last one took 98
+   to 142 ps at 194 ps of slew, and the leads moved by up to 40 ps between
+   the tree stage and the routed database.
    The lead costs the memory inputs 40 ps of setup slack and gives their 50
    ps hold requirement that much.
 
@@ -385,13 +391,18 @@ every later edit is tracked. Then, in order:
    get a ``BUFx2`` delay buffer at their clock pins, one for each leaf net a
    round, for up to eight rounds. Sign-off's limit is 5% of the period from
    the mean at every corner.
-3. Memory clock pins. Where a memory's worst read setup slack (from its
+3. Memory clock leads. Global-route parasitics moved the tree stage's
+   leads (24 to 49 ps on placement estimates) to -8 to +79 ps on the
+   placement of commit af84fe9 (runs/clock_tree.rst). On the route's
+   extraction, a memory whose lead is more than 12 ps off 40 ps gets
+   ``BUFx2`` delay buffers added in front of its ``BUFx12`` at the tap, one
+   for each 24 ps, or the tree stage's delay buffers there taken out again,
+   as far as it has them.
+4. Memory clock pins. Where a memory's worst read setup slack (from its
    clock pin, SS) is under 45 ps and under its worst write slack, the buffer
    at its clock pin takes the size of its family that gives the largest of
    the smaller of the two slacks, with its reads' hold at FF above the hold
-   margin. The tree stage sets the memories' clock leads on placement
-   estimates, and global route found them between -18 and +66 ps against
-   the planned 40 ps (runs/clock_tree.rst).
+   margin.
 
 Then the stage repairs in a loop of at most three passes
 (runs/eco_loop.rst). Each pass:

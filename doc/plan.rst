@@ -631,9 +631,11 @@ transpose units and the 18 collar bypass registers. The tree stage
   at its own root, the gate's clock pin, and the ungated flops leaf net by
   leaf net. The latest branch is the range array, whose 4,000 flops sit five
   buffer levels below their gate.
-- Each memory's clock pin is fed from a net of the tree through a
-  ``BUFx12`` at that net and delay buffers at the pin, 40 ps ahead of the
-  mean arrival at the registers that launch its inputs.
+- Each memory's clock pin is fed from a net of the tree through delay
+  buffers and a ``BUFx12`` at that net, which drives the wire to the pin,
+  40 ps ahead of the mean arrival at the registers that launch its inputs
+  in the functional mode. The ECO stage sets each lead again on extracted
+  parasitics.
 
 The scan chains follow the tree: inside each 20 um stretch of a chain's
 column, the flops of one clock branch are chained together, so that most

@@ -135,7 +135,57 @@ Open
   (the line buffer's branch runs from 407 to 460 ps).
 - Memory clock leads at global route run from -18 to +66 ps against the
   planned 40 ps: the tree stage sets them on placement estimates, and the
-  correction at global route could not be made (change 5). The ECO stage
-  still sizes the memory clock drivers on extracted parasitics.
+  correction at global route could not be made (change 5). See "Memory
+  taps, third attempt" below.
 - Detailed routing, the ECO stage and sign-off of this tree are the
   clean-checkout run recorded in runs/backend_tree.rst.
+
+Memory taps, third attempt (commit 70a67b1)
+-------------------------------------------
+
+Tool lines and reports read: the SS clock path into three memories on the
+tree-stage database of the clean-checkout try 4 of commit af84fe9
+(``report_checks -format full_clock_expanded`` on placement estimates), and
+``reports/7_cts_tree.rpt``, ``reports/8_global_route_memory_leads.rpt`` and
+the own tree check of run 4 (runs/backend_tree.rst).
+
+Diagnosis. The tree stage's delay buffers stood at the memory pin, so the
+last ``BUFx2`` drove the pin's 25 fF and its wire: 141.7 ps at 193.8 ps of
+slew into line buffer 0, 97.8 ps into transpose 1, against the 35 ps a
+step that the stage assumed. A delay so dependent on the load moved with
+every change of the wire: from the tree stage to the final layout the leads
+moved by -37 to +38 ps, and 14 of 18 ended outside 15 to 65 ps. The
+retap step never moved a memory, because no net of the tree was early
+enough for the branch it measured (115 to 160 ps).
+
+Fix. The delay buffers stand at the tap, ahead of the memory's ``BUFx12``,
+each driving one buffer input (22.6 to 24.6 ps a buffer at SS on this tree;
+step set to 24 ps); the ``BUFx12`` alone drives the wire and the pin. The
+launch registers are those of the functional mode (74 of 86 for a line
+buffer memory), as the own tree check counts them. The ECO stage sets each
+lead again on extracted parasitics.
+
+Scratch run of ``flow/cts.tcl`` and ``flow/global_route.tcl`` of commit
+70a67b1 on the stitched database of that try (4 threads; not a
+clean-checkout run; the launch set there was still the 86 registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory clock lead, SS
+     - af84fe9 (try 4)
+     - 70a67b1 (scratch)
+   * - tree stage after repair, placement estimates
+     - -0.4 to 52.5 ps, 8 of 18 outside 15 to 65 ps
+     - 24.0 to 48.8 ps, none outside
+   * - global route estimates
+     - -20.0 to 32.1 ps, 10 outside
+     - -8.2 to 78.8 ps, 8 outside
+   * - register insertion, mean and latest; spread
+     - 398.5, 452.1; 96.1 ps
+     - 398.5, 452.1; 96.1 ps
+
+Global route still moves the leads by -35 to +40 ps, mostly on the long
+wires from the tap to the transposes and to line buffers 1 and 3. The step
+that sets them on extracted parasitics is in the ECO stage; its first run is
+the clean-checkout run of commit db35622 (runs/backend_tree.rst).
