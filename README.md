@@ -41,7 +41,12 @@ which has not been run to its end. That run's routed database, signed off
 without the ECO stage (run 4 below), passed 24 checks and failed `slack`,
 `clocks` and `electrical`, the misses that the ECO stage exists to mend;
 the own checks passed but for the memory clock leads of the clock tree
-check. The misses stand in `signoff/pending`. The function groups
+check. Run 4's misses are in the table below. Their rows were taken out of
+`signoff/pending` for the clean-checkout run of commit db35622, which has
+the new memory clock taps and the ECO stage's lead step (runs/clock_tree.rst,
+"Memory taps, third attempt"), since a row under which nothing fails fails
+the run; they return with that run's figures where it misses. The clock
+tree check's row stays until that run shows the leads met. The function groups
 of sign-off and the early sign-off on the placed database pass in CI.
 
 ## Targets and measured results
