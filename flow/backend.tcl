@@ -24,8 +24,9 @@ set branch_delay_buffer BUFx2_ASAP7_75t_R
 set branch_delay_step_ps 30         ;# BUFx2 into a gate or a root buffer, slow corner
 set branch_delay_rounds 4
 set macro_clock_lead_ps 40
-set macro_branch_ps 100           ;# tap to memory pin through the BUFx12 at the tap (af84fe9: 31 ps at the buffer, up to about 60 with a long wire into the pin)
+set macro_branch_ps 100           ;# tap to memory pin through the BUFx12 at the tap, the wire and the buffer at the pin
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_pin_buffer BUFx6f_ASAP7_75t_L   ;# at the memory clock pin (25 fF)
 set macro_delay_buffer BUFx2_ASAP7_75t_R
 set macro_delay_step_ps 24          ;# BUFx2 into a buffer input, slow corner (22.6 to 24.6 ps on the tree of af84fe9)
 set macro_delay_rounds 4

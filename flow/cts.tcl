@@ -283,7 +283,8 @@ for {set round 0} {$round < $branch_delay_rounds} {incr round} {
 
 # MACRO TAPS
 # Each memory gets a buffer of its own, placed at the nearest net of the
-# ungated clk tree that is early enough, which drives the wire to the pin.
+# ungated clk tree that is early enough, which drives the wire to a second
+# buffer at the pin.
 # Delay buffers are then added in front of the pin until it leads the mean
 # arrival at the registers that launch its inputs by macro_clock_lead_ps.
 
@@ -325,7 +326,16 @@ foreach iterm $macro_clock_pins {
   [$buffer findITerm A] connect [lindex $best 0]
   set branch [odb::dbNet_create $block macro_clock_$index]
   [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
+  # A buffer at the pin drives the pin's 25 fF, so that the long wire from
+  # the tap ends on one buffer input. Driven from the tap alone, the pins
+  # read up to 287 ps of slew at SS on global-route parasitics.
+  set pin_buffer [odb::dbInst_create $block [$db findMaster $macro_pin_buffer] macro_pin_buffer_$index]
+  $pin_buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $pin_buffer setPlacementStatus PLACED
+  [$pin_buffer findITerm A] connect $branch
+  set pin_net [odb::dbNet_create $block macro_pin_clock_$index]
+  [$pin_buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
   puts [format "CTS %s from %s, target %.1f ps" $name [lindex $best 1] $target]
   lappend macros [list $name $launch_mean $pin_x $pin_y $index [llength $launch]]
   incr index
@@ -413,7 +423,7 @@ for {set round 0} {$round < $macro_retap_rounds} {incr round} {
 
 # Delay buffers bring each memory's lead back to macro_clock_lead_ps. They
 # stand at the tap, in front of the memory's BUFx12, so that each drives one
-# buffer input and the BUFx12 alone drives the wire and the pin's 25 fF. On
+# buffer input, the BUFx12 the wire and the buffer at the pin the pin. On
 # the clean-checkout run of commit af84fe9 they stood at the pin instead:
 # the last one took 98 to 142 ps into the pin at 194 ps of slew (placement
 # estimates), and the leads moved by -37 to +38 ps from the tree stage to
