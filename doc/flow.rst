@@ -299,8 +299,10 @@ at the slow corner on placement estimates:
    branch delay just measured. ``BUFx2`` delay buffers then go in front of
    the ``BUFx12``, at the tap: the estimated delay at 24 ps a buffer,
    rounded down, and then one a round while the memory is more than 12 ps
-   ahead of its target. Each delay buffer drives one buffer input, and the
-   ``BUFx12`` alone drives the wire and the pin's 25 fF. Until commit
+   ahead of its target. Each delay buffer drives one buffer input, the
+   ``BUFx12`` drives the wire, and a ``BUFx6f`` at the end of the wire drives
+   the pin's 25 fF (driven from the tap alone, the pins read up to 287 ps of
+   slew at SS on global-route parasitics). Until commit
    70a67b1 the delay buffers stood at the pin, where the last one took 98
    to 142 ps at 194 ps of slew, and the leads moved by up to 40 ps between
    the tree stage and the routed database.

@@ -632,7 +632,8 @@ transpose units and the 18 collar bypass registers. The tree stage
   leaf net. The latest branch is the range array, whose 4,000 flops sit five
   buffer levels below their gate.
 - Each memory's clock pin is fed from a net of the tree through delay
-  buffers and a ``BUFx12`` at that net, which drives the wire to the pin,
+  buffers and a ``BUFx12`` at that net, which drives the wire to a
+  ``BUFx6f`` at the pin,
   40 ps ahead of the mean arrival at the registers that launch its inputs
   in the functional mode. The ECO stage sets each lead again on extracted
   parasitics.

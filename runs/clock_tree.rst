@@ -165,27 +165,44 @@ launch registers are those of the functional mode (74 of 86 for a line
 buffer memory), as the own tree check counts them. The ECO stage sets each
 lead again on extracted parasitics.
 
-Scratch run of ``flow/cts.tcl`` and ``flow/global_route.tcl`` of commit
-70a67b1 on the stitched database of that try (4 threads; not a
-clean-checkout run; the launch set there was still the 86 registers):
+Scratch runs of ``flow/cts.tcl`` and ``flow/global_route.tcl`` on the
+stitched database of that try (4 threads; not clean-checkout runs). In the
+first, commit 70a67b1, the ``BUFx12`` drove the wire and the pin, and the
+launch set was still all 86 registers; the pins then read 54 to 287 ps of
+slew at SS on global-route parasitics, so commit 15593db puts a ``BUFx6f``
+at each pin, at the end of the wire.
 
 .. list-table::
    :header-rows: 1
 
-   * - Memory clock lead, SS
+   * - Figure (SS)
      - af84fe9 (try 4)
      - 70a67b1 (scratch)
-   * - tree stage after repair, placement estimates
+     - 15593db (scratch)
+   * - memory clock lead, tree stage after repair, placement estimates
      - -0.4 to 52.5 ps, 8 of 18 outside 15 to 65 ps
      - 24.0 to 48.8 ps, none outside
-   * - global route estimates
+     - 21.8 to 53.3 ps, none outside
+   * - memory clock lead, global-route estimates
      - -20.0 to 32.1 ps, 10 outside
      - -8.2 to 78.8 ps, 8 outside
-   * - register insertion, mean and latest; spread
+     - -9.8 to 68.3 ps, 6 outside
+   * - memory clock pin slew, global-route estimates
+     - \-
+     - 54 to 287 ps
+     - 43.5 to 45.4 ps
+   * - register insertion, mean and latest; spread (tree stage)
      - 398.5, 452.1; 96.1 ps
      - 398.5, 452.1; 96.1 ps
+     - 398.5, 452.1; 96.1 ps
+   * - global route after repair: setup WNS (TNS); hold WNS at FF
+     - -19.8 (-165.6); -7.0 ps
+     - \-
+     - -6.4 (-15.9); -1.6 ps
 
-Global route still moves the leads by -35 to +40 ps, mostly on the long
-wires from the tap to the transposes and to line buffers 1 and 3. The step
-that sets them on extracted parasitics is in the ECO stage; its first run is
-the clean-checkout run of commit db35622 (runs/backend_tree.rst).
+The try-4 column comes from 8 threads, the scratch runs from 4, so their
+global-route slacks are not strictly comparable. Global route still moves
+the leads by up to -30 and +30 ps, mostly on the long wires from the taps
+to transposes 0 and 3 to 5 and to line buffers 1 and 3. The step that sets
+them on extracted parasitics is in the ECO stage; its first run is the
+clean-checkout run of commit 15593db (runs/backend_tree.rst).

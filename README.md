@@ -42,7 +42,7 @@ without the ECO stage (run 4 below), passed 24 checks and failed `slack`,
 `clocks` and `electrical`, the misses that the ECO stage exists to mend;
 the own checks passed but for the memory clock leads of the clock tree
 check. Run 4's misses are in the table below. Their rows were taken out of
-`signoff/pending` for the clean-checkout run of commit db35622, which has
+`signoff/pending` for the clean-checkout run of commit 15593db, which has
 the new memory clock taps and the ECO stage's lead step (runs/clock_tree.rst,
 "Memory taps, third attempt"), since a row under which nothing fails fails
 the run; they return with that run's figures where it misses. The clock
