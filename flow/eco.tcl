@@ -22,7 +22,28 @@ set dbu [$block getDbUnitsPerMicron]
 # Sign-off's SPEF for each corner when ECO_SPEF_SLOW and ECO_SPEF_FAST name
 # them, otherwise the route stage's extraction, and after each pass of the
 # loop below the stage's own.
+# The memory lead step below removes delay buffers, whose instances and
+# nets the route stage's SPEF still names. Read again after that step, the
+# SPEF would warn of each (STA-1648, STA-1650), and the flow takes a
+# warning that a name matched nothing as an error. Those two warnings are
+# suppressed on that read alone; the first read, before any edit, has them
+# on and shows that the SPEF and the database agree.
+set eco_removed_cells {}
 proc read_eco_spef {{spef ""}} {
+  global build_dir eco_removed_cells
+  set quiet [expr {$spef eq "" && [llength $eco_removed_cells]}]
+  if {$quiet} {
+    puts "ECO: the route's SPEF is read again without STA-1648 and STA-1650, for the [llength $eco_removed_cells] delay buffers removed"
+    suppress_message STA 1648
+    suppress_message STA 1650
+  }
+  read_eco_spef_files $spef
+  if {$quiet} {
+    unsuppress_message STA 1648
+    unsuppress_message STA 1650
+  }
+}
+proc read_eco_spef_files {spef} {
   global build_dir
   if {$spef ne ""} {
     foreach corner {slow fast} {
@@ -359,6 +380,7 @@ if {[catch {
             $load connect $input
           }
         }
+        lappend eco_removed_cells [$delay getName]
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $output
         incr removed
