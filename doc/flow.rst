@@ -414,7 +414,9 @@ Then the stage repairs in a loop of at most three passes
    once more on placement estimates, because the route stage's SPEF has no
    wires for the nets that the pass creates (EST-0027: a repeater ahead of
    ``scan_out[2]`` read 41 ps here and 347 ps in sign-off);
-2. repairs setup, and hold to a margin of 10 ps, and puts a hold delay cell
+2. repairs setup to a margin of 10 ps (at 0 ps each full route gave back 3
+   to 5 ps, so that a pass that met setup before its route missed it
+   after), and hold to a margin of 10 ps, and puts a hold delay cell
    (``HB1xp67`` to ``HB4xp67``) at each of up to 20 ``D`` or ``SI`` pins that
    ``repair_timing`` leaves under the margin;
 3. legalizes the new and resized cells with every other cell locked;

@@ -32,6 +32,10 @@ set macro_delay_step_ps 24          ;# BUFx2 into a buffer input, slow corner (2
 set macro_delay_rounds 4
 set macro_retap_rounds 3
 set hold_margin_ps 10
+# The ECO stage repairs setup to this margin. At 0 ps, on the clean-checkout
+# run of commit 15593db, each full route of a pass gave back 3 to 5 ps: pass
+# 2 met setup before its route and read -3.3 ps after it.
+set eco_setup_margin_ps 10
 # The tree stage repairs setup on placement estimates to this margin, since
 # global routing took 36 to 75 ps of it on the routed runs.
 set cts_setup_margin_ps 40

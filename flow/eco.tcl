@@ -542,7 +542,7 @@ set hold_delay_limit 20
 set hold_delay_index 0
 
 proc insert_hold_delays {} {
-  global hold_delay_cells hold_delay_limit hold_delay_index hold_margin_ps setup_margin_ps
+  global hold_delay_cells hold_delay_limit hold_delay_index hold_margin_ps eco_setup_margin_ps
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ends {}
@@ -578,11 +578,11 @@ proc insert_hold_delays {} {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
       set hold [worst_slack -to $pin -path_delay min]
       set setup [worst_slack -to $pin -path_delay max]
-      if {$hold >= $hold_margin_ps && $setup >= $setup_margin_ps} {
+      if {$hold >= $hold_margin_ps && $setup >= $eco_setup_margin_ps} {
         set chosen $cell
         break
       }
-      set score [expr {min($hold - $hold_margin_ps, $setup - $setup_margin_ps)}]
+      set score [expr {min($hold - $hold_margin_ps, $setup - $eco_setup_margin_ps)}]
       if {$score > $best_score} {
         set best $cell
         set best_score $score
@@ -749,7 +749,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     read_eco_spef
   }
 
-  guarded_repair repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_last_gasp
+  guarded_repair repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $repair_passes -skip_last_gasp
   guarded_repair repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
   if {[catch {insert_hold_delays} added]} {
     puts "ECO pass $pass: hold delay cells stopped: $added"
