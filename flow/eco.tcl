@@ -153,6 +153,30 @@ proc port_arrivals {regs} {
   return $arrivals
 }
 
+# Sign-off measures each port flop against the mean latency of all the
+# registers of its clock in the mode (10,620 of clk in func), not against
+# the mean of the port flops. On the clean-checkout run of commit 15593db
+# the port flops sat at 344 to 408 ps (their mean 376) against that mean
+# of 337.4 ps, and 63 of 219 were more than 5% of the period after it:
+# this step had balanced them on their own mean and delayed the early ones.
+# The reference is taken with the functional mode's case analysis, which
+# holds the BIST collars' registers off as sign-off's func mode does.
+proc clock_reference {} {
+  set held_ports [get_ports {test_mode scan_en}]
+  set held_pins [get_pins {u_bist.select_q$_*/QN}]
+  set_case_analysis 0 $held_ports
+  set_case_analysis 1 $held_pins
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  unset_case_analysis $held_ports
+  unset_case_analysis $held_pins
+  set values {}
+  dict for {pin corners} $latencies {
+    lappend values [dict get $corners slow]
+  }
+  if {![llength $values]} { error "no clk register latency for the reference" }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) * 1e12}]
+}
+
 # The clock pin of the nearest ICG above a flop, or of the leaf buffer when
 # the flop is ungated
 proc branch_clock_pin {reg} {
@@ -215,18 +239,18 @@ if {[catch {
   set regs [port_registers]
   set window [expr {$port_skew_window_pct / 100.0 * $clock_period_ps}]
 
-  # Late branches: the flops more than a window after the mean, grouped by
-  # their ICG (or their leaf buffer when ungated), are moved earlier by
-  # their mean lateness at that pin.
+  # Late branches: the flops more than a window after the reference,
+  # grouped by their ICG (or their leaf buffer when ungated), are moved
+  # earlier by their mean lateness at that pin.
+  set reference [clock_reference]
+  puts [format "ECO port flops: reference %.1f ps, the mean of all clk registers in the functional mode" $reference]
   set arrivals [port_arrivals $regs]
-  set values [lsort -real [dict values $arrivals]]
-  set middle [lindex $values [expr {[llength $values] / 2}]]
   set late {}
   dict for {reg time} $arrivals {
-    if {$time <= $middle + $window} continue
+    if {$time <= $reference + $window} continue
     set pin [branch_clock_pin $reg]
     if {$pin eq ""} continue
-    dict lappend late $pin [expr {$time - $middle}]
+    dict lappend late $pin [expr {$time - $reference}]
   }
   dict for {pin lateness} $late {
     set advance [expr {[tcl::mathop::+ {*}$lateness] / double([llength $lateness])}]
@@ -236,19 +260,18 @@ if {[catch {
     global_connect
   }
 
-  # Early flops: a delay buffer at the clock pins of each leaf net a round.
-  # Flops are early when they lie a window before the mean, or two windows
-  # before the latest flop, so that a late flop left over pulls the rest up.
+  # Early flops: a delay buffer at the clock pins of each leaf net a round,
+  # where flops lie more than a window before the reference.
   for {set round 0} {$round < $port_skew_rounds} {incr round} {
     set arrivals [port_arrivals $regs]
     set values [dict values $arrivals]
     set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    puts [format "ECO port flops round %d: %d of %d flops timed, %.1f to %.1f ps, mean %.1f" $round \
-      [dict size $arrivals] [llength $regs] $low $high $mean]
-    if {$high - $mean <= $window && $mean - $low <= $window} break
-    set floor [expr {max($mean - $window, $high - 2.0 * $window)}]
+    puts [format "ECO port flops round %d: %d of %d flops timed, %.1f to %.1f ps, mean %.1f, reference %.1f" $round \
+      [dict size $arrivals] [llength $regs] $low $high $mean $reference]
+    if {$high - $reference <= $window && $reference - $low <= $window} break
+    set floor [expr {$reference - $window}]
     set groups {}
     dict for {reg time} $arrivals {
       if {$time >= $floor} continue
