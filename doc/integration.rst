@@ -366,19 +366,18 @@ listed in ``doc/ring_map.rst``.
 Limits and open items
 =====================
 
-The items below stand as of the clean-checkout run of commit af84fe9
-(runs/backend_tree.rst), ``signoff/pending`` and the README's "Known
+The items below stand as of the clean-checkout run 5 of commit 15593db
+(runs/backend_run5.rst), ``signoff/pending`` and the README's "Known
 weaknesses".
 
-- The block is not signed off. The last whole sign-off is that of run 2 of
-  runs/backend_eco.rst (earlier clock tree, hold at FF -1.7 ps). With the
-  rebuilt tree, sign-off of the clean-checkout run of commit 18ee9a6 failed
-  ``structure`` (one unconnected hold cell) and ``slack`` (hold -22.2 ps at
-  SS from ``scan_in`` onto chain heads, output setup -2.3 ps on
-  ``scan_out[3]``), and the run with their fixes stopped in its ECO stage
-  (runs/backend_tree.rst). Its routed database, signed off without the ECO
-  stage, failed ``slack``, ``clocks`` and ``electrical``. The misses stand
-  in ``signoff/pending``.
+- The block is not signed off. Run 5 passed 26 sign-off checks, setup and
+  hold among them (+15.8 ps setup at SS, +8.9 ps hold at FF), and failed
+  ``clocks``: the port flops lie up to 70.9 ps at SS and 49.7 ps at TT
+  from the mean clock latency of all registers, against 44.45 ps. A top
+  that times the stream ports against the block's views sees those flops'
+  real latencies, which the views carry; the budgets hold at SS and FF in
+  the integration check on run 5's views. The misses stand in
+  ``signoff/pending``.
 - The memories have a typical Liberty view only. Every timing, power and
   drop figure through them is an estimate, and the block's Liberty inherits
   that.
@@ -391,9 +390,10 @@ weaknesses".
 - One mutant of the sign-off draw survives the bench (an inverted test
   enable of one collar's bypass gate); a formal run proves that it changes
   no memory output while ``test_mode`` is static (``tests/formal/``).
-- Clock insertion is about 400 ps at SS (tree stage), and the memory clock
-  leads read -18 to +66 ps at global route against the planned 40 ps
-  (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
+- Clock insertion is about 400 ps at SS (tree stage); on run 5 the mean
+  register latency was 364 ps at SS on the final layout, the latest 462 ps.
+  The memory clock leads lie at 19.9 to 66.2 ps at SS and 6.8 to 29.3 ps
+  at FF (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
 - The views are built by ``make views`` from the final database of that
   run. Shift mode is not timed at the top by the integration check, and no
   top-level router has read the LEF.

@@ -14,14 +14,20 @@ Release 1.0
 ===========
 
 Release 1.0 has not been made. The block is not signed off: the last
-clean-checkout run of the flow (runs/backend_tree.rst, commit af84fe9)
-stopped in its ECO stage, and the misses of the run before it stand in
-``signoff/pending`` with fixes that have not been signed off, none of them
-after three attempts. ``signoff run --release`` was therefore not run, and
-no views are committed under ``views/``: ``make views`` builds them from
-whatever final database the flow last wrote, and the integration check
-(``make views-integration``) was shown passing only on views built from
-the routed database of run 3 of runs/backend_eco.rst (commit c722c44).
+clean-checkout run, run 5 of commit 15593db (runs/backend_run5.rst), gave
+SIGNOFF FAIL with 26 checks passing and ``clocks`` failing on port skew
+(70.9 ps at SS against 44.45 ps), and the own clock tree check failed. Both
+stand in ``signoff/pending``; the port skew has had one attempt at its
+cause (commit 8888750, not signed off). ``signoff run --release`` was
+therefore not run, and no views are committed under ``views/``.
+
+``make views-build`` was run on the final database of run 5 (about 7
+minutes at 4 threads), and the integration check passed on those views
+(``make views-integration VIEWS_COMMITTED=build/views``: at SS setup 26.3
+ps and hold 25.8 ps at worst, at FF setup 200.3 ps and hold 11.3 ps; the
+LEF's 136 south pins in fabric order); its negative case failed as it
+should. Those views are of a database that is not signed off, and were not
+committed.
 
 What a release contains, once made:
 

@@ -136,3 +136,14 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,073.6 (sign-off's cell and macro area)
+   * - ``backend_run5.rst``
+     - 15593db in a clean clone, ``make signoff RECORD=1`` (the make
+       processes stopped and started again around the ECO stage)
+     - ECO loop PASS after three passes with full routes; sign-off FAIL
+       (clocks: port skew; 26 checks pass)
+     - +15.8 (SS, sign-off)
+     - 0
+     - +17.0 (SS), +8.9 (FF), sign-off
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,116.0 (sign-off's cell and macro area)

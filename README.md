@@ -13,8 +13,8 @@ the project's own Yosys and OpenROAD scripts.
 
 ![Routed design](runs/routed.png)
 
-The picture is the routed block of run 4 (below: commit af84fe9 from a clean
-checkout, routed, without the ECO stage), drawn by `flow/image.py` as
+The picture is the routed block of run 5 (below: commit 15593db from a
+clean checkout, with the ECO stage), drawn by `flow/image.py` as
 `make routed-image` does: the macro row along the north, line-buffer banks
 at the west (each bank's lower macro 0.48 um below the upper one) and
 transpose strips at the east, collars in the channels between facing pin
@@ -22,41 +22,29 @@ edges, and the solver arrays in the south band over the stream pins. Fill
 and decap cells cover the free rows.
 
 **Status: not signed off.** The RTL is frozen (doc/plan.rst, "RTL freeze").
-The whole flow, ECO stage included, last went through sign-off in run 2 of
-runs/backend_eco.rst (commit b97aa8f, earlier clock tree): SIGNOFF FAIL
-with 25 checks passing and hold at FF open by 1.7 ps. Since then the clock tree stage was rebuilt (insertion
-about 400 ps instead of 491 ps at the tree stage, 2,214 hold buffers there
-instead of 6,817: runs/clock_tree.rst), the scan chains follow the clock
-branches, the outline is fixed, and the ECO stage repairs in a bounded loop
-on extracted parasitics (runs/eco_loop.rst). The clean-checkout run of
-that flow (runs/backend_tree.rst) needed three fixes to the ECO stage and
-the chain ends, each found by a try of it: try 2 (commit 18ee9a6) reached
-sign-off, which passed 15 checks before it was stopped and failed
-`structure` (one unconnected hold cell) and `slack` (hold -22.2 ps at SS and
--13.4 ps at FF from `scan_in` onto chain heads, output setup -2.3 ps on
-`scan_out[3]`). The fixes (commits e489099 and af84fe9) are in the flow, and
-the run of commit af84fe9 stopped in its ECO stage, whose incremental route
-met DRT-1231 twice; the ECO stage now routes the whole block in each pass,
-which has not been run to its end. That run's routed database, signed off
-without the ECO stage (run 4 below), passed 24 checks and failed `slack`,
-`clocks` and `electrical`, the misses that the ECO stage exists to mend;
-the own checks passed but for the memory clock leads of the clock tree
-check. Run 4's misses are in the table below. Their rows were taken out of
-`signoff/pending` for the clean-checkout run of commit 15593db, which has
-the new memory clock taps and the ECO stage's lead step (runs/clock_tree.rst,
-"Memory taps, third attempt"), since a row under which nothing fails fails
-the run; they return with that run's figures where it misses. The clock
-tree check's row stays until that run shows the leads met. The function groups
-of sign-off and the early sign-off on the placed database pass in CI.
+The last whole run is run 5 (runs/backend_run5.rst): commit 15593db from a
+clean checkout, `make signoff RECORD=1`, with the rebuilt clock tree, the
+memory clock taps of runs/clock_tree.rst ("Memory taps, third attempt") and
+the ECO stage, whose loop routed the whole block three times and ended with
+no setup, hold, slew or capacitance violation. Sign-off: SIGNOFF FAIL with
+26 checks passing. Setup, hold, slew, DRC, LVS, equivalence, IR drop and the
+gate-level simulations pass; `clocks` fails on port skew: the port flops lie
+up to 70.9 ps at SS (63 of 219) and 49.7 ps at TT (2) from the mean clock
+latency of all registers, against 44.45 ps. The ECO stage had balanced them
+on their own mean; commit 8888750 measures them against sign-off's mean, and
+has not been signed off. The own checks pass but for the clock tree check
+(latest register and spread at SS after the ECO's leaf split, one memory
+lead at SS and six at FF). The make processes of run 5 were stopped and
+started again around its ECO stage, whose log would have failed the flow's
+check on warnings that commit 426dd88 removes (runs/backend_run5.rst, "How
+the run was made"). The misses stand in `signoff/pending`. The function
+groups of sign-off and the early sign-off on the placed database pass in CI.
 
 ## Targets and measured results
 
-Figures name their run. "Run 4" is the sign-off of the routed database of
-try 4 of runs/backend_tree.rst (commit af84fe9 from a clean checkout,
-`make signoff ECO=0 RECORD=1`: the rebuilt tree, routed, without the ECO
-stage), whose figures are in `runs/signoff.csv`. "Run 2" is run 2 of
-runs/backend_eco.rst (commit b97aa8f, the earlier tree, with the ECO
-stage), the last run of the whole flow through the ECO stage. Timing is
+Figures name their run. "Run 5" is runs/backend_run5.rst (commit 15593db
+from a clean checkout, with the ECO stage), whose figures are in
+`runs/signoff.csv`. Timing is
 sign-off's, on extracted parasitics, at SS (0.63 V, 100 C), TT and FF, with
 5% derates, 10% on the memories and 27 ps / 8 ps uncertainty. The memories
 have a typical Liberty view only, so every figure through them is an
@@ -64,28 +52,28 @@ estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 889 ps at SS with OCV | -18.6 ps at SS on 10 endpoints (run 4, routed without the ECO stage); +9.1 ps (run 2) | run 4, run 2 | open |
-| Hold at SS, TT and FF | 8 ps uncertainty | -1.0 ps (SS), -10.0 ps (TT), -15.1 ps (FF) on 7 endpoints (run 4); -1.7 ps at FF (run 2) | run 4, run 2 | open |
-| Ring clock | 10 ns, asynchronous | met in every mode and corner | run 4 | met |
-| Port flops | within 5% of the period (44.45 ps) of their mean, each corner | 49.6 ps at SS, 2 of 219 over (run 4); 38.9 ps (run 2) | run 4, run 2 | open |
-| Clock-pin slew | 60 ps at TT | 106.7 ps, 169 pins over (run 4, before the ECO's leaf split); 45.8 ps (run 2) | run 4, run 2 | open |
-| Signal slew | 320 ps | 16 pins over, worst 366 ps at SS (run 4); none (run 2) | run 4, run 2 | open |
-| Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | sign-off `bench`, `goals`, run 4 | met |
-| MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done`; March C- passes on the final netlist (`gatesim`) | sign-off `bench`, `gatesim`, run 4 | met |
+| Core clock | 889 ps at SS with OCV | setup +15.8 ps at SS (func), +23.0 ps (mbist), +662.6 ps (shift) | run 5 | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +17.0 ps (SS), +14.7 ps (TT), +8.9 ps (FF) | run 5 | met |
+| Ring clock | 10 ns, asynchronous | met in every mode and corner | run 5 | met |
+| Port flops | within 5% of the period (44.45 ps) of the mean clock latency, each corner | 70.9 ps at SS, 63 of 219 over; 49.7 ps at TT, 2 over; 37.6 ps at FF | run 5 | open |
+| Clock-pin slew | 60 ps at TT | 42.0 ps, no pin over | run 5 | met |
+| Signal slew and load | 320 ps, Liberty loads | no pin over | sign-off `electrical`, run 5 | met |
+| Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | sign-off `bench`, `goals`, run 5 | met |
+| MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done`; March C- passes on the final netlist (`gatesim`) | sign-off `bench`, `gatesim`, run 5 | met |
 | Lane latency | at most 18 cycles | 15 at P = 10 (16 at P = 12) | `rtl/sva_solver_array.sv` | met |
-| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan, die 328.32 x 164.16 um (`goals`) | sign-off `goals`, own `check_floorplan`, run 4 | met |
-| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan`, run 4 | met |
-| SLVT share | at most 25% of cells | 0 of 68,277 cells (LVT and RVT only) | own `check_slvt`, run 4 | met |
-| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py`, run 4 | met |
-| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 141.4 ps, write 95.9 ps (estimate) | own `check_sram_paths.tcl`, run 4 | met |
-| Clock tree | limits of doc/plan.rst, "Clock tree" | registers within the limits (latest 436.8 ps and spread 93.9 ps at SS, 268.8 and 76.1 ps at FF); memory clock leads -21.8 to +64.5 ps at SS, 14 of 18 outside 15 to 65 ps | own `check_clock_tree.tcl`, run 4 | open (memory leads) |
-| Static IR drop | 3% per rail | 0.93% (estimate: memory power from the limits) | sign-off `ir`, run 4 | met |
-| Routing and DRC | no marker | 0 router markers; 0 deck markers judged | sign-off `routing`, `drc`, run 4 | met |
-| LVS and equivalence | layout against netlist, netlist against RTL | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs`, `equiv`, run 4 | met |
-| Cells | about 48,000 placed (requirements' estimate) | 61,122 synthesized; 68,277 placed with the macros (run 4, before the ECO stage); 74,020 (run 2) | sign-off `size`, `placement` | over (P = 10, doc/plan.rst, "Sizing") |
-| Hold buffers | under about 3,000 (plan) | 2,210 at the tree stage and 432 at global route (run 4); the ECO stage added 491 to 684 more in tries 2 to 4 | runs/backend_tree.rst | open |
-| Power | (estimate) | 167.2 mW at TT on the workload, 101.4 mW of it in the memories | sign-off `power`, run 4 | \- |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical fail on the routed database without the ECO stage; 24 checks pass | run 4 | open |
+| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan, die 328.32 x 164.16 um (`goals`) | sign-off `goals`, own `check_floorplan`, run 5 | met |
+| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan`, run 5 | met |
+| SLVT share | at most 25% of cells | 0 of 68,902 cells (LVT and RVT only) | own `check_slvt`, run 5 | met |
+| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py`, run 5 | met |
+| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 150.1 ps, write 99.7 ps (estimate) | own `check_sram_paths.tcl`, run 5 | met |
+| Clock tree | limits of doc/plan.rst, "Clock tree" | SS: latest register 462.3 ps (460), spread 128.0 ps (110), memory leads 19.9 to 66.2 ps (1 of 18 outside 15 to 65); FF: 267.5 ps, 78.6 ps, leads 6.8 to 29.3 ps (6 outside) | own `check_clock_tree.tcl`, run 5 | open |
+| Static IR drop | 3% per rail | 0.96% (estimate: memory power from the limits) | sign-off `ir`, run 5 | met |
+| Routing and DRC | no marker | 0 router markers; 0 deck markers judged | sign-off `routing`, `drc`, run 5 | met |
+| LVS and equivalence | layout against netlist, netlist against RTL | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs`, `equiv`, run 5 | met |
+| Cells | about 48,000 placed (requirements' estimate) | 61,122 synthesized; 68,902 placed with the macros | sign-off `size`, `placement`, run 5 | over (P = 10, doc/plan.rst, "Sizing") |
+| Hold buffers | under about 3,000 (plan) | 2,134 at the tree stage, 441 at global route, 562 in the three ECO passes: 3,137 | runs/backend_run5.rst | over by 137 |
+| Power | (estimate) | 167.5 mW at TT on the workload | sign-off `power`, run 5 | \- |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: `clocks` (port skew) fails; 26 checks pass | run 5 | open |
 
 The first routed run (runs/backend_route.rst) is superseded; its routed
 slack figures (+71.3 ps setup, -59.5 ps hold) were timed without wire
@@ -135,23 +123,30 @@ parasitics, an error of the flow's extraction that the second routed run
   five buffer levels deep, and every other branch is padded to it. The
   spread of all `clk` registers at the tree stage is 96 ps, wider than the
   earlier tree's 77 ps (runs/clock_tree.rst).
-- The memory clock leads are set by the tree stage on placement estimates
-  and read -18 to +66 ps at global route against the planned 40 ps. A
-  correction at global route stopped the legalizer (SIGFPE) or left the
-  parasitics out of step (EST-0104), so it was taken out; the ECO stage
-  still sizes a memory's clock buffer where its read slack is short.
-- The ECO stage routes the whole block again in each pass (about 40
-  minutes at 8 threads): its incremental detailed route took as long and
-  stopped twice with DRT-1231 on unchanged flops in the last clean-checkout
-  run, whose cause was not found (runs/backend_tree.rst, runs/eco_loop.rst).
-  Its first setup repair stopped with GRT-0703 in three of four tries and is retried
-  after the incremental global route is closed and opened again; a repair
-  that stops in the middle of a move can leave an unconnected cell, which
-  the stage removes. The loop with the full route and these two fixes has
-  not been run to its end.
-- The ECO's port flop step delays early port flops, the heads of some scan
-  chains among them, to bring them toward the mean; the hold repair then
-  buffers their `scan_in` paths (runs/backend_tree.rst).
+- The memory clock leads move by up to 30 ps from the tree stage's
+  placement estimates to global route, so the ECO stage sets them again on
+  extracted parasitics (delay buffers at the tap, added or removed). It
+  aims at 40 ps at SS only; the same tree reads about half of that at FF,
+  where the plan's window is also 15 to 65 ps (run 5: 6 of 18 below it at
+  FF, 1 just above it at SS).
+- The ECO stage routes the whole block again in each pass (about 45
+  minutes at 8 threads, three passes in run 5): its incremental detailed
+  route took as long and stopped twice with DRT-1231 on unchanged flops in
+  an earlier clean-checkout run, whose cause was not found
+  (runs/backend_tree.rst, runs/eco_loop.rst). It repaired setup to 0 ps in
+  run 5, and each full route gave back 3 to 5 ps, so the loop needed its
+  third pass; commit f6742d4 repairs to 10 ps, not yet run.
+- The ECO stage's clock slew step splits leaves with a buffer and does not
+  pad the rest of the branch: in run 5 a collar flop behind such a buffer
+  came 462.3 ps late at SS, over the plan's 460 ps, and set the spread of
+  all registers to 128 ps (110 ps planned).
+- Port flops: in run 5 the ECO stage balanced them on their own mean (375.8
+  ps at SS), 38 ps after the mean of all registers that sign-off measures
+  them against (337.4 ps), and its delay buffers moved the early ones
+  further away. Commit 8888750 takes sign-off's reference; a scratch test
+  of its first pass, before routing, put the port flops within 44.45 ps of
+  it by feeding 19 leaves from earlier nets (runs/backend_run5.rst). The
+  hold and setup cost of those moves after routing is not known yet.
 - P = 10 is the smallest value the plan allows, and the block is larger than
   the requirements' estimate of about 48,000 placed cells (doc/plan.rst,
   "Sizing").
@@ -208,8 +203,9 @@ fails when a new build differs from them; none is committed yet, because
 no release has been made. `make views-integration` times the committed
 views in a minimal top against the fabric's budgets and checks the LEF's
 south pins against the fabric order (`make views-integration-negative`
-shows it failing); it was run only on views built from the routed database
-of run 3 of runs/backend_eco.rst. The views, the modes,
+shows it failing); it passed on views built from the final database of
+run 5 (not committed, since that database is not signed off;
+doc/release.rst). The views, the modes,
 the pins and the budgets are described in doc/integration.rst, the ring
 registers and the BIST fail map in doc/ring_map.rst, and the release in
 doc/release.rst.
