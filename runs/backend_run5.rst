@@ -211,5 +211,9 @@ started on this run's routed database in a scratch folder, outside
 route's extraction with placement estimates for its own new nets, it
 measured the reference at 338.4 ps, fed 19 leaves from earlier nets (by 36
 to 74 ps) and gave one flop a delay buffer, which left the port flops at
-296.6 to 370.8 ps, within 44.45 ps of the reference. Its routed and
-extracted figures are not part of this record.
+296.6 to 370.8 ps, within 44.45 ps of the reference. Its first pass then
+inserted 570 hold buffers (429 in run 5's first pass) and routed the whole
+block (47.5 minutes, 0 markers); on its own extraction it read setup +13.9
+ps at SS, hold -2.2 ps at SS and -0.4 ps at FF and 3 slew violations, 5
+violations left for the second pass. The port flops' latencies after that
+route were not measured, and the later passes were not waited for.
