@@ -34,7 +34,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place stitch cts global-route route gds eco image routed-image check-place \
 	check-place-negative check-stitch check-stitch-negative check-sdc check-sdc-file check-sdc-negative early \
-	signoff own-final eco-run clean-flow FORCE
+	signoff release own-final eco-run clean-flow FORCE
 
 all: place
 
@@ -234,6 +234,17 @@ signoff: $(B)/final.gds
 	$(MAKE) --no-print-directory -k own-final || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed or did not run, see above"; fi; \
 	exit $$status
+
+# RELEASE
+# Sign-off's release bars on the flow's final files. The hand-off views are
+# built first, so that a [[rebuilt]] entry in signoff/sva.toml, where views/
+# holds committed LEF and Liberty, finds the ones built from this database.
+RELEASE_OUT ?= build/signoff/release
+
+release: $(B)/final.gds
+	$(MAKE) --no-print-directory views-build
+	@mkdir -p $(B)/logs
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_FULL_JOBS) --out $(RELEASE_OUT) 2>&1 | tee $(B)/logs/release.log
 
 # Own checks on the routed block: floorplan, pins and chains on final.odb,
 # each check's bad input, and the scripts of mk/own_checks.mk.
