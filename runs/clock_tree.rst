@@ -206,3 +206,42 @@ the leads by up to -30 and +30 ps, mostly on the long wires from the taps
 to transposes 0 and 3 to 5 and to line buffers 1 and 3. The step that sets
 them on extracted parasitics is in the ECO stage; its first run is the
 clean-checkout run of commit 15593db (runs/backend_tree.rst).
+
+Why the ungated registers end late (reading of run 5, commit 15593db)
+---------------------------------------------------------------------
+
+Reports read: ``reports/7_cts_tree.rpt`` and the own tree check
+(``scripts/check_clock_tree.tcl``) on the final layout of the
+clean-checkout run 5 (runs/backend_run5.rst). No run was made for this
+reading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` registers, mean arrival at SS
+     - tree stage, placement estimates
+     - final layout, extracted parasitics
+   * - gated branches
+     - 397.5 ps
+     - 361.6 ps
+   * - ungated registers (625)
+     - 418.6 ps
+     - 408.1 ps (latest 462.3 ps)
+   * - ungated behind gated
+     - 21.1 ps
+     - 46.5 ps
+
+The gated branches come out about 36 ps faster on the routed parasitics
+than the tree stage estimated, the ungated registers about 10 ps faster;
+the ECO stage's leaf splits also fall mostly on the collars' flops, which
+are ungated. The ungated registers, a small share of all registers, thus
+end about 46 ps behind the mean, and they hold most of the port flops and
+the chain ends. That lag is the cause both of sign-off's port skew miss in
+run 5 (70.9 ps at SS against 44.45 ps) and of the own check's spread and
+latest-register misses (128.0 ps against 110 ps, 462.3 ps against 460 ps).
+The ECO stage of commit 8888750 balances the port flops on sign-off's own
+reference (the mean of all ``clk`` registers in ``func``), which narrows
+the port skew; it does not move the ungated registers as a whole. Building
+the ungated leaves to the gated branches' routed delay, rather than to
+their placement estimate, is the fix that this reading points to; it has
+not been tried.
