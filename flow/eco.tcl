@@ -124,10 +124,14 @@ if {[catch {
 # port_skew_window_pct of the period of the mean. Latency is that of the
 # port budgets (/opt/signoff/sdc.tcl, sourced by the SDC): midway between
 # early and late, at the slow corner. The flops at the ends of the scan
-# chains count, since scan_in and scan_out have budgets on clk too.
+# chains count, since scan_in and scan_out have budgets on clk too, and so
+# do the reset synchronizer's flops, since rst_n has a budget on clk: on the
+# clean-checkout run of commit 2c734b3 the list left rst_n out, and the
+# synchronizer's first flop was the one port register that sign-off found
+# late (387.6 ps against its mean of 336.4 ps at SS).
 proc port_registers {} {
   set regs {}
-  set inputs [get_ports {in_valid in_eol in_eot in_data[*] out_ready scan_in[*]}]
+  set inputs [get_ports {in_valid in_eol in_eot in_data[*] out_ready rst_n scan_in[*]}]
   set outputs [get_ports {in_ready out_valid out_eol out_eot out_data[*] bist_done bist_fail scan_out[*]}]
   foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     if {[regexp {^(.*)/(D|SI)$} [get_full_name $pin] -> reg]} { dict set regs $reg 1 }
