@@ -366,18 +366,19 @@ listed in ``doc/ring_map.rst``.
 Limits and open items
 =====================
 
-The items below stand as of the clean-checkout run 5 of commit 15593db
-(runs/backend_run5.rst), ``signoff/pending`` and the README's "Known
+The items below stand as of the clean-checkout run 7 of commit 2c734b3
+(runs/backend_run7.rst), ``signoff/pending`` and the README's "Known
 weaknesses".
 
-- The block is not signed off. Run 5 passed 26 sign-off checks, setup and
-  hold among them (+15.8 ps setup at SS, +8.9 ps hold at FF), and failed
-  ``clocks``: the port flops lie up to 70.9 ps at SS and 49.7 ps at TT
-  from the mean clock latency of all registers, against 44.45 ps. A top
-  that times the stream ports against the block's views sees those flops'
-  real latencies, which the views carry; the budgets hold at SS and FF in
-  the integration check on run 5's views. The misses stand in
-  ``signoff/pending``.
+- The block is not signed off. Run 7 passed 27 sign-off checks, setup and
+  hold among them (+11.1 ps setup at SS, +8.6 ps hold at FF), and failed
+  ``clocks``: the reset synchronizer's first flop lies 51.2 ps at SS after
+  the mean clock latency of all registers, against 44.45 ps; the other 218
+  port flops lie within it, and TT and FF are met. A top that times the
+  ports against the block's views sees the flops' real latencies, which the
+  views carry; the budgets hold at SS and FF in the integration check on
+  run 7's views (at SS setup 30.2 ps and hold 34.5 ps at worst, at FF
+  203.7 ps and 20.0 ps). The misses stand in ``signoff/pending``.
 - The memories have a typical Liberty view only. Every timing, power and
   drop figure through them is an estimate, and the block's Liberty inherits
   that.
@@ -390,9 +391,9 @@ weaknesses".
 - One mutant of the sign-off draw survives the bench (an inverted test
   enable of one collar's bypass gate); a formal run proves that it changes
   no memory output while ``test_mode`` is static (``tests/formal/``).
-- Clock insertion is about 400 ps at SS (tree stage); on run 5 the mean
-  register latency was 364 ps at SS on the final layout, the latest 462 ps.
-  The memory clock leads lie at 19.9 to 66.2 ps at SS and 6.8 to 29.3 ps
+- Clock insertion is about 400 ps at SS (tree stage); on run 7 the mean
+  register latency was 363 ps at SS on the final layout, the latest 461 ps.
+  The memory clock leads lie at 23.6 to 66.4 ps at SS and 8.3 to 33.2 ps
   at FF (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
 - The views are built by ``make views`` from the final database of that
   run. Shift mode is not timed at the top by the integration check, and no

@@ -14,20 +14,22 @@ Release 1.0
 ===========
 
 Release 1.0 has not been made. The block is not signed off: the last
-clean-checkout run, run 5 of commit 15593db (runs/backend_run5.rst), gave
-SIGNOFF FAIL with 26 checks passing and ``clocks`` failing on port skew
-(70.9 ps at SS against 44.45 ps), and the own clock tree check failed. Both
-stand in ``signoff/pending``; the port skew has had one attempt at its
-cause (commit 8888750, not signed off). ``signoff run --release`` was
-therefore not run, and no views are committed under ``views/``.
+clean-checkout run, run 7 of commit 2c734b3 (runs/backend_run7.rst), gave
+SIGNOFF FAIL with 27 checks passing and ``clocks`` failing on the port skew
+of one flop (51.2 ps at SS against 44.45 ps), and the own clock tree check
+failed. Both stand in ``signoff/pending``. The port skew has had two runs
+at its cause (run 5: the ECO stage balanced on the port flops' own mean;
+run 7: on sign-off's reference, which left the reset synchronizer's flop
+out of its list); the third, which adds that flop (commit 5429bbd), has
+not been run. ``signoff run --release`` was therefore
+not run, and no views are committed under ``views/``.
 
-``make views-build`` was run on the final database of run 5 (about 7
+``make views-build`` was run on the final database of run 7 (about 8
 minutes at 4 threads), and the integration check passed on those views
-(``make views-integration VIEWS_COMMITTED=build/views``: at SS setup 26.3
-ps and hold 25.8 ps at worst, at FF setup 200.3 ps and hold 11.3 ps; the
-LEF's 136 south pins in fabric order); its negative case failed as it
-should. Those views are of a database that is not signed off, and were not
-committed.
+(``make views-integration VIEWS_COMMITTED=build/views``: at SS setup 30.2
+ps and hold 34.5 ps at worst, at FF setup 203.7 ps and hold 20.0 ps; the
+LEF's 136 south pins in fabric order). Those views are of a database that
+is not signed off, and were not committed.
 
 What a release contains, once made:
 

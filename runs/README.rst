@@ -147,3 +147,13 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,116.0 (sign-off's cell and macro area)
+   * - ``backend_run7.rst``
+     - 2c734b3 in a clean clone, ``make signoff RECORD=1``
+     - ECO loop PASS after two passes with full routes; sign-off FAIL
+       (clocks: port skew of one flop at SS; 27 checks pass)
+     - +11.1 (SS, sign-off)
+     - 0
+     - +24.4 (SS), +8.6 (FF), sign-off
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,110.6 (sign-off's cell and macro area)
