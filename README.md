@@ -173,8 +173,9 @@ signoff/sva.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement, the floorplan and SDC checks with their negative cases, `signoff
 run --early` on the placed database, and the project's own checks on the
 placed design (four-state reset simulation, SLVT share, SRAM path slack),
-each with a negative case. It took 18 minutes 45 seconds in a clean clone
-of commit af84fe9 with an empty `HOME`.
+each with a negative case. It took 26 minutes in a clean clone of commit
+f2d8f94 with an empty `HOME`, beside a 4-thread OpenROAD run (18 minutes 45
+seconds for commit af84fe9 on an idle machine).
 
 Other targets: `make cases` regenerates `tests/cases/` from the model;
 `make synth floorplan scan pdn place stitch cts global-route route eco gds`
