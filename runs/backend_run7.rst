@@ -143,8 +143,9 @@ in a scratch folder on this run's routed database (4 threads, outside
 ``make``, not a clean-checkout run): before its first route it found 238
 port flops (237 timed) and fed one more leaf from an earlier net,
 ``eco_leaf_buffer_3013379`` by 41.9 ps from ``clknet_6_53__leaf_clk_regs``;
-the rest of its port step was the same as this run's. Its routed passes and
-sign-off have not been run.
+the rest of its port step was the same as this run's, and its first pass
+inserted 530 hold buffers (570 in this run). Its first route was started and not waited
+for, so its routed passes and sign-off have no figures.
 
 Own checks
 ----------
