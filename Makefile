@@ -220,15 +220,18 @@ early: $(B)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/5_place.odb --out $(B)/early
 
 # SIGN-OFF
-# The whole sign-off on the routed block, then the project's own checks on
-# the same database. Every part runs, and the target fails if any failed.
-# RECORD=1 writes the run's figures into runs/signoff.csv.
+# The hand-off views, then the whole sign-off on the routed block, then the
+# project's own checks on the same database. The views come first because
+# signoff/sva.toml holds the LEF and Liberty committed under views/ to the
+# ones built here ([[rebuilt]]). Every part runs, and the target fails if
+# any failed. RECORD=1 writes the run's figures into runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FULL_JOBS ?= 8
 
 signoff: $(B)/final.gds
 	@mkdir -p $(B)/logs
 	@status=0; \
+	$(MAKE) --no-print-directory views-build || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
 	  2>&1 | tee $(B)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k own-final || status=1; \

@@ -51,3 +51,14 @@ reason = "buses held stable under the four-phase handshake and taken on the sync
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+
+# The LEF and Liberty committed under views/ at a release, held to the ones
+# that make views-build writes from the final database (make signoff builds
+# them first).
+[[rebuilt]]
+committed = "views/sva.lef"
+built = "build/views/sva.lef"
+
+[[rebuilt]]
+committed = "views/sva_*.lib"
+built = "build/views/sva_*.lib"
