@@ -366,19 +366,20 @@ listed in ``doc/ring_map.rst``.
 Limits and open items
 =====================
 
-The items below stand as of the clean-checkout run 7 of commit 2c734b3
-(runs/backend_run7.rst), ``signoff/pending`` and the README's "Known
-weaknesses".
+The items below stand as of release 1.0 (doc/release.rst), built by the
+clean-checkout run 8 of commit 9f56b6a (runs/backend_run8.rst), and of
+``signoff/pending`` and the README's "Known weaknesses".
 
-- The block is not signed off. Run 7 passed 27 sign-off checks, setup and
-  hold among them (+11.1 ps setup at SS, +8.6 ps hold at FF), and failed
-  ``clocks``: the reset synchronizer's first flop lies 51.2 ps at SS after
-  the mean clock latency of all registers, against 44.45 ps; the other 218
-  port flops lie within it, and TT and FF are met. A top that times the
-  ports against the block's views sees the flops' real latencies, which the
-  views carry; the budgets hold at SS and FF in the integration check on
-  run 7's views (at SS setup 30.2 ps and hold 34.5 ps at worst, at FF
-  203.7 ps and 20.0 ps). The misses stand in ``signoff/pending``.
+- Sign-off: SIGNOFF PASS with the release bars on run 8's build. Setup +6.3 ps at SS and hold +8.8 ps at FF at
+  worst; every port register within 5% of the period of the mean clock
+  latency (32.4 ps at SS, 22.3 ps at TT, 19.5 ps at FF, against 44.45
+  ps). The integration check on release 1.0's views passed at SS (setup
+  27.5 ps, hold 34.6 ps at worst) and at FF (setup 201.4 ps, hold 20.0 ps).
+- The project's own clock tree check misses its limits (doc/plan.rst,
+  "Clock tree"): at SS the latest register is 462.0 ps (460) and the
+  spread 134.4 ps (110); one memory lead is 66.1 ps at SS and five are 7.1
+  to 14.3 ps at FF (window 15 to 65 ps). A top that times the ports against the
+  views sees the registers' real latencies, which the views carry.
 - The memories have a typical Liberty view only. Every timing, power and
   drop figure through them is an estimate, and the block's Liberty inherits
   that.
@@ -391,10 +392,9 @@ weaknesses".
 - One mutant of the sign-off draw survives the bench (an inverted test
   enable of one collar's bypass gate); a formal run proves that it changes
   no memory output while ``test_mode`` is static (``tests/formal/``).
-- Clock insertion is about 400 ps at SS (tree stage); on run 7 the mean
-  register latency was 363 ps at SS on the final layout, the latest 461 ps.
-  The memory clock leads lie at 23.6 to 66.4 ps at SS and 8.3 to 33.2 ps
-  at FF (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
+- Clock insertion is about 400 ps at SS (tree stage); on run 8 the mean
+  register latency was 363.6 ps at SS, the latest 462.0 ps, on the final layout
+  (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
 - The views are built by ``make views`` from the final database of that
   run. Shift mode is not timed at the top by the integration check, and no
   top-level router has read the LEF.

@@ -157,3 +157,15 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,110.6 (sign-off's cell and macro area)
+   * - ``backend_run8.rst``
+     - 9f56b6a in a clean clone, ``make signoff RECORD=1``; release run on
+       the same build with the met pending row removed
+     - ECO loop PASS after two passes with full routes; sign-off FAIL only
+       on the stale ``sva:clocks`` pending row (27 checks pass, port skew
+       met); release run on the same build SIGNOFF PASS (30 checks)
+     - +6.3 (SS, sign-off)
+     - 0
+     - +19.3 (SS), +8.8 (FF), sign-off
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,111.7 (sign-off's cell and macro area)

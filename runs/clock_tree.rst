@@ -245,3 +245,135 @@ the port skew; it does not move the ungated registers as a whole. Building
 the ungated leaves to the gated branches' routed delay, rather than to
 their placement estimate, is the fix that this reading points to; it has
 not been tried.
+
+Ungated leaves: where their lag comes from (probes of run 7)
+------------------------------------------------------------
+
+Read and run: probes (OpenROAD scripts outside the repository, 2 to 4
+threads) on the databases of the clean-checkout run 7 of commit 2c734b3
+(runs/backend_run7.rst): ``8_route.odb`` timed once on placement estimates
+(the tree stage's wire model) and once on ``8_route.spef``, every clock
+buffer output and register clock pin at SS; the delay of each ``BUFx2``
+delay buffer that drives register clock pins, on ``7_cts.odb`` (estimates)
+and on ``8_route.odb`` with its SPEF; the tree stage's log
+(``CTS balance round``). Run 8's tree stage gave the same reports as run
+7's, so the probes stand for it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at SS, mean arrival
+     - placement estimates
+     - extracted (route stage)
+     - change
+   * - gated registers (9,995 of the functional mode)
+     - 393.4 ps
+     - 362.5 ps
+     - -30.9 ps
+   * - ungated registers (625)
+     - 420.4 ps
+     - 395.3 ps
+     - -25.2 ps
+   * - other tree buffers, most of them below the clock gates (1,833)
+     - 380.3 ps
+     - 352.3 ps
+     - -28.0 ps
+   * - ungated tree buffers (112)
+     - 292.7 ps
+     - 268.5 ps
+     - -24.2 ps
+   * - ``BUFx2`` delay buffers driving register clock pins (67), their own delay
+     - 52.1 ps
+     - 51.5 ps
+     - -0.6 ps
+
+Two findings, one refuting the reading above:
+
+- The ungated registers are late already on the tree stage's own
+  estimates: 21.1 ps behind the gated ones after its repair (418.6 against
+  397.5 ps), 27.0 ps on the same wire model at the route stage. The wire
+  model's error adds only 5.7 ps to that on the routed layout. The reading
+  "Why the ungated registers end late" took the lag for an effect of
+  extraction; it is mostly the tree stage's own.
+- Its cause is in the branch balance. Each ungated leaf was padded with
+  delay buffers placed at its flops, so the first ``BUFx2`` drove the
+  leaf's wire and flops: 52.1 ps at SS, against the 30 ps step
+  (``branch_delay_step_ps``) by which the first round counts its buffers.
+  The later rounds only add, so each padded leaf ended about 20 ps past
+  the target. The gated branches are padded at the gate's clock pin, where
+  a ``BUFx2`` drives one input and takes the step.
+
+Fix (flow/cts.tcl, ``leaf_delay_loads``): an ungated leaf's delay buffers
+stand ahead of its driver, each driving one buffer input, as at the memory
+taps (third attempt above); a leaf whose net feeds other cells too keeps
+them at its flops. A scratch run of the tree stage and global route on run
+7's stitched database (4 threads; not a clean-checkout run, and 4 threads
+against run 7's 8, so the global-route figures are not strictly
+comparable):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless marked)
+     - run 7 (8 threads)
+     - fix (scratch, 4 threads)
+   * - tree stage before repair: gated / ungated mean
+     - 401.0 / 418.9 ps
+     - 401.0 / 408.8 ps
+   * - tree stage after repair: gated / ungated mean; latest; spread
+     - 397.5 / 418.6 ps; 452.0 ps; 95.9 ps
+     - 400.5 / 409.0 ps; 452.0 ps; 95.9 ps
+   * - port flops at the tree stage: spread
+     - 84.3 ps
+     - 77.2 ps
+   * - tree stage: hold buffers; cells; setup; hold at FF
+     - 2,134; 74,250; +40.7 ps; -4.1 ps
+     - 2,195; 74,313; +38.7 ps; -4.1 ps
+   * - global route before repair: setup (TNS); hold at SS; hold at FF (TNS)
+     - -41.8 (-1,078.4) ps; -18.6 ps; -31.2 (-298.2) ps
+     - +0.7 (0) ps; +11.1 ps; -10.2 (-75.4) ps
+   * - global route after repair: setup (TNS); hold at FF; hold buffers
+     - -6.4 (-15.9) ps; -1.6 ps; 441
+     - -3.2 (-5.1) ps; -3.1 ps; 384
+   * - memory leads on global-route estimates
+     - -9.8 to 68.3 ps
+     - -10.1 to 73.1 ps
+
+Global route had no overflow. The lag of the ungated registers at the tree
+stage falls from 21.1 to 8.5 ps; the spread of all registers stays at 95.9
+ps, since the earliest and latest flops are gated. The change is not in
+the clean-checkout run 8 (its tree stage had run when the probes were
+made) nor in release 1.0; it is committed after the release, and its
+routed and signed-off figures do not exist yet.
+
+A second probe tried the other place for the fix, the ECO stage: every
+ungated leaf more than 15 ps after the gated mean (76 of 82) fed from an
+earlier net, as the late port flops are. Before its first route (new nets
+without parasitics) it overshot, with the ungated mean at 337.1 ps against
+365.3 ps for the gated flops, the port step then moved a clock gate of the
+transpose unit by 36.1 ps, and the pass inserted 668 hold buffers against
+530 without it. It was not kept.
+
+Memory leads at FF (probe of run 7)
+-----------------------------------
+
+Run: the ECO stage of commit 9f56b6a with its memory lead step changed to
+read each lead at both corners and to choose the number of delay buffers
+that leaves the worse corner deepest inside 15 to 65 ps (the step at FF
+measured as 0.50 of the 24 ps at SS on the 35 delay buffers at the taps),
+on run 7's routed database, stopped before its first route (4 threads; a
+probe, not kept in the flow).
+
+Before the step, on the route stage's extraction, the leads at FF were not
+a fixed share of those at SS: linebuf 8 read 6.6 ps at SS and 15.4 ps at
+FF, transpose 7 29.2 and 2.1 ps, transpose 6 -4.0 and -15.8 ps. Over the
+18 memories the lead at FF lay from 8.8 ps above to 27.2 ps below the lead
+at SS. After the two-corner choice (before routing),
+transpose 5 stood at 75.7 ps at SS with 31.5 ps at FF, and transpose 6 at
+53.3 ps at SS with 12.5 ps at FF: for these two no number of 24 ps steps
+puts both corners inside the window. The memory's clock path (a net of the
+ungated tree, up to three delay buffers, a ``BUFx12`` at the tap, a long
+wire and a ``BUFx6f`` at the pin) and its launch registers' (several
+buffer levels below a clock gate) scale differently between the corners, so a lead set at one corner moves at the
+other. A tap taken at the depth of the launch registers' own branch is the
+change this points to; it has not been made.

@@ -13,7 +13,7 @@ the project's own Yosys and OpenROAD scripts.
 
 ![Routed design](runs/routed.png)
 
-The picture is the routed block of run 7 (below: commit 2c734b3 from a
+The picture is the routed block of run 8 (below: commit 9f56b6a from a
 clean checkout, with the ECO stage), drawn by `flow/image.py` as
 `make routed-image` does: the macro row along the north, line-buffer banks
 at the west (each bank's lower macro 0.48 um below the upper one) and
@@ -21,26 +21,27 @@ transpose strips at the east, collars in the channels between facing pin
 edges, and the solver arrays in the south band over the stream pins. Fill
 and decap cells cover the free rows.
 
-**Status: not signed off.** The RTL is frozen (doc/plan.rst, "RTL freeze").
-The last whole run is run 7 (runs/backend_run7.rst): commit 2c734b3 from a
-clean checkout, `make signoff RECORD=1`, run from synthesis to the own
-checks without interruption. Its ECO stage balanced the port flops on
-sign-off's reference and ended after two full-route passes with no setup,
-hold, slew or capacitance violation. Sign-off: SIGNOFF FAIL with 27 checks
-passing. Setup, hold, slew, DRC, LVS, equivalence, IR drop and the
-gate-level simulations pass; `clocks` fails on the port skew of one flop:
-the reset synchronizer's first flop lies 51.2 ps after the mean clock
-latency of all registers at SS, against 44.45 ps, because the ECO stage's
-list of port flops left `rst_n` out. Commit 5429bbd takes it in
-(flow/eco.tcl); that change has not been signed off. The own checks pass
-but for the clock tree check (latest register and spread at SS, one memory
-lead at SS and five at FF). The misses stand in `signoff/pending`. The
-function groups of sign-off and the early sign-off on the placed database
-pass in CI.
+**Status: signed off (release 1.0, tag `release-1.0`, doc/release.rst), with
+one own check open.** The RTL is frozen (doc/plan.rst, "RTL freeze"). The last whole run
+is run 8 (runs/backend_run8.rst): commit 9f56b6a from a clean checkout,
+`make signoff RECORD=1`, run from synthesis to the own checks without
+interruption. Its ECO stage ended after two full-route passes with no
+setup, hold, slew or capacitance violation. Its sign-off passed 27 checks
+and failed `clocks` only on the `sva:clocks` row that still stood in
+`signoff/pending`: every port register now lies within 5% of the period
+of the mean clock latency (32.4 ps at SS against 44.45 ps), and sign-off
+fails a pending row under which nothing fails. With that row removed
+(commit bf802fa), `signoff run signoff/sva.toml --release` on the same
+build gave SIGNOFF PASS: 30 checks pass, `rebuilt` and `record` among them
+(doc/release.rst). The own checks pass but
+for the clock tree check (latest register and spread at SS, memory leads
+at SS and FF), which stands in `signoff/pending` with its causes
+(runs/clock_tree.rst). The function groups of sign-off and the early
+sign-off on the placed database pass in CI.
 
 ## Targets and measured results
 
-Figures name their run. "Run 7" is runs/backend_run7.rst (commit 2c734b3
+Figures name their run. "Run 8" is runs/backend_run8.rst (commit 9f56b6a
 from a clean checkout, with the ECO stage), whose figures are in
 `runs/signoff.csv`. Timing is
 sign-off's, on extracted parasitics, at SS (0.63 V, 100 C), TT and FF, with
@@ -50,28 +51,28 @@ estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 889 ps at SS with OCV | setup +11.1 ps at SS (func), +20.8 ps (mbist), +664.8 ps (shift) | run 7 | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +24.4 ps (SS), +16.6 ps (TT), +8.6 ps (FF) | run 7 | met |
-| Ring clock | 10 ns, asynchronous | met in every mode and corner | run 7 | met |
-| Port flops | within 5% of the period (44.45 ps) of the mean clock latency, each corner | 51.2 ps at SS, 1 of 219 over (`u_sync_rst.first_q`); 33.3 ps at TT; 23.0 ps at FF | run 7 | open |
-| Clock-pin slew | 60 ps at TT | 41.9 ps, no pin over | run 7 | met |
-| Signal slew and load | 320 ps, Liberty loads | no pin over | sign-off `electrical`, run 7 | met |
-| Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | sign-off `bench`, `goals`, run 7 | met |
-| MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done`; March C- passes on the final netlist (`gatesim`) | sign-off `bench`, `gatesim`, run 7 | met |
+| Core clock | 889 ps at SS with OCV | setup +6.3 ps at SS (func), +20.4 ps (mbist), +663.6 ps (shift) | run 8 | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +19.3 ps (SS), +14.8 ps (TT), +8.8 ps (FF) | run 8 | met |
+| Ring clock | 10 ns, asynchronous | met in every mode and corner | run 8 | met |
+| Port flops | within 5% of the period (44.45 ps) of the mean clock latency, each corner | 32.4 ps at SS, 0 of 219 over; 22.3 ps at TT; 19.5 ps at FF | run 8 | met |
+| Clock-pin slew | 60 ps at TT | 42.7 ps, no pin over | run 8 | met |
+| Signal slew and load | 320 ps, Liberty loads | no pin over | sign-off `electrical`, run 8 | met |
+| Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | sign-off `bench`, `goals`, run 8 | met |
+| MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done`; March C- passes on the final netlist (`gatesim`) | sign-off `bench`, `gatesim`, run 8 | met |
 | Lane latency | at most 18 cycles | 15 at P = 10 (16 at P = 12) | `rtl/sva_solver_array.sv` | met |
-| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan, die 328.32 x 164.16 um (`goals`) | sign-off `goals`, own `check_floorplan`, run 7 | met |
-| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan`, run 7 | met |
-| SLVT share | at most 25% of cells | 0 of 68,793 cells (LVT and RVT only) | own `check_slvt`, run 7 | met |
-| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py`, run 7 | met |
-| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 145.3 ps, write 95.8 ps (estimate) | own `check_sram_paths.tcl`, run 7 | met |
-| Clock tree | limits of doc/plan.rst, "Clock tree" | SS: latest register 461.1 ps (460), spread 133.8 ps (110), memory leads 23.6 to 66.4 ps (1 of 18 outside 15 to 65); FF: 266.6 ps, 76.9 ps, leads 8.3 to 33.2 ps (5 outside) | own `check_clock_tree.tcl`, run 7 | open |
-| Static IR drop | 3% per rail | 0.96% (estimate: memory power from the limits) | sign-off `ir`, run 7 | met |
-| Routing and DRC | no marker | 0 router markers; 0 deck markers judged | sign-off `routing`, `drc`, run 7 | met |
-| LVS and equivalence | layout against netlist, netlist against RTL | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs`, `equiv`, run 7 | met |
-| Cells | about 48,000 placed (requirements' estimate) | 61,122 synthesized; 68,793 placed with the macros | sign-off `size`, `placement`, run 7 | over (P = 10, doc/plan.rst, "Sizing") |
-| Hold buffers | under about 3,000 (plan) | 2,134 at the tree stage, 441 at global route, 651 in the two ECO passes: 3,226 | runs/backend_run7.rst | over by 226 |
-| Power | (estimate) | 167.6 mW at TT on the workload | sign-off `power`, run 7 | \- |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: `clocks` (port skew of one flop at SS) fails; 27 checks pass | run 7 | open |
+| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan, die 328.32 x 164.16 um (`goals`) | sign-off `goals`, own `check_floorplan`, run 8 | met |
+| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan`, run 8 | met |
+| SLVT share | at most 25% of cells | 0 of 68,799 cells (LVT and RVT only) | own `check_slvt`, run 8 | met |
+| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py`, run 8 | met |
+| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 140.7 ps, write 97.4 ps (estimate) | own `check_sram_paths.tcl`, run 8 | met |
+| Clock tree | limits of doc/plan.rst, "Clock tree" | SS: latest register 462.0 ps (460), spread 134.4 ps (110), memory leads 20.4 to 66.1 ps (1 of 18 outside 15 to 65); FF: 267.1 ps, 77.6 ps, leads 7.1 to 29.4 ps (5 outside) | own `check_clock_tree.tcl`, run 8 | open |
+| Static IR drop | 3% per rail | 0.96% (estimate: memory power from the limits) | sign-off `ir`, run 8 | met |
+| Routing and DRC | no marker | 0 router markers; 0 deck markers judged | sign-off `routing`, `drc`, run 8 | met |
+| LVS and equivalence | layout against netlist, netlist against RTL | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs`, `equiv`, run 8 | met |
+| Cells | about 48,000 placed (requirements' estimate) | 61,122 synthesized; 68,799 placed with the macros | sign-off `size`, `placement`, run 8 | over (P = 10, doc/plan.rst, "Sizing") |
+| Hold buffers | under about 3,000 (plan) | 2,134 at the tree stage, 441 at global route, 615 in the two ECO passes: 3,190 | runs/backend_run8.rst | over by 190 |
+| Power | (estimate) | 167.6 mW at TT on the workload | sign-off `power`, run 8 | \- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--release` on run 8's build; the recorded `make signoff` gave SIGNOFF FAIL only on the stale `sva:clocks` pending row | run 8, doc/release.rst | met |
 
 The first routed run (runs/backend_route.rst) is superseded; its routed
 slack figures (+71.3 ps setup, -59.5 ps hold) were timed without wire
@@ -124,31 +125,32 @@ parasitics, an error of the flow's extraction that the second routed run
 - The memory clock leads move by up to 30 ps from the tree stage's
   placement estimates to global route, so the ECO stage sets them again on
   extracted parasitics (delay buffers at the tap, added or removed). It
-  aims at 40 ps at SS only; the same tree reads about half of that at FF,
-  where the plan's window is also 15 to 65 ps (run 7: 5 of 18 below it at
-  FF, 1 just above it at SS).
-- The ECO stage routes the whole block again in each pass (55 to 60
-  minutes at 8 threads in run 7, two passes): its incremental detailed
+  aims at 40 ps at SS only. At FF the same leads lie from 8.8 ps above to
+  27.2 ps below those at SS, and a probe that chose the delay count for
+  both corners found no count that puts transposes 5 and 6 inside 15 to
+  65 ps at both (runs/clock_tree.rst, "Memory leads at FF"). Run 8:
+  20.4 to 66.1 ps at SS (transpose 6 above the window), 7.1 to 29.4 ps at
+  FF (5 of 18 below it).
+- The ECO stage routes the whole block again in each pass (62 and 70
+  minutes at 8 threads in run 8, two passes): its incremental detailed
   route took as long and stopped twice with DRT-1231 on unchanged flops in
   an earlier clean-checkout run, whose cause was not found
   (runs/backend_tree.rst, runs/eco_loop.rst). With setup repaired to a
   margin of 10 ps (commit f6742d4) the loop ended after its second pass in
-  run 7 (three in run 5).
+  runs 7 and 8 (three in run 5).
+- The ungated registers end behind the gated ones (run 8: 387.4 ps
+  against 362.1 ps at SS on the final layout). Probes of run 7 found the cause in the tree
+  stage's branch balance, not in extraction as an earlier reading had it:
+  each ungated leaf's first delay buffer drove the leaf's wire and flops
+  (52 ps against the 30 ps step that the balance counts), so the padded
+  leaves ended about 20 ps late. A change to flow/cts.tcl committed after release 1.0 moves those buffers
+  ahead of the leaf's driver; at the tree stage it brings the lag from
+  21.1 to 8.5 ps (scratch run, runs/clock_tree.rst). It has not been
+  routed or signed off, and release 1.0 does not contain it.
 - The ECO stage's clock slew step splits leaves with a buffer and does not
-  pad the rest of the branch: in run 7 a collar flop behind such a buffer
-  came 461.1 ps late at SS, over the plan's 460 ps, and set the spread of
-  all registers to 133.8 ps (110 ps planned). The ungated registers end
-  25.6 ps behind the gated branches at SS on the final layout (46.5 ps in
-  run 5), since the gated branches gain more than they do from the tree
-  stage's estimates to extraction (runs/clock_tree.rst, "Why the ungated
-  registers end late").
-- Port flops: run 7's ECO stage balanced them on sign-off's reference
-  (commit 8888750) and left one of 219 over the limit at SS, the reset
-  synchronizer's first flop, which its list of port flops did not hold
-  (`rst_n` was left out). Commit 5429bbd adds it; a scratch run
-  of that ECO stage on run 7's routed database fed that flop's leaf from
-  an earlier net before its first route (runs/backend_run7.rst). Its
-  routed passes and sign-off have not been run.
+  pad the rest of the branch; in run 7 a collar flop behind such a buffer
+  came 461.1 ps late at SS, over the plan's 460 ps, and in run 8 462.0 ps,
+  with a spread of all registers of 134.4 ps (110 ps planned).
 - P = 10 is the smallest value the plan allows, and the block is larger than
   the requirements' estimate of about 48,000 placed cells (doc/plan.rst,
   "Sizing").
@@ -202,13 +204,15 @@ the LEF abstract `sva.lef`, timing views `sva_ss.lib`, `sva_tt.lib` and
 `sva_ff.lib`, the parasitics of each corner and the SDC of each mode. At a
 release the LEF and Liberty are committed under `views/` (`make
 views-update`, their generators named in them), and `make views-check` then
-fails when a new build differs from them; none is committed yet, because
-no release has been made. `make views-integration` times the committed
-views in a minimal top against the fabric's budgets and checks the LEF's
-south pins against the fabric order (`make views-integration-negative`
-shows it failing); it passed on views built from the final database of
-run 7 (not committed, since that database is not signed off;
-doc/release.rst). The views, the modes,
+fails when a new build differs from them; sign-off's `rebuilt` check
+holds them to the build as well (`[[rebuilt]]` in `signoff/sva.toml`, so
+`make signoff` builds the views first). The committed ones are release
+1.0's, built from the final database of run 8. `make views-integration`
+times the committed views in a minimal top against the fabric's budgets
+and checks the LEF's south pins against the fabric order (`make
+views-integration-negative` shows it failing); on release 1.0's views it
+passed with setup 27.5 ps and hold 34.6 ps at worst at SS, setup 201.4 ps
+and hold 20.0 ps at FF (doc/release.rst). The views, the modes,
 the pins and the budgets are described in doc/integration.rst, the ring
 registers and the BIST fail map in doc/ring_map.rst, and the release in
 doc/release.rst.
