@@ -284,7 +284,11 @@ at the slow corner on placement estimates:
    ``BUFx12`` placed at that net, which drives the wire to the gate.
 5. Branch balance. The latest branch mean is the target. Every other branch
    gets ``BUFx2`` (RVT) delay buffers at its root: the gate's clock pin, or,
-   for the ungated flops, each leaf net, which also narrows their spread.
+   for the ungated flops, the input of each leaf's driver (``leaf_delay_loads``:
+   a leaf whose net also feeds other cells, or whose driver is not a buffer,
+   keeps them at its flops), which also narrows their spread. Placed at the
+   flops, the first buffer drove the leaf's wire (52 ps against the 30 ps
+   step) and the ungated flops ended about 20 ps late (runs/clock_tree.rst).
    The first round inserts the whole estimated delay at 30 ps a buffer, the
    later rounds one buffer where a branch is still more than 15 ps early.
 6. Memory taps. The 18 memory clock pins are taken off ``clk`` before the

@@ -628,8 +628,10 @@ transpose units and the 18 collar bypass registers. The tree stage
 - A branch later than the ungated flops is fed from an earlier net of the
   tree through a ``BUFx12`` at that net, which drives the wire to its gate.
 - Every branch is then padded to the latest branch mean with delay buffers
-  at its own root, the gate's clock pin, and the ungated flops leaf net by
-  leaf net. The latest branch is the range array, whose 4,000 flops sit five
+  at its own root: the gate's clock pin, and for the ungated flops the
+  input of each leaf's driver, so that each buffer drives one input and
+  takes the step that the balance counts (runs/clock_tree.rst, "Ungated
+  leaves"). The latest branch is the range array, whose 4,000 flops sit five
   buffer levels below their gate.
 - Each memory's clock pin is fed from a net of the tree through delay
   buffers and a ``BUFx12`` at that net, which drives the wire to a

@@ -247,6 +247,26 @@ proc ungated_leaves {pins} {
   return $leaves
 }
 
+# An ungated leaf's delay buffers stand ahead of its driver, each driving
+# one buffer input, as at the memory taps, so that each takes the step that
+# the rounds assume. Placed at the leaf's loads, the first BUFx2 drove the
+# leaf's wire and flops: 52.1 ps at SS on the tree stage of the clean-checkout
+# run 7 (67 such buffers, placement estimates), against the 30 ps step, and
+# the ungated registers ended 21.1 ps behind the gated ones (397.5 against
+# 418.6 ps). A leaf whose net also feeds other cells keeps its buffers at the
+# flops, and a driver that is not a buffer too.
+proc leaf_delay_loads {net pins driver} {
+  set block [ord::get_db_block]
+  set inputs 0
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isInputSignal]} { incr inputs }
+  }
+  if {$inputs == [llength $pins] && [string match BUF* [[$driver getMaster] getName]]} {
+    return [get_pins [$driver getName]/A]
+  }
+  return [pins_of $pins]
+}
+
 set means [branch_means $branch_sinks]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set branch_delays 0
@@ -260,7 +280,7 @@ for {set round 0} {$round < $branch_delay_rounds} {incr round} {
   }
   dict for {net pins} [ungated_leaves [dict get $branch_sinks clk]] {
     set driver [[[$block findNet $net] getFirstOutput] getInst]
-    dict set roots $net [list [pins_of $pins] [branch_mean $pins] [$driver getLocation]]
+    dict set roots $net [list [leaf_delay_loads $net $pins $driver] [branch_mean $pins] [$driver getLocation]]
   }
   dict for {root entry} $roots {
     lassign $entry loads mean location

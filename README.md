@@ -36,8 +36,12 @@ build gave SIGNOFF PASS: 30 checks pass, `rebuilt` and `record` among them
 (doc/release.rst). The own checks pass but
 for the clock tree check (latest register and spread at SS, memory leads
 at SS and FF), which stands in `signoff/pending` with its causes
-(runs/clock_tree.rst). The function groups of sign-off and the early
-sign-off on the placed database pass in CI.
+(runs/clock_tree.rst). After the release, `flow/cts.tcl` changed (the
+ungated leaves' delay buffers stand ahead of each leaf's driver); that
+change was judged at the tree stage and global route in a scratch run
+only, and a clean-checkout `make signoff` of it, which would also rebuild
+the views that `views/` holds, has not been run. The function groups of
+sign-off and the early sign-off on the placed database pass in CI.
 
 ## Targets and measured results
 
