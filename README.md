@@ -179,10 +179,11 @@ signoff/sva.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement, the floorplan and SDC checks with their negative cases, `signoff
 run --early` on the placed database, and the project's own checks on the
 placed design (four-state reset simulation, SLVT share, SRAM path slack),
-each with a negative case. It took 29 minutes in a clean clone of commit
-bf802fa with an empty `HOME`, beside a whole sign-off run and the own
-checks (26 minutes for commit f2d8f94 beside a 4-thread OpenROAD run, 18
-minutes 45 seconds for commit af84fe9 on an idle machine).
+each with a negative case. It took 28 minutes 37 seconds in a clean clone
+of commit f58c5c5 with an empty `HOME` on an otherwise idle machine, and
+29 minutes for commit bf802fa beside a whole sign-off run (18 minutes 45
+seconds for commit af84fe9, idle). That is over the aim of about 20
+minutes; where the time went since af84fe9 has not been measured.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model;
 `make synth floorplan scan pdn place stitch cts global-route route eco gds`
