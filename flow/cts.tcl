@@ -17,6 +17,26 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# LEGAL POSITIONS
+# Each step below measures arrivals on cells that stand where they will
+# stay. The tree builder, the branch and memory steps place their buffers
+# over other cells, and the legalizer at the end of this stage moved some
+# gates and their delay buffers by up to 17 um: on the stage's own database
+# of commit d7f6e77 the two beat gates of the transpose unit, ICGx1 cells
+# then driving a BUFx16f 17 um away at 84 ps of slew, came 37 ps earlier
+# after the last legalization than when the memories' leads were set on
+# them (400.3 against 362.9 ps, placement estimates, slow corner), and the
+# transposes' leads at global route read -10.1 to 21.0 ps (one 47.8). With
+# a legalization after each step (a scratch run on the same stitched
+# database, which also had repeaters on the memory wires, since dropped),
+# the last one moved the branch means by -1.1 to -3.6 ps (-10.0 on the
+# azimuth gate's 3,981 flops), and the transposes' leads at global route
+# read 31.7 to 60.8 ps.
+proc legalize_tree {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # CHAIN LOADS
 # The chains put an SI pin on every QN net and long port wires on scan_in and scan_out.
 estimate_parasitics -placement
@@ -107,7 +127,7 @@ proc arrival {pin} {
 # LEAF SLEW
 lassign [split_slow_leaves $leaf_slew_limit_ps $leaf_group_um $leaf_buffer leaf_buffer_] leaf_nets leaf_buffers
 puts [format "CTS leaf slew: %d nets over %.0f ps, %d buffers" $leaf_nets $leaf_slew_limit_ps $leaf_buffers]
-estimate_parasitics -placement
+legalize_tree
 
 # TAPS
 # Nets of the ungated clk tree, each with its driver's output and place
@@ -230,7 +250,7 @@ dict for {branch mean} $means {
 }
 if {$advanced} {
   global_connect
-  estimate_parasitics -placement
+  legalize_tree
 }
 
 # BRANCH BALANCE
@@ -297,7 +317,7 @@ for {set round 0} {$round < $branch_delay_rounds} {incr round} {
   }
   puts [format "CTS balance round %d: target %.1f ps, %d buffers" $round $target $added]
   if {!$added} break
-  estimate_parasitics -placement
+  legalize_tree
   set means [branch_means $branch_sinks]
 }
 
@@ -363,7 +383,7 @@ foreach iterm $macro_clock_pins {
 global_connect
 estimate_parasitics -placement
 repair_clock_nets
-estimate_parasitics -placement
+legalize_tree
 
 # A memory whose clock still trails its target (a long wire from a far tap)
 # is moved to a tap that is earlier by the branch delay just measured. The
@@ -438,7 +458,7 @@ for {set round 0} {$round < $macro_retap_rounds} {incr round} {
   if {!$moved} break
   estimate_parasitics -placement
   repair_clock_nets
-  estimate_parasitics -placement
+  legalize_tree
 }
 
 # Delay buffers bring each memory's lead back to macro_clock_lead_ps. They
@@ -468,7 +488,7 @@ for {set round 0} {$round < $macro_delay_rounds} {incr round} {
   }
   puts "CTS delay round $round: $added buffers"
   if {!$added} break
-  estimate_parasitics -placement
+  legalize_tree
 }
 global_connect
 set macro_rows [lmap entry $macros {list [lindex $entry 0] [lindex $entry 5] [lindex $entry 1] ""}]
