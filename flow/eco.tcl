@@ -327,9 +327,9 @@ proc larger_sizes {inst} {
 # clean-checkout run of commit af84fe9 the leads then moved by -37 to +38
 # ps to the routed database, and 14 of 18 fell outside the window of the
 # own tree check (macro_clock_lead_ps +/- macro_lead_tolerance_ps). Here,
-# on extracted parasitics, a memory more than half a delay step off its
-# lead gets delay buffers added in front of its BUFx12 at the tap, or the
-# tree stage's delay buffers there taken out again.
+# on extracted parasitics, a memory gets delay buffers added in front of
+# its BUFx12 at the tap, or the tree stage's delay buffers there taken out
+# again, and its tap and pin buffers other sizes, as set out below.
 proc memory_lead {name} {
   set launch [lmap pin [memory_launch_pins $name] {get_property [get_pins $pin] arrival_max_rise}]
   set mean [expr {[tcl::mathop::+ {*}$launch] / double([llength $launch])}]
@@ -351,8 +351,84 @@ proc memory_delay_ahead {buffer} {
   return ""
 }
 
+# Both corners count: the own tree check holds each lead to the window at
+# SS and at FF. On run 8 (commit 9f56b6a) this step set the leads at SS
+# alone, and the final layout read them at FF at 0.35 to 0.45 of those at
+# SS, five below the window, since a memory's clock path and its launch
+# registers' (other cells, other thresholds, other wire) scale differently
+# between the corners. So the step reads each lead at both corners, as
+# sign-off's budget script reads a clock arrival, chooses the number of
+# delay buffers that leaves the worse corner deepest inside the window, and
+# where that leaves less than macro_lead_size_margin_ps tries the sizes of
+# the buffer at the tap and the buffer at the pin (each buffer's own
+# family, LVT), which move the two corners by different amounts, keeping
+# the pair that leaves the worse corner deepest inside.
+set macro_lead_size_margin_ps 12
+set macro_tap_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_pin_sizes {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Late rising clock arrival at a pin in one corner (slow or fast), in ps
+proc corner_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found ""
+  dict for {key time} [::clock_arrival::edges $vertex rise max] {
+    if {[lindex $key 1] eq $corner && [lindex $key 2] eq "rise"} { set found [expr {$time * 1e12}] }
+  }
+  if {$found eq ""} { error "no $corner arrival at $pin_name" }
+  return $found
+}
+# Mean arrival at a memory's launch registers, slow and fast
+proc memory_launch_means {name} {
+  set pins [memory_launch_pins $name]
+  set means {}
+  foreach corner {slow fast} {
+    set launch [lmap pin $pins {corner_arrival $pin $corner}]
+    lappend means [expr {[tcl::mathop::+ {*}$launch] / double([llength $launch])}]
+  }
+  return $means
+}
+# A memory's lead at the slow and the fast corner
+proc memory_corner_leads {name {means ""}} {
+  if {$means eq ""} { set means [memory_launch_means $name] }
+  lassign $means slow fast
+  return [list [expr {$slow - [corner_arrival $name/clk slow]}] [expr {$fast - [corner_arrival $name/clk fast]}]]
+}
+# The delay buffers in a chain ahead of a memory's BUFx12
+proc memory_delays_ahead {driver} {
+  set count 0
+  set inst $driver
+  while {[set delay [memory_delay_ahead $inst]] ne ""} {
+    incr count
+    set inst $delay
+  }
+  return $count
+}
+# The worst distance inside the window over both corners
+proc lead_margin {slow fast} {
+  global macro_clock_lead_ps macro_lead_tolerance_ps
+  set low [expr {$macro_clock_lead_ps - $macro_lead_tolerance_ps}]
+  set high [expr {$macro_clock_lead_ps + $macro_lead_tolerance_ps}]
+  return [tcl::mathfunc::min [expr {$slow - $low}] [expr {$high - $slow}] [expr {$fast - $low}] [expr {$high - $fast}]]
+}
+
 set memory_delays_added 0
 set memory_delays_removed 0
+set memory_sized 0
+# The fast corner's delay step, as a share of the slow one's, measured on
+# the tree stage's delay buffers at the memory taps
+set macro_delay_fast_ratio ""
+set ratios {}
+foreach inst [$block getInsts] {
+  if {![string match macro_clock_delay_* [$inst getName]]} continue
+  set name [$inst getName]
+  set slow [expr {[corner_arrival $name/Y slow] - [corner_arrival $name/A slow]}]
+  set fast [expr {[corner_arrival $name/Y fast] - [corner_arrival $name/A fast]}]
+  if {$slow > 0} { lappend ratios [expr {$fast / $slow}] }
+}
+if {![llength $ratios]} { error "ECO memory leads: no delay buffer at a memory tap to measure the step on" }
+set macro_delay_fast_ratio [expr {[tcl::mathop::+ {*}$ratios] / double([llength $ratios])}]
+puts [format "ECO memory delay step: %.1f ps at SS, %.2f of it at FF (%d buffers)" $macro_delay_step_ps $macro_delay_fast_ratio [llength $ratios]]
 if {[catch {
   foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
@@ -378,14 +454,26 @@ if {[catch {
       continue
     }
     set index [string range [$driver getName] [string length macro_clock_buffer_] end]
-    set lead [memory_lead $name]
-    set excess [expr {$lead - $macro_clock_lead_ps}]
-    set count [expr {int(abs($excess) / $macro_delay_step_ps + 0.5)}]
-    if {abs($excess) <= $macro_delay_step_ps / 2.0 || !$count} {
-      puts [format "ECO memory lead %s: %.1f ps, kept" $name $lead]
-      continue
+    set means [memory_launch_means $name]
+    lassign [memory_corner_leads $name $means] slow_lead fast_lead
+    # Each delay buffer moves the lead by a step at each corner. The number
+    # added (or removed, down to the buffers there) is the one that leaves
+    # the worse corner deepest inside the window; on a tie, the fewest.
+    set best_change 0
+    set best_margin [lead_margin $slow_lead $fast_lead]
+    for {set change [expr {-[memory_delays_ahead $driver]}]} {$change <= 3} {incr change} {
+      set margin [lead_margin [expr {$slow_lead - $change * $macro_delay_step_ps}] \
+        [expr {$fast_lead - $change * $macro_delay_step_ps * $macro_delay_fast_ratio}]]
+      if {$margin > $best_margin + 0.5 || ($margin > $best_margin - 0.5 && abs($change) < abs($best_change))} {
+        set best_change $change
+        set best_margin $margin
+      }
     }
-    if {$excess > 0} {
+    set excess [expr {$best_change * $macro_delay_step_ps}]
+    set count [expr {abs($best_change)}]
+    set action kept
+    if {!$count} {
+    } elseif {$excess > 0} {
       lassign [$driver getLocation] x y
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins [$driver getName]/A] \
@@ -415,13 +503,43 @@ if {[catch {
       incr memory_delays_removed $removed
       set action "$removed of $count delay buffers removed"
     }
-    puts [format "ECO memory lead %s: %.1f ps, %s, now %.1f ps (before routing)" $name $lead $action [memory_lead $name]]
+    lassign [memory_corner_leads $name $means] slow_now fast_now
+    set margin [lead_margin $slow_now $fast_now]
+    set pin_buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$pin_buffer getMaster] getName]]} {
+      puts "ECO memory lead $name: [$pin_buffer getName] at the clock pin is no buffer, sizes left alone"
+    } elseif {$margin < $macro_lead_size_margin_ps} {
+      set tap_buffer $driver
+      set best [list [[$tap_buffer getMaster] getName] [[$pin_buffer getMaster] getName]]
+      set start $best
+      set best_margin $margin
+      foreach tap_size $macro_tap_sizes {
+        $tap_buffer swapMaster [[ord::get_db] findMaster $tap_size]
+        foreach pin_size $macro_pin_sizes {
+          $pin_buffer swapMaster [[ord::get_db] findMaster $pin_size]
+          set trial [lead_margin {*}[memory_corner_leads $name $means]]
+          if {$trial > $best_margin + 0.5} {
+            set best [list $tap_size $pin_size]
+            set best_margin $trial
+          }
+        }
+      }
+      $tap_buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      $pin_buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      if {$best ne $start} {
+        incr memory_sized
+        append action ", tap and pin buffers [join $start /] now [join $best /]"
+      }
+      lassign [memory_corner_leads $name $means] slow_now fast_now
+    }
+    puts [format "ECO memory lead %s: %.1f ps at SS, %.1f ps at FF, %s, now %.1f and %.1f ps (before routing)" \
+      $name $slow_lead $fast_lead $action $slow_now $fast_now]
   }
 } message]} {
   puts "ECO memory lead correction stopped: $message"
 }
-puts "ECO memory leads: $memory_delays_added delay buffers added, $memory_delays_removed removed"
-if {$memory_delays_added || $memory_delays_removed} {
+puts "ECO memory leads: $memory_delays_added delay buffers added, $memory_delays_removed removed, $memory_sized memories with other tap or pin buffers"
+if {$memory_delays_added || $memory_delays_removed || $memory_sized} {
   global_connect
 }
 
