@@ -288,8 +288,22 @@ function:
 formal:
 	FORMAL_BUILD_DIR=build/formal tests/formal/run.sh
 
-ci: test-model cases-check test-solver formal function place check-place check-place-negative check-sdc check-sdc-negative early \
-	own-placed
+# Two groups side by side: the model, solver, proofs and sign-off's function
+# level (about 13 minutes, most of it the mutants), and the flow to placement
+# with the checks on it (about 15). Within each group the steps run in turn.
+# Each line is tagged with its group; a failure in either fails the target.
+CI_TESTS := test-model cases-check test-solver formal function
+CI_FLOW := place check-place check-place-negative check-sdc check-sdc-negative early own-placed
+
+.PHONY: ci-tests ci-flow
+ci:
+	$(MAKE) --no-print-directory -j2 ci-tests ci-flow
+
+ci-tests:
+	$(MAKE) --no-print-directory -j1 $(CI_TESTS) 2>&1 | sed -u 's/^/[tests] /'
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 $(CI_FLOW) 2>&1 | sed -u 's/^/[flow] /'
 
 # Own checks on the placed design. The inputs are named here, because the
 # checks' defaults are taken when make starts, before placement has run.
