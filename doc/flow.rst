@@ -266,7 +266,14 @@ The builder puts the 29 clock gates on an H-tree of their own and the 625
 ungated flops on another, builds a tree below each gate, and then pads the
 trunk with chains of ``BUFx16f`` delay buffers up to its estimate of the
 latest branch (CTS-0033, 38 buffers). After the builder, in this order, all
-at the slow corner on placement estimates:
+at the slow corner on placement estimates, and each step that measures
+arrivals on legal positions: the stage legalizes every cell (``detailed_placement``)
+after the tree and after each step below that adds or moves clock cells.
+Until commit d1b1036 the cells were legalized only at the end of the stage,
+which moved the transpose unit's two beat gates and their delay buffers 17
+um and made their 128 flops 37 ps earlier than when the transposes' memory
+leads were set on them (runs/clock_tree.rst, "Legal positions at the tree
+stage").
 
 1. Trunk padding. The builder's ``delaybuf_*`` chains are taken out.
    ``-no_insertion_delay`` would avoid them, but it made the gates leaves of
@@ -400,10 +407,19 @@ every later edit is tracked. Then, in order:
 3. Memory clock leads. Global-route parasitics moved the tree stage's
    leads (24 to 49 ps on placement estimates) to -8 to +79 ps on the
    placement of commit af84fe9 (runs/clock_tree.rst). On the route's
-   extraction, a memory whose lead is more than 12 ps off 40 ps gets
-   ``BUFx2`` delay buffers added in front of its ``BUFx12`` at the tap, one
-   for each 24 ps, or the tree stage's delay buffers there taken out again,
-   as far as it has them.
+   extraction, each lead is read at SS and at FF (the late rising arrival
+   of each corner, as sign-off's budget script reads it). The step adds
+   ``BUFx2`` delay buffers in front of the memory's ``BUFx12`` at the tap,
+   or takes the tree stage's delay buffers there out again, choosing the
+   number (24 ps a buffer at SS, the measured share of it at FF) that
+   leaves the worse corner deepest inside the own tree check's window of
+   15 to 65 ps. Where that leaves less than 12 ps, it tries every pair of
+   sizes of the buffer at the tap (``BUFx8`` to ``BUFx16f``) and the buffer
+   at the pin (``BUFx3`` to ``BUFx12``), which move the two corners by
+   different amounts, and keeps the pair that leaves the worse corner
+   deepest inside. Until commit 7ca00b9 the step set the leads at SS alone,
+   and run 8's final layout read five of them under 15 ps at FF, at 0.35
+   to 0.45 of their SS figures.
 4. Memory clock pins. Where a memory's worst read setup slack (from its
    clock pin, SS) is under 45 ps and under its worst write slack, the buffer
    at its clock pin takes the size of its family that gives the largest of

@@ -377,3 +377,119 @@ wire and a ``BUFx6f`` at the pin) and its launch registers' (several
 buffer levels below a clock gate) scale differently between the corners, so a lead set at one corner moves at the
 other. A tap taken at the depth of the launch registers' own branch is the
 change this points to; it has not been made.
+
+The launch registers' tree was looked at on commit d7f6e77's own tree stage
+(next section): all eight transposes share the same 138 launch registers,
+128 of them behind the transpose unit's two beat gates and 10 on the
+ungated tree, and they have no common net below the tree's root buffer, so
+a tap "at the launch registers' depth" has no single place. The
+composition of the two paths differs too: on transpose 0, whose wire from
+the tap is 55 um, the memory's clock scaled 0.584 from SS to FF and its
+launch registers' 0.557 (RVT delay buffers and ``ICGx1`` on their side,
+LVT clock buffers on the memory's), which alone leaves the lead at FF 10
+ps under its share of the lead at SS. The lead at FF is therefore set where
+it is measured, at the ECO stage (below).
+
+Legal positions at the tree stage (probes of commit d7f6e77)
+------------------------------------------------------------
+
+Run: ``flow/cts.tcl`` of commit d7f6e77 on run 7's stitched database (the
+stitched database of every run since 9f56b6a, whose inputs are the same),
+4 threads, with databases written before the repairs, after setup repair,
+after hold repair and at the end; the branch means were read on each with
+the slow Liberty alone and placement estimates (scripts in a scratch
+folder, not kept). Figures are mean clock arrivals of each gate's flops,
+SS, ps.
+
+=================================== ========== ======= ====== =====================
+branch (gate)                       before     after   after  after the final
+                                    repair     setup   hold   legalization
+=================================== ========== ======= ====== =====================
+``u_transpose.u_gate_even``         400.3      400.3   400.3  362.9
+``u_transpose.u_gate_odd``          400.3      400.3   400.3  363.9
+``u_transpose.u_gate_word``         402.5      402.5   402.5  393.2
+``u_linebuf.u_hold_gate``           396.8      396.8   396.8  384.9
+transpose collar 3 bypass gate      405.1      405.1   405.1  395.1
+=================================== ========== ======= ====== =====================
+
+The repairs change no clock arrival; the legalization at the end of the
+stage does. It moved the two beat gates (``ICGx1``) and their three delay
+buffers each 17 um west, next to the ``BUFx16f`` at the root of their
+branch: before it, each ``ICGx1`` drove that buffer over 17 um at 84 ps of
+slew (55.8 ps through the gate), after it at 39 ps (36.0 ps). The memory
+leads and the branch balance had been set before, so the transposes' 128
+beat flops came 37 ps early on leads set against 400 ps. At global route
+the transposes' leads read -10.1 to 21.0 ps (one 47.8), and the ECO stage
+took out 13 delay buffers on run 8, 10 of them at the transposes. The stage's own tree report
+hid it, since it prints each memory's launch mean as measured at the
+memory step.
+
+Change (commit d1b1036): the stage legalizes every cell after the tree and
+after each step that adds or moves clock cells, so that each step measures
+on the positions that stay. A scratch run of it on the same stitched
+database, which also had ``BUFx12`` repeaters every 70 um on the memory
+wires:
+
+=================================== ================ ==========================
+                                    d7f6e77          d1b1036 with repeaters
+=================================== ================ ==========================
+branch means moved by the final     -37.4 to +3.0    -3.6 to -1.1 (-10.0 on the
+legalization                                         azimuth gate's 3,981 flops)
+tree-stage hold buffers             2,195            2,147
+global-route hold buffers           384              373
+transposes' leads at global route   -10.1 to 47.8    31.7 to 60.8
+line buffers' leads at global route 26.3 to 73.1     4.0 to 40.8
+setup at global route, before and   +0.7 / -3.2      -57.8 / -3.2
+after its repair, SS
+hold at FF at global route, before  -10.2 / -3.1     -24.6 / -1.6
+and after its repair
+=================================== ================ ==========================
+
+The repeaters were added after the memories' retap rounds, so the
+memories they slowed (six line buffers, transposes 4 to 7) could only be
+delayed further by the delay rounds, and the line buffers' leads fell. The
+fast-corner share of transpose 0's lead, which has no long wire, was as
+poor as the others', so the repeaters do not address the lead at FF and
+were dropped; commit d1b1036 is the legalization alone, which has not been
+run separately at global route. Its first full run is run 10.
+
+Memory leads at both corners in the ECO stage (probe of run 8)
+---------------------------------------------------------------
+
+Run: ``flow/eco.tcl`` with its memory lead step reading each lead at SS and
+at FF, choosing the delay buffer count that leaves the worse corner
+deepest inside 15 to 65 ps, and trying the sizes of the tap and pin
+buffers where that leaves under 12 ps (commit 7ca00b9, then with eight pin
+sizes, of which the commit keeps the five that were chosen or bound the
+range), on run 8's routed database and the route stage's extraction,
+stopped after the memory steps, before the first route (4 threads, 9.5
+minutes).
+
+========== ============== =========================================== ==============
+memory     before (SS/FF) change                                      after (SS/FF)
+========== ============== =========================================== ==============
+linebuf 0  30.3 / 16.3    1 delay removed, tap BUFx8                  53.0 / 28.2
+linebuf 1  62.9 / 35.7    1 delay added, tap BUFx12f                  41.0 / 25.4
+linebuf 2  33.3 / 14.9    tap BUFx12f                                 41.8 / 19.5
+linebuf 3  46.1 / 21.4    tap BUFx10                                  47.1 / 22.4
+linebuf 4  39.2 / 19.8    tap BUFx12f                                 47.8 / 24.7
+linebuf 5  31.1 / 18.4    1 delay removed, tap BUFx10, pin BUFx4f     46.5 / 27.5
+linebuf 6  8.1 / 4.5      1 delay removed, tap BUFx12f                49.1 / 25.9
+linebuf 7  38.2 / 24.2    tap BUFx10                                  39.5 / 25.3
+linebuf 8  6.6 / 15.4     1 delay removed                             36.2 / 29.8
+linebuf 9  27.0 / 22.0    1 delay removed, tap BUFx8, pin BUFx8       48.0 / 31.5
+transp. 0  12.2 / -0.4    1 delay removed, tap BUFx12f                52.8 / 21.6
+transp. 1  21.8 / 5.8     1 delay removed, tap BUFx10                 48.4 / 19.6
+transp. 2  13.6 / 6.0     1 delay removed, tap BUFx10                 40.4 / 19.9
+transp. 3  -8.2 / -2.6    2 delays removed, tap BUFx10                45.1 / 24.4
+transp. 4  6.7 / 1.2      2 delays removed, tap BUFx10, pin BUFx4f    51.3 / 24.5
+transp. 5  -7.2 / -9.7    3 delays removed, tap BUFx10, pin BUFx3     54.3 / 23.0
+transp. 6  -4.0 / -15.8   2 delays removed, tap BUFx12f               60.2 / 16.5
+transp. 7  28.0 / 1.4     1 delay removed, tap BUFx10                 59.1 / 17.5
+========== ============== =========================================== ==============
+
+All 18 came inside the window at both corners before routing (the tap was
+``BUFx12`` and the pin ``BUFx6f`` before the step). The route of the ECO
+pass then moves the leads again (on run 8, by -10 to +22 ps at SS between
+the step and the final layout), so transposes 6 and 7, 1.5 and 2.5 ps
+inside at FF here, are the ones at risk.
