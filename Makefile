@@ -220,11 +220,13 @@ early: $(B)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/5_place.odb --out $(B)/early
 
 # SIGN-OFF
-# The hand-off views, then the whole sign-off on the routed block, then the
-# project's own checks on the same database. The views come first because
-# signoff/sva.toml holds the LEF and Liberty committed under views/ to the
-# ones built here ([[rebuilt]]). Every part runs, and the target fails if
-# any failed. RECORD=1 writes the run's figures into runs/signoff.csv.
+# The hand-off views, then the whole sign-off on the routed block and, side
+# by side with it, the project's own checks on the same database (their
+# output goes to $(B)/logs/own_final.log and is shown when both are done).
+# The views come first because signoff/sva.toml holds the LEF and Liberty
+# committed under views/ to the ones built here ([[rebuilt]]). Every part
+# runs, and the target fails if any failed. RECORD=1 writes the run's
+# figures into runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FULL_JOBS ?= 8
 
@@ -232,9 +234,12 @@ signoff: $(B)/final.gds
 	@mkdir -p $(B)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory views-build || status=1; \
+	$(MAKE) --no-print-directory -k own-final > $(B)/logs/own_final.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
 	  2>&1 | tee $(B)/logs/signoff.log || status=1; \
-	$(MAKE) --no-print-directory -k own-final || status=1; \
+	own_status=0; wait $$own || own_status=1; \
+	echo "own checks ($(B)/logs/own_final.log):"; cat $(B)/logs/own_final.log; \
+	if [ $$own_status -ne 0 ]; then status=1; echo "make signoff: an own check failed or did not run"; fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed or did not run, see above"; fi; \
 	exit $$status
 
