@@ -179,11 +179,14 @@ signoff/sva.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement, the floorplan and SDC checks with their negative cases, `signoff
 run --early` on the placed database, and the project's own checks on the
 placed design (four-state reset simulation, SLVT share, SRAM path slack),
-each with a negative case. It took 28 minutes 37 seconds in a clean clone
-of commit f58c5c5 with an empty `HOME` on an otherwise idle machine, and
-29 minutes for commit bf802fa beside a whole sign-off run (18 minutes 45
-seconds for commit af84fe9, idle). That is over the aim of about 20
-minutes; where the time went since af84fe9 has not been measured.
+each with a negative case. The first four and sign-off's function level
+form one group, the flow to placement and the checks on it another, and
+the two groups run side by side (each line of the log tagged `[tests]` or
+`[flow]`). It took 18 minutes 3 seconds in a clean clone of commit 1f6dc5c
+with an empty `HOME`, beside a flow run at 12 threads (`.ci/run` under
+`nice`); run one after the other, the groups took 28 minutes 37 seconds on
+an idle machine (commit f58c5c5), of which sign-off's `mutants` took
+about 7.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model;
 `make synth floorplan scan pdn place stitch cts global-route route eco gds`
