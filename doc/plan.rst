@@ -638,7 +638,11 @@ transpose units and the 18 collar bypass registers. The tree stage
   ``BUFx6f`` at the pin,
   40 ps ahead of the mean arrival at the registers that launch its inputs
   in the functional mode. The ECO stage sets each lead again on extracted
-  parasitics.
+  parasitics, at SS and at FF, by the number of delay buffers and the
+  sizes of the buffers at the tap and at the pin.
+- Each of these steps measures on legal positions: the stage legalizes
+  every cell after each one (runs/clock_tree.rst, "Legal positions at the
+  tree stage").
 
 The scan chains follow the tree: inside each 20 um stretch of a chain's
 column, the flops of one clock branch are chained together, so that most
