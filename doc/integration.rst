@@ -230,9 +230,11 @@ Views
 =====
 
 ``make views`` builds the hand-off views into ``build/views/`` from the
-flow's final database. At a release the LEF and the three Liberty files
-are also committed under ``views/``; no release has been made yet
-(doc/release.rst).
+flow's final database. The LEF and the three Liberty files are also
+committed under ``views/``, and sign-off's ``rebuilt`` check holds them to
+the build. The committed ones come from run 10 (runs/backend_run10.rst,
+commit 45ae8a8); release 1.0 (doc/release.rst, tag ``release-1.0``) holds
+run 8's, with the same LEF.
 
 .. list-table::
    :header-rows: 1
@@ -366,20 +368,28 @@ listed in ``doc/ring_map.rst``.
 Limits and open items
 =====================
 
-The items below stand as of release 1.0 (doc/release.rst), built by the
-clean-checkout run 8 of commit 9f56b6a (runs/backend_run8.rst), and of
-``signoff/pending`` and the README's "Known weaknesses".
+The items below stand as of the committed views of run 10 (commit
+1f6dc5c from a clean checkout, runs/backend_run10.rst), and of
+``signoff/pending`` and the README's "Known weaknesses". Release 1.0
+(doc/release.rst) is run 8's build; its figures are given where they
+differ.
 
-- Sign-off: SIGNOFF PASS with the release bars on run 8's build. Setup +6.3 ps at SS and hold +8.8 ps at FF at
-  worst; every port register within 5% of the period of the mean clock
-  latency (32.4 ps at SS, 22.3 ps at TT, 19.5 ps at FF, against 44.45
-  ps). The integration check on release 1.0's views passed at SS (setup
-  27.5 ps, hold 34.6 ps at worst) and at FF (setup 201.4 ps, hold 20.0 ps).
+- Sign-off: SIGNOFF PASS on run 10's build (29 checks, ``rebuilt`` among
+  them). Setup +22.0 ps at SS and hold +9.1 ps at FF at worst; every port
+  register within 5% of the period of the mean clock latency (26.2 ps at
+  SS, 20.4 ps at TT, 17.5 ps at FF, against 44.45 ps). The integration
+  check on the committed views passed at SS (setup 78.9 ps, hold 42.5 ps
+  at worst) and at FF (setup 232.7 ps, hold 15.3 ps). Release 1.0: setup
+  +6.3 ps, hold +8.8 ps; its views 27.5 / 34.6 ps at SS and 201.4 / 20.0 ps
+  at FF.
 - The project's own clock tree check misses its limits (doc/plan.rst,
-  "Clock tree"): at SS the latest register is 462.0 ps (460) and the
-  spread 134.4 ps (110); one memory lead is 66.1 ps at SS and five are 7.1
-  to 14.3 ps at FF (window 15 to 65 ps). A top that times the ports against the
-  views sees the registers' real latencies, which the views carry.
+  "Clock tree"): at SS the latest register is 468.2 ps (460) and the
+  spread 144.8 ps (110); three memory leads lie outside 15 to 65 ps at SS
+  and eight line buffers' leads are under 15 ps at FF, down to -1.8 ps
+  (release 1.0: 462.0 ps, 134.4 ps, one and five). A lead under the
+  window costs hold margin at the memory's inputs; sign-off's hold at FF,
+  which times them, passed (+9.1 ps at worst). A top that times the ports against the views sees the
+  registers' real latencies, which the views carry.
 - The memories have a typical Liberty view only. Every timing, power and
   drop figure through them is an estimate, and the block's Liberty inherits
   that.
@@ -392,9 +402,9 @@ clean-checkout run 8 of commit 9f56b6a (runs/backend_run8.rst), and of
 - One mutant of the sign-off draw survives the bench (an inverted test
   enable of one collar's bypass gate); a formal run proves that it changes
   no memory output while ``test_mode`` is static (``tests/formal/``).
-- Clock insertion is about 400 ps at SS (tree stage); on run 8 the mean
-  register latency was 363.6 ps at SS, the latest 462.0 ps, on the final layout
-  (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
+- Clock insertion is about 400 ps at SS (tree stage); on run 10 the mean
+  register latency was 365.3 ps at SS, the latest 468.2 ps, on the final
+  layout (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
 - The views are built by ``make views`` from the final database of that
   run. Shift mode is not timed at the top by the integration check, and no
   top-level router has read the LEF.

@@ -169,3 +169,14 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,111.7 (sign-off's cell and macro area)
+   * - ``backend_run10.rst``
+     - 1f6dc5c in a clean clone, ``make gds THREADS=12``; views committed
+       (45ae8a8) and ``make signoff RECORD=1 THREADS=12`` on the same build
+     - ECO loop PASS after two passes with full routes; SIGNOFF PASS (29
+       checks); own clock tree check FAIL
+     - +22.0 (SS, sign-off)
+     - 0
+     - +10.6 (SS), +9.1 (FF), sign-off
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,098.7 (sign-off's cell and macro area)

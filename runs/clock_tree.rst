@@ -493,3 +493,30 @@ All 18 came inside the window at both corners before routing (the tap was
 pass then moves the leads again (on run 8, by -10 to +22 ps at SS between
 the step and the final layout), so transposes 6 and 7, 1.5 and 2.5 ps
 inside at FF here, are the ones at risk.
+
+Open after run 10 (commit 1f6dc5c, runs/backend_run10.rst)
+----------------------------------------------------------
+
+Run 10 routed and signed off the two changes above. The transposes' leads
+ended inside the window at FF for the first time, and the hold buffers
+fell from 3,190 to 3,105; the own tree check failed by more than on run 8
+(latest register 468.2 ps, spread 144.8 ps at SS, line buffers 0 to 7
+under 15 ps at FF). What the final layout points to, none of it made or
+run yet:
+
+- The ECO stage's clock slew step adds a ``BUFx4`` to a leaf that the tree
+  stage had padded with ``BUFx2`` ahead of its driver, and the port step
+  then feeds late port leaves from earlier nets (by up to 82 ps). Both
+  ends of the spread are such leaves. Taking one padding buffer out where
+  the slew step adds a buffer would keep the leaf at its balanced
+  arrival, and the port step would then have less to pull.
+- The ECO's lead step can make a memory later by delay buffers, and
+  earlier only by taking out the tree stage's delay buffers or by larger
+  tap and pin buffers (about 9 ps at SS). Most line buffers reached the
+  ECO with none to take out, since their long wires (up to 148 um from
+  ``clkbuf_2_1_0_clk``) read later on the route's extraction than at
+  global route. A tree stage that leaves every memory at least one delay
+  buffer, or taps the line buffers nearer, would give the step room in
+  both directions.
+- The ECO's full route moves the memory leads again (up to -32 ps on line
+  buffer 1); the lead step runs once, before the first pass.
