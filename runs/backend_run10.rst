@@ -226,7 +226,7 @@ of the final database):
   as on run 8: the tree-stage lag of 12.8 ps (estimates) grows on the
   final layout, where the ECO's slew buffers sit on ungated collar leaves.
 - The line buffers' leads fell from global route to the route stage's
-  extraction by 3.5 to 26 ps (a probe of ``8_route.odb`` at SS, 2 threads:
+  extraction by 3.5 to 26 ps (a probe of ``8_route.odb`` at SS, 1 thread:
   19.7, 56.7, 11.5, 48.1, -6.2, 10.4, -7.6, 11.5, 1.3, 23.2 ps against
   global route's 31.9 to 66.3 ps), and the ECO's full route moved them
   again by up to -32 ps (line buffer 1: 47.3 ps at SS and 28.3 ps at FF
