@@ -102,12 +102,94 @@ set before $routed_states
 remove_fillers
 global_route -start_incremental
 
+# Larger masters of an instance's family (same function and threshold
+# voltage: BASExN[f]_ASAP7_75t_V), narrowest first. Fractional sizes (xp)
+# stay out, as in the flow's dont-use list.
+proc larger_sizes {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^([A-Z0-9]+)x[0-9]+f?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base tail]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^${base}x\[0-9\]+f?_${tail}\$" [$other getName]]} continue
+      if {[$other getWidth] <= [$master getWidth]} continue
+      lappend sizes [list $other [$other getWidth]]
+    }
+  }
+  return [lmap item [lsort -integer -index 1 $sizes] {lindex $item 0}]
+}
+
 # CLOCK PIN SLEW
 # Sign-off holds every clock pin to 60 ps of slew at TT. The tree splits its
 # leaves on placement estimates; here the leaves whose flops read more than
-# eco_clock_slew_ps at the slow corner on extracted parasitics are split again.
+# eco_clock_slew_ps at the slow corner on extracted parasitics are mended.
+#
+# The leaf's driver first: the narrowest larger master of its own family
+# that brings every flop of the leaf under the limit. Only a leaf that no
+# size mends is split. On clean-checkout run 10 (commit 1f6dc5c) the split
+# alone put a BUFx4 below the tree stage's BUFx2 padding buffer that drove
+# nine flops 40 um away (u_bist.g_linebuf[1].u_collar): the pad took 58 ps,
+# the new buffer 57 ps at 91 ps of input slew, and those flops became the
+# latest clk registers (468.2 ps at SS, the own tree check's limit 460).
+# A leaf of the same kind in line buffer 5's collar was then so late that
+# the port step fed it 82 ps earlier, and it became the earliest register.
+# A larger driver mends the slew and takes delay out, where the split adds
+# a stage.
+proc leaf_flop_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} continue
+    set worst [expr {max($worst, [clock_pin_slew [$inst getName]/CLK])}]
+  }
+  return $worst
+}
+
+proc size_slow_leaf_drivers {limit_ps} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} continue
+    if {[clock_pin_slew [$inst getName]/CLK] <= $limit_ps} continue
+    dict set nets [[[$inst findITerm CLK] getNet] getName] 1
+  }
+  set sized 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set driver [$output getInst]
+    set start [$driver getMaster]
+    if {![string match BUF* [$start getName]]} continue
+    set before [leaf_flop_slew $net]
+    set mended ""
+    foreach master [larger_sizes $driver] {
+      $driver swapMaster $master
+      if {[leaf_flop_slew $net] <= $limit_ps} {
+        set mended [$master getName]
+        break
+      }
+    }
+    if {$mended eq ""} {
+      $driver swapMaster $start
+      puts [format "ECO clock leaf %s: %.1f ps, no larger %s mends it" $name $before [$start getName]]
+      continue
+    }
+    incr sized
+    puts [format "ECO clock leaf %s: %.1f ps, driver %s %s now %s, %.1f ps" $name $before \
+      [$driver getName] [$start getName] $mended [leaf_flop_slew $net]]
+  }
+  return $sized
+}
+
 set clock_leaf_buffers 0
+set clock_leaf_drivers 0
 if {[catch {
+  set clock_leaf_drivers [size_slow_leaf_drivers $eco_clock_slew_ps]
+  puts [format "ECO clock leaf drivers over %.0f ps: %d sized" $eco_clock_slew_ps $clock_leaf_drivers]
   lassign [split_slow_leaves $eco_clock_slew_ps $leaf_group_um $leaf_buffer eco_leaf_buffer_] leaf_nets clock_leaf_buffers
   puts [format "ECO clock leaves over %.0f ps: %d nets, %d buffers" $eco_clock_slew_ps $leaf_nets $clock_leaf_buffers]
 } message]} {
@@ -302,25 +384,6 @@ if {[catch {
 }
 puts "ECO port flops: $port_advances branches advanced, $port_delays delay buffers"
 
-# Larger masters of an instance's family (same function and threshold
-# voltage: BASExN[f]_ASAP7_75t_V), narrowest first. Fractional sizes (xp)
-# stay out, as in the flow's dont-use list.
-proc larger_sizes {inst} {
-  set master [$inst getMaster]
-  if {![regexp {^([A-Z0-9]+)x[0-9]+f?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base tail]} {
-    return {}
-  }
-  set sizes {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach other [$lib getMasters] {
-      if {![regexp "^${base}x\[0-9\]+f?_${tail}\$" [$other getName]]} continue
-      if {[$other getWidth] <= [$master getWidth]} continue
-      lappend sizes [list $other [$other getWidth]]
-    }
-  }
-  return [lmap item [lsort -integer -index 1 $sizes] {lindex $item 0}]
-}
-
 # MEMORY CLOCK LEADS
 # The tree stage sets each memory's clock lead (macro_clock_lead_ps on the
 # mean of its functional launch registers) on placement estimates. On the
@@ -329,7 +392,8 @@ proc larger_sizes {inst} {
 # own tree check (macro_clock_lead_ps +/- macro_lead_tolerance_ps). Here,
 # on extracted parasitics, a memory gets delay buffers added in front of
 # its BUFx12 at the tap, or the tree stage's delay buffers there taken out
-# again, and its tap and pin buffers other sizes, as set out below.
+# again, its feed taken from a tree net one or two levels further up, and
+# its tap and pin buffers other sizes, as set out below.
 proc memory_lead {name} {
   set launch [lmap pin [memory_launch_pins $name] {get_property [get_pins $pin] arrival_max_rise}]
   set mean [expr {[tcl::mathop::+ {*}$launch] / double([llength $launch])}]
@@ -358,12 +422,13 @@ proc memory_delay_ahead {buffer} {
 # registers' (other cells, other thresholds, other wire) scale differently
 # between the corners. So the step reads each lead at both corners, as
 # sign-off's budget script reads a clock arrival, chooses the number of
-# delay buffers that leaves the worse corner deepest inside the window, and
-# where that leaves less than macro_lead_size_margin_ps tries the sizes of
-# the buffer at the tap and the buffer at the pin (each buffer's own
+# delay buffers and the tree level of the feed (below), and where that
+# leaves less than macro_lead_enough_ps at the worse corner tries the sizes
+# of the buffer at the tap and the buffer at the pin (each buffer's own
 # family, LVT), which move the two corners by different amounts, keeping
-# the pair that leaves the worse corner deepest inside.
-set macro_lead_size_margin_ps 12
+# the pair that leaves the worse corner deepest inside. A new size has the
+# wire to the memory routed again, so sizes come last.
+set macro_lead_enough_ps 6
 set macro_tap_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_pin_sizes {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
@@ -404,6 +469,44 @@ proc memory_delays_ahead {driver} {
   }
   return $count
 }
+# The first cell of the chain at a memory's tap: the topmost delay buffer
+# ahead of its BUFx12, or the BUFx12 itself.
+proc memory_chain_head {driver} {
+  set inst $driver
+  while {[set delay [memory_delay_ahead $inst]] ne ""} {
+    set inst $delay
+  }
+  return $inst
+}
+
+# The tree nets above a chain head's feed, up to two levels, each with the
+# time it would gain at the slow and the fast corner: the head's input then
+# takes the arrival at the input of the tree buffer that drives the level
+# below. The tree stage puts a memory's BUFx12 at its tap net's driver, so
+# the head's input lies beside that driver's input, and the arrival there
+# stands for the one the head would get. Levels stop at a clock gate, a
+# port or a cell that is not a buffer.
+proc memory_feed_levels {head} {
+  set pin_name [$head getName]/A
+  set here_slow [corner_arrival $pin_name slow]
+  set here_fast [corner_arrival $pin_name fast]
+  set levels {}
+  set net [[$head findITerm A] getNet]
+  for {set level 1} {$level <= 2} {incr level} {
+    if {[llength [$net getBTerms]]} break
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} break
+    set up [$output getInst]
+    if {![string match BUF* [[$up getMaster] getName]]} break
+    set input [$up findITerm A]
+    set up_pin [$up getName]/A
+    set net [$input getNet]
+    lappend levels [list $net [expr {$here_slow - [corner_arrival $up_pin slow]}] \
+      [expr {$here_fast - [corner_arrival $up_pin fast]}] [$up getName]]
+  }
+  return $levels
+}
+
 # The worst distance inside the window over both corners
 proc lead_margin {slow fast} {
   global macro_clock_lead_ps macro_lead_tolerance_ps
@@ -415,6 +518,7 @@ proc lead_margin {slow fast} {
 set memory_delays_added 0
 set memory_delays_removed 0
 set memory_sized 0
+set memory_fed_higher 0
 # The fast corner's delay step, as a share of the slow one's, measured on
 # the tree stage's delay buffers at the memory taps
 set macro_delay_fast_ratio ""
@@ -456,19 +560,49 @@ if {[catch {
     set index [string range [$driver getName] [string length macro_clock_buffer_] end]
     set means [memory_launch_means $name]
     lassign [memory_corner_leads $name $means] slow_lead fast_lead
-    # Each delay buffer moves the lead by a step at each corner. The number
-    # added (or removed, down to the buffers there) is the one that leaves
-    # the worse corner deepest inside the window; on a tie, the fewest.
-    set best_change 0
-    set best_margin [lead_margin $slow_lead $fast_lead]
-    for {set change [expr {-[memory_delays_ahead $driver]}]} {$change <= 3} {incr change} {
-      set margin [lead_margin [expr {$slow_lead - $change * $macro_delay_step_ps}] \
-        [expr {$fast_lead - $change * $macro_delay_step_ps * $macro_delay_fast_ratio}]]
-      if {$margin > $best_margin + 0.5 || ($margin > $best_margin - 0.5 && abs($change) < abs($best_change))} {
-        set best_change $change
-        set best_margin $margin
+    # Each delay buffer moves the lead by a step at each corner, and each
+    # level up the tree by that level's gain. The number of delay buffers
+    # added (or removed, down to the buffers there) and the level are the
+    # pair that leaves the worse corner deepest inside the window; on a tie,
+    # the fewest edits. On run 10 four line buffers (0, 2, 5 and 7) reached
+    # this step with no delay buffer and their fast-corner leads at -3.0 to
+    # 4.5 ps; larger tap and pin buffers gained them about 5 ps at FF, and
+    # they stayed under the window. A level up gains a whole tree stage.
+    # Moving the feed leaves the wire from the BUFx12 to the memory as it
+    # was routed, where a new tap or pin size has it routed again: on run
+    # 10 that wire to line buffer 1 went from M6 and M7 to M4 and M5 in the
+    # ECO's route and read 26 ps later at SS than at the route stage.
+    # The plans are costed by their edits (a delay buffer 1, a level 2,
+    # since a level reroutes two tree nets): the cheapest plan that leaves
+    # macro_lead_enough_ps at both corners, or else the deepest one, ties
+    # going to the cheaper. A first version took the deepest plan alone and
+    # fed all 18 memories from higher nets, 12 of them two levels up, for
+    # a few picoseconds each (scratch run on run 10's routed database).
+    set levels [concat [list [list "" 0.0 0.0 ""]] [memory_feed_levels [memory_chain_head $driver]]]
+    set plans {}
+    for {set level 0} {$level < [llength $levels]} {incr level} {
+      lassign [lindex $levels $level] level_net gain_slow gain_fast
+      for {set change [expr {-[memory_delays_ahead $driver]}]} {$change <= 3} {incr change} {
+        set margin [lead_margin [expr {$slow_lead + $gain_slow - $change * $macro_delay_step_ps}] \
+          [expr {$fast_lead + $gain_fast - $change * $macro_delay_step_ps * $macro_delay_fast_ratio}]]
+        lappend plans [list $level $change [expr {abs($change) + 2 * $level}] $margin]
       }
     }
+    set enough {}
+    foreach plan $plans {
+      if {[lindex $plan 3] >= $macro_lead_enough_ps} { lappend enough $plan }
+    }
+    if {[llength $enough]} {
+      set plan [lindex [lsort -integer -index 2 [lsort -real -decreasing -index 3 $enough]] 0]
+    } else {
+      set deepest [tcl::mathfunc::max {*}[lmap plan $plans {lindex $plan 3}]]
+      set near {}
+      foreach plan $plans {
+        if {[lindex $plan 3] > $deepest - 0.5} { lappend near $plan }
+      }
+      set plan [lindex [lsort -integer -index 2 [lsort -real -decreasing -index 3 $near]] 0]
+    }
+    lassign $plan best_level best_change
     set excess [expr {$best_change * $macro_delay_step_ps}]
     set count [expr {abs($best_change)}]
     set action kept
@@ -503,12 +637,41 @@ if {[catch {
       incr memory_delays_removed $removed
       set action "$removed of $count delay buffers removed"
     }
+    # The timer reads the feed's new pin without wire and with the driver's
+    # own slew, since the route's SPEF has no node for it: in a scratch run
+    # on run 10's routed database it read -3.9 to +10.4 ps of gain at SS
+    # and +0.5 to +8.3 ps at FF beyond the arrival at the tree buffer's
+    # input beside it, on 12 memories. The gain is counted as expected, and
+    # the readings after the move, sizes included, carry the difference.
+    set offset_slow 0.0
+    set offset_fast 0.0
+    if {$best_level} {
+      lassign [lindex $levels $best_level] level_net gain_slow gain_fast level_buffer
+      lassign [memory_corner_leads $name $means] slow_ahead fast_ahead
+      set head [memory_chain_head $driver]
+      set input [$head findITerm A]
+      set old_net [[$input getNet] getName]
+      $input disconnect
+      $input connect $level_net
+      incr memory_fed_higher
+      lassign [memory_corner_leads $name $means] slow_fed fast_fed
+      set offset_slow [expr {$gain_slow - ($slow_fed - $slow_ahead)}]
+      set offset_fast [expr {$gain_fast - ($fast_fed - $fast_ahead)}]
+      append action [format ", fed %d level%s up from %s (input of %s) for %s, gain %.1f ps at SS and %.1f ps at FF (read %.1f and %.1f)" \
+        $best_level [expr {$best_level > 1 ? "s" : ""}] [$level_net getName] $level_buffer $old_net $gain_slow $gain_fast \
+        [expr {$slow_fed - $slow_ahead}] [expr {$fast_fed - $fast_ahead}]]
+    }
+    set predicted_slow [expr {$slow_lead + [lindex $levels $best_level 1] - $best_change * $macro_delay_step_ps}]
+    set predicted_fast [expr {$fast_lead + [lindex $levels $best_level 2] - $best_change * $macro_delay_step_ps * $macro_delay_fast_ratio}]
+    append action [format ", expected %.1f and %.1f ps" $predicted_slow $predicted_fast]
     lassign [memory_corner_leads $name $means] slow_now fast_now
+    set slow_now [expr {$slow_now + $offset_slow}]
+    set fast_now [expr {$fast_now + $offset_fast}]
     set margin [lead_margin $slow_now $fast_now]
     set pin_buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
     if {![string match BUF* [[$pin_buffer getMaster] getName]]} {
       puts "ECO memory lead $name: [$pin_buffer getName] at the clock pin is no buffer, sizes left alone"
-    } elseif {$margin < $macro_lead_size_margin_ps} {
+    } elseif {$margin < $macro_lead_enough_ps} {
       set tap_buffer $driver
       set best [list [[$tap_buffer getMaster] getName] [[$pin_buffer getMaster] getName]]
       set start $best
@@ -517,7 +680,8 @@ if {[catch {
         $tap_buffer swapMaster [[ord::get_db] findMaster $tap_size]
         foreach pin_size $macro_pin_sizes {
           $pin_buffer swapMaster [[ord::get_db] findMaster $pin_size]
-          set trial [lead_margin {*}[memory_corner_leads $name $means]]
+          lassign [memory_corner_leads $name $means] slow_trial fast_trial
+          set trial [lead_margin [expr {$slow_trial + $offset_slow}] [expr {$fast_trial + $offset_fast}]]
           if {$trial > $best_margin + 0.5} {
             set best [list $tap_size $pin_size]
             set best_margin $trial
@@ -531,6 +695,8 @@ if {[catch {
         append action ", tap and pin buffers [join $start /] now [join $best /]"
       }
       lassign [memory_corner_leads $name $means] slow_now fast_now
+      set slow_now [expr {$slow_now + $offset_slow}]
+      set fast_now [expr {$fast_now + $offset_fast}]
     }
     puts [format "ECO memory lead %s: %.1f ps at SS, %.1f ps at FF, %s, now %.1f and %.1f ps (before routing)" \
       $name $slow_lead $fast_lead $action $slow_now $fast_now]
@@ -538,8 +704,8 @@ if {[catch {
 } message]} {
   puts "ECO memory lead correction stopped: $message"
 }
-puts "ECO memory leads: $memory_delays_added delay buffers added, $memory_delays_removed removed, $memory_sized memories with other tap or pin buffers"
-if {$memory_delays_added || $memory_delays_removed || $memory_sized} {
+puts "ECO memory leads: $memory_delays_added delay buffers added, $memory_delays_removed removed, $memory_fed_higher fed from higher tree nets, $memory_sized memories with other tap or pin buffers"
+if {$memory_delays_added || $memory_delays_removed || $memory_sized || $memory_fed_higher} {
   global_connect
 }
 
