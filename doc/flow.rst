@@ -391,9 +391,15 @@ first try the router then met 2,069,615 markers in its first pass and
 crashed. It removes the fill and starts an incremental global route, so that
 every later edit is tracked. Then, in order:
 
-1. Clock pin slew. Sign-off holds every clock pin to 60 ps at TT. Leaves
-   whose flops read more than 55 ps at the slow corner are split as in the
-   tree stage (``flow/clock_leaf.tcl``).
+1. Clock pin slew. Sign-off holds every clock pin to 60 ps at TT. A leaf
+   whose flops read more than 55 ps at the slow corner first gets the
+   narrowest larger master of its driver's family that brings every flop
+   under 55 ps; a leaf that no size mends is split as in the tree stage
+   (``flow/clock_leaf.tcl``). Until commit 1c4f8e8 every such leaf was
+   split, and on run 10 the split put a ``BUFx4`` below the tree stage's
+   ``BUFx2`` padding buffers, which made both ends of the register spread
+   (runs/clock_tree.rst, "Leaf drivers and tree-level feeds in the ECO
+   stage").
 2. Port flops. The flops on port paths (those of the fabric ports,
    ``bist_done``, ``bist_fail`` and the ends of the scan chains) are
    balanced on their latency as the port budgets measure it
@@ -408,18 +414,24 @@ every later edit is tracked. Then, in order:
    leads (24 to 49 ps on placement estimates) to -8 to +79 ps on the
    placement of commit af84fe9 (runs/clock_tree.rst). On the route's
    extraction, each lead is read at SS and at FF (the late rising arrival
-   of each corner, as sign-off's budget script reads it). The step adds
-   ``BUFx2`` delay buffers in front of the memory's ``BUFx12`` at the tap,
-   or takes the tree stage's delay buffers there out again, choosing the
-   number (24 ps a buffer at SS, the measured share of it at FF) that
-   leaves the worse corner deepest inside the own tree check's window of
-   15 to 65 ps. Where that leaves less than 12 ps, it tries every pair of
-   sizes of the buffer at the tap (``BUFx8`` to ``BUFx16f``) and the buffer
-   at the pin (``BUFx3`` to ``BUFx12``), which move the two corners by
-   different amounts, and keeps the pair that leaves the worse corner
-   deepest inside. Until commit 7ca00b9 the step set the leads at SS alone,
-   and run 8's final layout read five of them under 15 ps at FF, at 0.35
-   to 0.45 of their SS figures.
+   of each corner, as sign-off's budget script reads it). The step plans
+   ``BUFx2`` delay buffers in front of the memory's ``BUFx12`` at the tap
+   (added, or the tree stage's taken out again; 24 ps a buffer at SS, the
+   measured share of it at FF) and the tree level that feeds the chain at
+   the tap (its own net, or the net one or two tree buffers up, whose gain
+   is the arrival at the input of the tree buffer beside the chain). Of
+   the plans that leave 6 ps inside the own tree check's window of 15 to
+   65 ps at both corners, it takes the one with the fewest edits (a delay
+   buffer counts 1, a level 2), or else the deepest. Where that leaves
+   less than 6 ps, it tries every pair of sizes of the buffer at the tap
+   (``BUFx8`` to ``BUFx16f``) and the buffer at the pin (``BUFx3`` to
+   ``BUFx12``), and keeps the pair that leaves the worse corner deepest
+   inside. Sizes come last because a new size has the memory's long wire
+   routed again: on run 10 one such wire moved from M6 and M7 to M4 and
+   M5 and read 26 ps later (runs/clock_tree.rst, "Why the ECO route moved
+   the line buffers' leads"). Until commit 7ca00b9 the step set the leads
+   at SS alone, and until commit 1c4f8e8 it had no level to move to, so
+   that a memory with no delay buffer could only be made earlier by sizes.
 4. Memory clock pins. Where a memory's worst read setup slack (from its
    clock pin, SS) is under 45 ps and under its worst write slack, the buffer
    at its clock pin takes the size of its family that gives the largest of

@@ -232,8 +232,8 @@ Views
 ``make views`` builds the hand-off views into ``build/views/`` from the
 flow's final database. The LEF and the three Liberty files are also
 committed under ``views/``, and sign-off's ``rebuilt`` check holds them to
-the build. The committed ones come from run 10 (runs/backend_run10.rst,
-commit 45ae8a8); release 1.0 (doc/release.rst, tag ``release-1.0``) holds
+the build. The committed ones come from run 11 (runs/backend_run11.rst,
+commit 6096a96); release 1.0 (doc/release.rst, tag ``release-1.0``) holds
 run 8's, with the same LEF.
 
 .. list-table::
@@ -368,27 +368,29 @@ listed in ``doc/ring_map.rst``.
 Limits and open items
 =====================
 
-The items below stand as of the committed views of run 10 (commit
-1f6dc5c from a clean checkout, runs/backend_run10.rst), and of
+The items below stand as of the committed views of run 11 (run 10's
+clean-checkout build of commit 1f6dc5c through the route stage, the ECO
+stage of commit 1c4f8e8; runs/backend_run11.rst), and of
 ``signoff/pending`` and the README's "Known weaknesses". Release 1.0
 (doc/release.rst) is run 8's build; its figures are given where they
 differ.
 
-- Sign-off: SIGNOFF PASS on run 10's build (29 checks, ``rebuilt`` among
-  them). Setup +22.0 ps at SS and hold +9.1 ps at FF at worst; every port
-  register within 5% of the period of the mean clock latency (26.2 ps at
-  SS, 20.4 ps at TT, 17.5 ps at FF, against 44.45 ps). The integration
-  check on the committed views passed at SS (setup 78.9 ps, hold 42.5 ps
-  at worst) and at FF (setup 232.7 ps, hold 15.3 ps). Release 1.0: setup
+- Sign-off: SIGNOFF PASS on run 11's build (29 checks, ``rebuilt`` among
+  them). Setup +19.1 ps at SS and hold +8.7 ps at FF at worst; every port
+  register within 5% of the period of the mean clock latency (33.9 ps at
+  SS, 26.7 ps at TT, 22.3 ps at FF, against 44.45 ps). The integration
+  check on the committed views passed at SS (setup 49.4 ps, hold 30.7 ps
+  at worst) and at FF (setup 218.2 ps, hold 14.0 ps). Release 1.0: setup
   +6.3 ps, hold +8.8 ps; its views 27.5 / 34.6 ps at SS and 201.4 / 20.0 ps
   at FF.
 - The project's own clock tree check misses its limits (doc/plan.rst,
-  "Clock tree"): at SS the latest register is 468.2 ps (460) and the
-  spread 144.8 ps (110); three memory leads lie outside 15 to 65 ps at SS
-  and eight line buffers' leads are under 15 ps at FF, down to -1.8 ps
-  (release 1.0: 462.0 ps, 134.4 ps, one and five). A lead under the
-  window costs hold margin at the memory's inputs; sign-off's hold at FF,
-  which times them, passed (+9.1 ps at worst). A top that times the ports against the views sees the
+  "Clock tree") at FF on two memory leads: line buffer 5 at 12.9 ps and
+  transpose 7 at 11.4 ps, under 15 ps. Insertion and spread meet their
+  limits at both corners (latest register 438.2 ps, spread 89.9 ps at SS),
+  and every lead is inside at SS (release 1.0: 462.0 ps, 134.4 ps, one
+  lead outside at SS and five at FF). A lead under the window costs hold
+  margin at the memory's inputs; sign-off's hold at FF, which times them,
+  passed (+8.7 ps at worst). A top that times the ports against the views sees the
   registers' real latencies, which the views carry.
 - The memories have a typical Liberty view only. Every timing, power and
   drop figure through them is an estimate, and the block's Liberty inherits
@@ -402,8 +404,8 @@ differ.
 - One mutant of the sign-off draw survives the bench (an inverted test
   enable of one collar's bypass gate); a formal run proves that it changes
   no memory output while ``test_mode`` is static (``tests/formal/``).
-- Clock insertion is about 400 ps at SS (tree stage); on run 10 the mean
-  register latency was 365.3 ps at SS, the latest 468.2 ps, on the final
+- Clock insertion is about 400 ps at SS (tree stage); on run 11 the mean
+  register latency was 369.5 ps at SS, the latest 438.2 ps, on the final
   layout (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
 - The views are built by ``make views`` from the final database of that
   run. Shift mode is not timed at the top by the integration check, and no

@@ -638,8 +638,9 @@ transpose units and the 18 collar bypass registers. The tree stage
   ``BUFx6f`` at the pin,
   40 ps ahead of the mean arrival at the registers that launch its inputs
   in the functional mode. The ECO stage sets each lead again on extracted
-  parasitics, at SS and at FF, by the number of delay buffers and the
-  sizes of the buffers at the tap and at the pin.
+  parasitics, at SS and at FF, by the number of delay buffers, the tree
+  level that feeds them and, last, the sizes of the buffers at the tap and
+  at the pin.
 - Each of these steps measures on legal positions: the stage legalizes
   every cell after each one (runs/clock_tree.rst, "Legal positions at the
   tree stage").

@@ -180,3 +180,15 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,098.7 (sign-off's cell and macro area)
+   * - ``backend_run11.rst``
+     - run 10's clone at 1c4f8e8, ``make gds THREADS=12`` (the ECO stage
+       and the GDS rebuilt); views committed (6096a96) and ``make signoff
+       RECORD=1 THREADS=12`` on the same build
+     - ECO loop PASS after two passes with full routes; SIGNOFF PASS (29
+       checks); own clock tree check FAIL at FF on two memory leads
+     - +19.1 (SS, sign-off)
+     - 0
+     - +11.4 (SS), +8.7 (FF), sign-off
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,087.5 (sign-off's cell and macro area)

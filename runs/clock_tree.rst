@@ -520,3 +520,99 @@ run yet:
   both directions.
 - The ECO's full route moves the memory leads again (up to -32 ps on line
   buffer 1); the lead step runs once, before the first pass.
+
+Why the ECO route moved the line buffers' leads (probe of run 10)
+-----------------------------------------------------------------
+
+Runs: the own tree check (``scripts/check_clock_tree.tcl``, 4 threads) on
+run 10's routed database with the route stage's extraction, and on its
+ECO database with the extraction of the ECO's first pass, beside the check
+on the final layout; the clock paths of line buffers 0, 1 and 3 on the
+first two, and ``report_wire_length -detailed_route -verbose`` on their
+memory wires (``macro_clock_*``, from the ``BUFx12`` at the tap to the
+buffer at the pin).
+
+- The launch registers' mean moved by +4.1 to +4.5 ps at SS between the
+  route stage and the final layout; the memory clocks moved by -40.6 (line
+  buffer 8, two delay buffers removed) to +45.4 ps (line buffer 1, none
+  removed). The leads after the ECO's first and second full routes agreed
+  within 2.8 ps on every memory: what moved the leads is not the detailed
+  router's spread from route to route.
+- Line buffer 1's memory wire (147.6 um) ran on M6 and M7 at the route
+  stage and on M4 and M5 after the ECO, its resistance up from 1,974 to
+  2,883 ohm and its capacitance from 17.8 to 25.6 fF; the wire's delay at
+  SS rose from 16.4 to 42.2 ps and the slew at the pin buffer from 56.9 to
+  128.3 ps. Line buffer 3's wire kept its layers and length and gained
+  6.7 fF. Both had their tap buffer resized by the ECO's lead step
+  (``BUFx12`` to ``BUFx12f`` and ``BUFx10``), so the incremental global
+  route of the ECO took their wires as new nets; the nets the ECO did not
+  edit keep their guides, and the full detailed route follows them.
+- Over the 9,577 nets above 2 fF that both extractions share, the
+  capacitance ratio's median is 1.000: the extractions agree, and the
+  change is in the routes of the edited nets.
+
+So a lead step that resizes the tap or the pin buffer moves the memory's
+long wire to a new global route, of which the step knows nothing; a step
+that adds or removes delay buffers, or moves the feed of the chain, edits
+only the short nets at the tap.
+
+Leaf drivers and tree-level feeds in the ECO stage (commit 1c4f8e8)
+-------------------------------------------------------------------
+
+Two changes to ``flow/eco.tcl`` from the two findings above and the paths
+of run 10's latest and earliest registers (runs/backend_run10.rst):
+
+- Clock pin slew: a leaf whose flops read over 55 ps at SS first gets the
+  narrowest larger master of its driver's family that brings every flop
+  under 55 ps; only a leaf that no size mends is split. On run 10 the
+  drivers were the tree stage's ``BUFx2`` padding buffers, each driving
+  about nine collar flops 40 um away, and the split put a ``BUFx4`` below
+  them.
+- Memory leads: the plan for each memory is a number of delay buffers
+  (added, or removed down to those there) and a level of the tree for the
+  feed of the chain at the tap (the same net, or one or two levels up, the
+  gain read as the arrival at the input of the tree buffer beside the
+  chain). The cheapest plan (a delay buffer 1, a level 2) that leaves 6 ps
+  inside the window at both corners is taken, or else the deepest; tap and
+  pin sizes are tried last, where the plan leaves less than 6 ps.
+
+Scratch run: the stage on run 10's routed database with the route stage's
+extraction, stopped after the memory steps, before the first route (4
+threads, 7 minutes), then the own tree check on its database with the
+route stage's extraction (new nets without parasitics, new pins on old
+nets read without wire):
+
+- 22 of 23 slow leaves mended by a larger driver (``BUFx2`` to ``BUFx3``
+  through ``BUFx8``), one split (a gated leaf whose ``BUFx12`` driver no
+  size mends); the port step then fed 2 branches from earlier nets and
+  added no delay buffer (run 10: 11 and 2).
+- Memory plans: 14 delay buffers added, 2 removed, 12 memories fed from
+  higher nets (4 of them one level up), 2 with other tap or pin sizes
+  (run 10: 9 removed and 17 resized). A first version that took the
+  deepest plan alone fed all 18 memories from higher nets, 12 of them two
+  levels up; one that asked for 10 ps inside still took two levels and
+  three delay buffers for line buffer 3, which stood 9.1 ps inside.
+- Tree check at SS: ``clk`` registers 326.4 to 410.6 ps, spread 84.2 ps
+  (limits 460 and 110 ps; run 10 on its final layout 468.2 and 144.8 ps);
+  leads inside the window but line buffer 2 (65.4 ps, planned 54.9 ps,
+  read at its new pin without wire). At FF: PASS, latest 247.0 ps, spread
+  56.0 ps, all leads inside.
+
+These figures rest on the route stage's parasitics and on placement of
+the new cells before legalization; the stage's routed passes and the
+final layout decide (run 11, runs/backend_run11.rst).
+
+On run 11's final layout (runs/backend_run11.rst) the own tree check passed
+at SS (latest register 438.2 ps, spread 89.9 ps, every lead inside) and
+failed at FF on two leads: line buffer 5 at 12.9 ps and transpose 7 at 11.4
+ps. Both, and line buffers 0 and 2 and transpose 2, which stayed inside,
+ended 10 to 14 ps at SS below their plans: the plans were made before the
+tree nets that gained or lost a pin were routed. Commit cf0e9fe plans the
+leads that stand less than 3 ps inside the window again at the start of
+each later pass, on the pass before's extraction (delay buffers and tree
+level only, since a new size has the long wire routed again), and takes a
+lead outside the window as a reason for another pass. A scratch run of
+that step on run 11's final database and extraction (4 threads) planned
+line buffers 2 and 5 and transposes 2, 6 and 7 again, all back inside at
+both corners before routing; it fed transposes 6 and 7 from the clock
+port's own net, which the commit then rules out.

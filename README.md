@@ -13,39 +13,45 @@ the project's own Yosys and OpenROAD scripts.
 
 ![Routed design](runs/routed.png)
 
-The picture is the routed block of run 10 (below: commit 1f6dc5c from a
-clean checkout, with the ECO stage), drawn by `flow/image.py` as
+The picture is the routed block of run 11 (below: run 10's clean-checkout
+build of commit 1f6dc5c through the route stage, with the ECO stage of
+commit 1c4f8e8), drawn by `flow/image.py` as
 `make routed-image` does: the macro row along the north, line-buffer banks
 at the west (each bank's lower macro 0.48 um below the upper one) and
 transpose strips at the east, collars in the channels between facing pin
 edges, and the solver arrays in the south band over the stream pins. Fill
 and decap cells cover the free rows.
 
-**Status: signed off by `signoff` (SIGNOFF PASS on run 10, and release
-1.0 on run 8), with the project's own clock tree check open.** The RTL is
-frozen (doc/plan.rst, "RTL freeze"). The last whole run is run 10
-(runs/backend_run10.rst): commit 1f6dc5c from a clean checkout, `make gds
-THREADS=12` from synthesis to the GDS without interruption, then the views
-built from it and committed (commit 45ae8a8) and `make signoff RECORD=1
-THREADS=12` on the same build at that commit (the commits between change
-records, the views and the Makefile's `signoff` recipe, which no stage
-reads; no stage was rebuilt). Its ECO stage ended after two full-route
-passes with no setup, hold, slew or capacitance violation, and sign-off
-gave SIGNOFF PASS with 29 checks, `lock` and `rebuilt` among them. The
-`make signoff` target itself exited 2: every own check passed but the
-clock tree check, which failed by more than on run 8 (latest register
-468.2 ps and spread 144.8 ps at SS, eight line-buffer memory leads under
-15 ps at FF) and stands in `signoff/pending` with its causes
-(runs/clock_tree.rst, "Open after run 10"). Release 1.0 (tag
-`release-1.0`, doc/release.rst) is run 8's build of commit 9f56b6a; run 10
-has not been released. The function groups of sign-off and the early
-sign-off on the placed database pass in CI.
+**Status: signed off by `signoff` (SIGNOFF PASS on run 11, and release
+1.0 on run 8), with the project's own clock tree check open at FF on two
+memory leads.** The RTL is frozen (doc/plan.rst, "RTL freeze"). The last
+whole run from a clean checkout is run 10 (runs/backend_run10.rst: commit
+1f6dc5c, `make gds THREADS=12` from synthesis to the GDS). Run 11
+(runs/backend_run11.rst) is that clone brought to commit 1c4f8e8, whose
+only flow change is the ECO stage: `make gds THREADS=12` rebuilt the ECO
+stage and the GDS alone (the stages are stamped by the content of their
+inputs), then the views were built from it and committed (commit 6096a96)
+and `make signoff RECORD=1 THREADS=12` ran on the same build at that
+commit. Its ECO stage ended after two full-route passes with no setup,
+hold, slew or capacitance violation, and sign-off gave SIGNOFF PASS with 29
+checks, `lock` and `rebuilt` among them. The `make signoff` target itself
+exited 2: every own check passed but the clock tree check, which now meets
+its insertion and skew limits at both corners (latest register 438.2 ps,
+spread 89.9 ps at SS) and all 18 memory leads at SS, and fails at FF on
+line buffer 5 (12.9 ps) and transpose 7 (11.4 ps) against 15 ps; it
+stands in `signoff/pending` with its causes (runs/backend_run11.rst,
+"Clock tree on the final layout"). Release 1.0 (tag `release-1.0`,
+doc/release.rst) is run 8's build of commit 9f56b6a; runs 10 and 11 have
+not been released. The function groups of sign-off and the early sign-off
+on the placed database pass in CI.
 
 ## Targets and measured results
 
-Figures name their run. "Run 10" is runs/backend_run10.rst (commit 1f6dc5c
-from a clean checkout, with the ECO stage; sign-off at commit 45ae8a8),
-whose figures are in `runs/signoff.csv`; "run 8" is runs/backend_run8.rst
+Figures name their run. "Run 11" is runs/backend_run11.rst (run 10's
+clean-checkout build of commit 1f6dc5c through the route stage, the ECO
+stage of commit 1c4f8e8; sign-off at commit 6096a96), whose figures are in
+`runs/signoff.csv`; "run 10" is runs/backend_run10.rst (commit 1f6dc5c
+from a clean checkout); "run 8" is runs/backend_run8.rst
 (commit 9f56b6a, release 1.0). Timing is
 sign-off's, on extracted parasitics, at SS (0.63 V, 100 C), TT and FF, with
 5% derates, 10% on the memories and 27 ps / 8 ps uncertainty. The memories
@@ -54,28 +60,28 @@ estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 889 ps at SS with OCV | setup +22.0 ps at SS (func and mbist), +664.0 ps (shift) | run 10 | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +10.6 ps (SS), +14.1 ps (TT), +9.1 ps (FF) | run 10 | met |
-| Ring clock | 10 ns, asynchronous | met in every mode and corner | run 10 | met |
-| Port flops | within 5% of the period (44.45 ps) of the mean clock latency, each corner | 26.2 ps at SS, 0 of 219 over; 20.4 ps at TT; 17.5 ps at FF | run 10 | met |
-| Clock-pin slew | 60 ps at TT | 43.8 ps, no pin over | run 10 | met |
-| Signal slew and load | 320 ps, Liberty loads | no pin over | sign-off `electrical`, run 10 | met |
-| Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | sign-off `bench`, `goals`, run 10 | met |
-| MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done`; March C- passes on the final netlist (`gatesim`) | sign-off `bench`, `gatesim`, run 10 | met |
+| Core clock | 889 ps at SS with OCV | setup +19.1 ps at SS (func and mbist), +667.4 ps (shift) | run 11 | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +11.4 ps (SS), +13.6 ps (TT), +8.7 ps (FF) | run 11 | met |
+| Ring clock | 10 ns, asynchronous | met in every mode and corner | run 11 | met |
+| Port flops | within 5% of the period (44.45 ps) of the mean clock latency, each corner | 33.9 ps at SS, 0 of 219 over; 26.7 ps at TT; 22.3 ps at FF | run 11 | met (run 10: 26.2 ps at SS) |
+| Clock-pin slew | 60 ps at TT | 49.3 ps, no pin over | run 11 | met |
+| Signal slew and load | 320 ps, Liberty loads | no pin over | sign-off `electrical`, run 11 | met |
+| Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2: overhead 0 | sign-off `bench`, `goals`, run 11 | met |
+| MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles, ring write to `bist_done`; March C- passes on the final netlist (`gatesim`) | sign-off `bench`, `gatesim`, run 11 | met |
 | Lane latency | at most 18 cycles | 15 at P = 10 (16 at P = 12) | `rtl/sva_solver_array.sv` | met |
-| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan, die 328.32 x 164.16 um (`goals`) | sign-off `goals`, own `check_floorplan`, run 10 | met |
-| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan`, run 10 | met |
-| SLVT share | at most 25% of cells | 0 of 68,663 cells (LVT and RVT only) | own `check_slvt`, run 10 | met |
-| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py`, run 10 | met |
-| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 143.6 ps, write 144.4 ps (estimate) | own `check_sram_paths.tcl`, run 10 | met |
-| Clock tree | limits of doc/plan.rst, "Clock tree" | SS: latest register 468.2 ps (460), spread 144.8 ps (110), memory leads 12.3 to 67.6 ps (3 of 18 outside 15 to 65); FF: 270.6 ps, 72.1 ps, leads -1.8 to 34.3 ps (8 outside, all line buffers) | own `check_clock_tree.tcl`, run 10 | open (run 8: 462.0 ps, 134.4 ps, 1 and 5 leads outside) |
-| Static IR drop | 3% per rail | 0.97% (estimate: memory power from the limits) | sign-off `ir`, run 10 | met |
-| Routing and DRC | no marker | 0 router markers; 0 deck markers judged | sign-off `routing`, `drc`, run 10 | met |
-| LVS and equivalence | layout against netlist, netlist against RTL | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs`, `equiv`, run 10 | met |
-| Cells | about 48,000 placed (requirements' estimate) | 61,122 synthesized; 68,663 placed with the macros | sign-off `size`, `placement`, run 10 | over (P = 10, doc/plan.rst, "Sizing") |
-| Hold buffers | under about 3,000 (plan) | 2,147 at the tree stage, 412 at global route, 546 in the two ECO passes: 3,105 (run 8: 3,190) | runs/backend_run10.rst | over by 105 |
-| Power | (estimate) | 167.4 mW at TT on the workload | sign-off `power`, run 10 | \- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the recorded `make signoff`; release 1.0: SIGNOFF PASS with `--release` on run 8's build | run 10; run 8, doc/release.rst | met |
+| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan, die 328.32 x 164.16 um (`goals`) | sign-off `goals`, own `check_floorplan`, run 11 (floorplan of run 10) | met |
+| South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan`, run 11 | met |
+| SLVT share | at most 25% of cells | 0 of 68,535 cells (LVT and RVT only) | own `check_slvt`, run 11 | met |
+| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops; 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py`, run 11 | met |
+| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 164.7 ps, write 177.7 ps (estimate) | own `check_sram_paths.tcl`, run 11 | met |
+| Clock tree | limits of doc/plan.rst, "Clock tree" | SS: latest register 438.2 ps (460), spread 89.9 ps (110), memory leads 23.7 to 54.2 ps (all inside 15 to 65); FF: 256.0 ps (290), 51.6 ps (80), leads 11.4 to 28.2 ps (line buffer 5 at 12.9 ps and transpose 7 at 11.4 ps under 15) | own `check_clock_tree.tcl`, run 11 | open at FF on 2 leads (run 10: 468.2 ps, 144.8 ps, 3 and 8 leads outside) |
+| Static IR drop | 3% per rail | 0.97% (estimate: memory power from the limits) | sign-off `ir`, run 11 | met |
+| Routing and DRC | no marker | 0 router markers; 0 deck markers judged | sign-off `routing`, `drc`, run 11 | met |
+| LVS and equivalence | layout against netlist, netlist against RTL | met (metal traced to cell pins; ASAP7 has no device deck) | sign-off `lvs`, `equiv`, run 11 | met |
+| Cells | about 48,000 placed (requirements' estimate) | 61,122 synthesized; 68,535 placed with the macros | sign-off `size`, `placement`, run 11 | over (P = 10, doc/plan.rst, "Sizing") |
+| Hold buffers | under about 3,000 (plan) | 2,147 at the tree stage, 412 at global route (run 10's), 484 in the two ECO passes: 3,043 (run 10: 3,105) | runs/backend_run11.rst | over by 43 |
+| Power | (estimate) | 167.3 mW at TT on the workload | sign-off `power`, run 11 | \- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the recorded `make signoff`; release 1.0: SIGNOFF PASS with `--release` on run 8's build | run 11; run 8, doc/release.rst | met |
 
 The first routed run (runs/backend_route.rst) is superseded; its routed
 slack figures (+71.3 ps setup, -59.5 ps hold) were timed without wire
@@ -126,38 +132,37 @@ parasitics, an error of the flow's extraction that the second routed run
   spread of all `clk` registers at the tree stage is 96 ps, wider than the
   earlier tree's 77 ps (runs/clock_tree.rst).
 - The memory clock leads move between the tree stage, global route, the
-  route's extraction and the ECO's full route. The ECO stage sets them on
-  the route's extraction at SS and at FF (delay buffers at the tap added
-  or removed, and the sizes of the tap and pin buffers; commit 7ca00b9),
-  but it can make a memory earlier only by taking out the tree stage's
-  delay buffers or by larger buffers (about 9 ps at SS). On run 10 the line
-  buffers, whose clocks come over wires of up to 148 um, reached that step
-  with their leads 3.5 to 26 ps below global route's and mostly no delay
-  buffer to take out, and the ECO's route moved them by up to -32 ps
-  more: 8 of them ended under 15 ps at FF. The transposes ended inside the
-  window at FF (18.0 to 26.4 ps) and transpose 6 2.6 ps over it at SS
-  (runs/backend_run10.rst, "Clock tree on the final layout").
-- The ECO stage routes the whole block again in each pass (40 and 43
-  minutes at 12 threads in run 10, two passes): its incremental detailed
+  route's extraction and the ECO's routes. The ECO stage plans them on the
+  route's extraction at SS and at FF (delay buffers at the tap added or
+  removed, the tree level that feeds the tap, and last the sizes of the
+  tap and pin buffers; commit 1c4f8e8). On run 11, 16 of 18 ended inside 15
+  to 65 ps at both corners; line buffer 5 and transpose 7 ended 14 ps at SS
+  and 8 to 10 ps at FF below their plans, under 15 ps at FF (12.9 and 11.4
+  ps), because the plans read the routes of the tree nets that gained or
+  lost a pin before those nets were routed (runs/backend_run11.rst, "Clock
+  tree on the final layout"). Commit cf0e9fe plans those leads again on
+  each later pass's extraction; it has not yet given a signed-off run.
+- A new size of a memory's tap or pin buffer has the memory's long clock
+  wire routed again, and on run 10 one such wire moved from M6 and M7 to M4
+  and M5 and read 26 ps later at SS (runs/clock_tree.rst, "Why the ECO
+  route moved the line buffers' leads"). The ECO stage therefore tries
+  sizes last; two memories still took them on run 11.
+- The ECO stage routes the whole block again in each pass (40.7 and 39.1
+  minutes at 12 threads in run 11, two passes): its incremental detailed
   route took as long and stopped twice with DRT-1231 on unchanged flops in
   an earlier clean-checkout run, whose cause was not found
   (runs/backend_tree.rst, runs/eco_loop.rst). With setup repaired to a
   margin of 10 ps (commit f6742d4) the loop ended after its second pass in
-  runs 7, 8 and 10 (three in run 5).
-- The ungated registers end behind the gated ones (run 10: 386.7 ps
-  against 364.0 ps at SS on the final layout; run 8: 387.4 against 362.1
-  ps). The tree stage's padding of each ungated leaf now stands ahead of
-  the leaf's driver (commit d7f6e77), which brought the lag at the tree
-  stage to 12.8 ps (placement estimates); on the final layout the ECO
-  stage's clock edits sit on ungated leaves (next item).
-- The ECO stage's clock slew step splits leaves with a buffer and does not
-  take out the padding the tree stage put on the same leaf, and its port
-  step then feeds late port leaves from earlier nets. On run 10 both ends
-  of the spread are such leaves: the latest register (468.2 ps at SS, over
-  the plan's 460 ps) is a line-buffer collar flop behind a slew buffer
-  below two padding buffers, and the earliest (323.5 ps) a port flop whose
-  split leaf the port step fed 82.2 ps earlier; spread 144.8 ps (110 ps
-  planned).
+  runs 7, 8, 10 and 11 (three in run 5).
+- The ungated registers end behind the gated ones (run 11: 392.6 ps
+  against 368.1 ps at SS on the final layout; run 10: 386.7 against 364.0
+  ps). The spread of all `clk` registers meets its limit (89.9 ps at SS
+  against 110 ps), but the farthest port flop now stands 33.9 ps after the
+  mean at SS (run 10: 26.2 ps; limit 44.45 ps).
+- Run 11 is not a run from a clean checkout end to end: its stages through
+  the route stage are run 10's build of commit 1f6dc5c, which make kept
+  because their inputs' content is unchanged, and only the ECO stage and
+  the GDS were rebuilt at commit 1c4f8e8.
 - P = 10 is the smallest value the plan allows, and the block is larger than
   the requirements' estimate of about 48,000 placed cells (doc/plan.rst,
   "Sizing").
@@ -222,13 +227,13 @@ views-update`, their generators named in them), and `make views-check` then
 fails when a new build differs from them; sign-off's `rebuilt` check
 holds them to the build as well (`[[rebuilt]]` in `signoff/sva.toml`, so
 `make signoff` builds the views first). The committed ones are built
-from the final database of run 10 (commit 45ae8a8; the LEF is the same as
+from the final database of run 11 (commit 6096a96; the LEF is the same as
 release 1.0's, the Liberty files differ). `make views-integration`
 times the committed views in a minimal top against the fabric's budgets
 and checks the LEF's south pins against the fabric order (`make
-views-integration-negative` shows it failing); on run 10's views it
-passed with setup 78.9 ps and hold 42.5 ps at worst at SS, setup 232.7 ps
-and hold 15.3 ps at FF. Release 1.0's views (run 8, tag `release-1.0`)
+views-integration-negative` shows it failing); on run 11's views it
+passed with setup 49.4 ps and hold 30.7 ps at worst at SS, setup 218.2 ps
+and hold 14.0 ps at FF (run 10's: 78.9 and 42.5 ps, 232.7 and 15.3 ps). Release 1.0's views (run 8, tag `release-1.0`)
 gave 27.5 and 34.6 ps at SS, 201.4 and 20.0 ps at FF (doc/release.rst). The views, the modes,
 the pins and the budgets are described in doc/integration.rst, the ring
 registers and the BIST fail map in doc/ring_map.rst, and the release in
