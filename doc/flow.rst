@@ -441,12 +441,6 @@ every later edit is tracked. Then, in order:
 Then the stage repairs in a loop of at most three passes
 (runs/eco_loop.rst). Each pass:
 
-0. from the second pass on, plans again, on the extraction of the pass
-   before, the memory leads that stand less than 3 ps inside the window at
-   either corner, with delay buffers and the tree level of the feed only
-   (a new tap or pin size would have the long wire routed again; commit
-   cf0e9fe, after run 11 ended two leads 8 to 14 ps below the plans made
-   before the first route);
 1. repairs slew (``repair_design`` with a 25% slew margin: sign-off read
    slews up to 20% above the flow's on the first run), in the first pass
    once more on placement estimates, because the route stage's SPEF has no
@@ -466,9 +460,12 @@ Then the stage repairs in a loop of at most three passes
    pass routes on this one) and times it at both corners.
 
 The loop ends after the first pass that leaves no setup, hold, slew or
-capacitance violation and no memory lead outside the window (since commit
-cf0e9fe; a lead outside alone does not fail the stage, and the own tree
-check reports it). An incremental detailed route, which kept the wires
+capacitance violation. Commit cf0e9fe also planned the memory leads again
+at the start of each later pass and took a lead outside the window as a
+reason for another pass; on run 12 that moved more leads out of the
+window than it brought in, and OpenROAD stopped with signal 11 in the
+third pass's incremental global route, so the change was taken out again
+(runs/backend_run12.rst). An incremental detailed route, which kept the wires
 of every net that no changed cell touches, closed one run (runs/eco_loop.rst)
 but took as long as a full route, and on the clean-checkout run of commit
 af84fe9 it stopped twice with DRT-1231 (a pin without an access point) on

@@ -429,7 +429,6 @@ proc memory_delay_ahead {buffer} {
 # the pair that leaves the worse corner deepest inside. A new size has the
 # wire to the memory routed again, so sizes come last.
 set macro_lead_enough_ps 6
-set macro_lead_replan_ps 3
 set macro_tap_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_pin_sizes {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
@@ -486,7 +485,7 @@ proc memory_chain_head {driver} {
 # below. The tree stage puts a memory's BUFx12 at its tap net's driver, so
 # the head's input lies beside that driver's input, and the arrival there
 # stands for the one the head would get. Levels stop at a clock gate, a
-# cell that is not a buffer, and below a net that a port drives.
+# port or a cell that is not a buffer.
 proc memory_feed_levels {head} {
   set pin_name [$head getName]/A
   set here_slow [corner_arrival $pin_name slow]
@@ -502,9 +501,6 @@ proc memory_feed_levels {head} {
     set input [$up findITerm A]
     set up_pin [$up getName]/A
     set net [$input getNet]
-    # Not the clock port's own net: a scratch run of the later passes' step
-    # on run 11's final database fed transposes 6 and 7 from it.
-    if {[llength [$net getBTerms]]} break
     lappend levels [list $net [expr {$here_slow - [corner_arrival $up_pin slow]}] \
       [expr {$here_fast - [corner_arrival $up_pin fast]}] [$up getName]]
   }
@@ -537,22 +533,7 @@ foreach inst [$block getInsts] {
 if {![llength $ratios]} { error "ECO memory leads: no delay buffer at a memory tap to measure the step on" }
 set macro_delay_fast_ratio [expr {[tcl::mathop::+ {*}$ratios] / double([llength $ratios])}]
 puts [format "ECO memory delay step: %.1f ps at SS, %.2f of it at FF (%d buffers)" $macro_delay_step_ps $macro_delay_fast_ratio [llength $ratios]]
-# One round of the lead plans over every memory. Before the first pass
-# (pass 1) on the route stage's extraction, with the sizes as the last
-# resort; at the start of each later pass on the extraction of the pass
-# before, only for the memories less than macro_lead_replan_ps inside the
-# window at either corner, and without sizes, which would have the long
-# wire routed again. On run 11 (this step before the first pass alone)
-# line buffer 5 and transpose 7 ended 8 to 14 ps below their plans and
-# under the window at FF (12.9 and 11.4 ps), while the leads after the
-# stage's two full routes agreed within 2.8 ps on run 10: a plan made on a
-# pass's extraction should hold through the next route.
-proc set_memory_leads {pass} {
-  foreach name {block dbu macro_delay_step_ps macro_delay_fast_ratio macro_delay_buffer macro_lead_enough_ps
-      macro_lead_replan_ps macro_tap_sizes macro_pin_sizes memory_delays_added memory_delays_removed
-      memory_fed_higher memory_sized eco_removed_cells} {
-    upvar #0 $name $name
-  }
+if {[catch {
   foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
@@ -579,7 +560,6 @@ proc set_memory_leads {pass} {
     set index [string range [$driver getName] [string length macro_clock_buffer_] end]
     set means [memory_launch_means $name]
     lassign [memory_corner_leads $name $means] slow_lead fast_lead
-    if {$pass > 1 && [lead_margin $slow_lead $fast_lead] >= $macro_lead_replan_ps} continue
     # Each delay buffer moves the lead by a step at each corner, and each
     # level up the tree by that level's gain. The number of delay buffers
     # added (or removed, down to the buffers there) and the level are the
@@ -632,7 +612,7 @@ proc set_memory_leads {pass} {
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins [$driver getName]/A] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name eco_memory_delay_${index}_${pass}_$i -net_name eco_memory_delay_net_${index}_${pass}_$i
+          -buffer_name eco_memory_delay_${index}_$i -net_name eco_memory_delay_net_${index}_$i
         incr memory_delays_added
       }
       set action "$count delay buffers added"
@@ -691,7 +671,6 @@ proc set_memory_leads {pass} {
     set pin_buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
     if {![string match BUF* [[$pin_buffer getMaster] getName]]} {
       puts "ECO memory lead $name: [$pin_buffer getName] at the clock pin is no buffer, sizes left alone"
-    } elseif {$pass > 1} {
     } elseif {$margin < $macro_lead_enough_ps} {
       set tap_buffer $driver
       set best [list [[$tap_buffer getMaster] getName] [[$pin_buffer getMaster] getName]]
@@ -719,28 +698,9 @@ proc set_memory_leads {pass} {
       set slow_now [expr {$slow_now + $offset_slow}]
       set fast_now [expr {$fast_now + $offset_fast}]
     }
-    puts [format "ECO pass %d memory lead %s: %.1f ps at SS, %.1f ps at FF, %s, now %.1f and %.1f ps (before routing)" \
-      $pass $name $slow_lead $fast_lead $action $slow_now $fast_now]
+    puts [format "ECO memory lead %s: %.1f ps at SS, %.1f ps at FF, %s, now %.1f and %.1f ps (before routing)" \
+      $name $slow_lead $fast_lead $action $slow_now $fast_now]
   }
-}
-
-# Memories outside the window at either corner, on the timing loaded now
-proc memory_lead_misses {} {
-  set misses 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set name [$inst getName]
-    lassign [memory_corner_leads $name] slow fast
-    if {[lead_margin $slow $fast] < 0} {
-      puts [format "ECO memory lead %s outside the window: %.1f ps at SS, %.1f ps at FF" $name $slow $fast]
-      incr misses
-    }
-  }
-  return $misses
-}
-
-if {[catch {
-  set_memory_leads 1
 } message]} {
   puts "ECO memory lead correction stopped: $message"
 }
@@ -1082,14 +1042,6 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     set before [cell_states]
     remove_fillers
     global_route -start_incremental
-    if {[catch {
-      set_memory_leads $pass
-    } message]} {
-      puts "ECO pass $pass memory lead correction stopped: $message"
-    }
-    if {$memory_delays_added || $memory_delays_removed || $memory_fed_higher} {
-      global_connect
-    }
   }
   puts "ECO pass $pass violations before repair: [violations]"
 
@@ -1156,11 +1108,10 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set spef [extract_pass $pass]
   write_timing_report 9_eco_pass$pass.rpt
   set left [violations]
-  set lead_misses [memory_lead_misses]
-  lappend pass_lines [format "pass %d: %d nets changed, %d hold delay cells, route %.1f min (tries %d), %d router markers, %d violations left, %d memory leads outside the window, %.1f min" \
-    $pass [llength $nets] $added $route_minutes $tries $markers $left $lead_misses [expr {([clock seconds] - $pass_start) / 60.0}]]
+  lappend pass_lines [format "pass %d: %d nets changed, %d hold delay cells, route %.1f min (tries %d), %d router markers, %d violations left, %.1f min" \
+    $pass [llength $nets] $added $route_minutes $tries $markers $left [expr {([clock seconds] - $pass_start) / 60.0}]]
   puts "ECO [lindex $pass_lines end]"
-  if {!$left && !$lead_misses} break
+  if {!$left} break
 }
 set passes [expr {min($pass, $eco_passes)}]
 
@@ -1228,7 +1179,6 @@ puts $handle "cells_removed $removed"
 puts $handle "hold_delay_cells $hold_delays"
 puts $handle "dangling_cells_removed $dangling"
 puts $handle "passes $passes"
-puts $handle "memory_lead_misses $lead_misses"
 foreach line $pass_lines {
   puts $handle "# $line"
 }

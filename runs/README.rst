@@ -192,3 +192,14 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,087.5 (sign-off's cell and macro area)
+   * - ``backend_run12.rst``
+     - cf0e9fe in a fresh clone with run 10's build through the route
+       stage, ``make gds THREADS=12``
+     - ECO stopped in its third pass (OpenROAD signal 11); routed database
+       kept, no sign-off
+     - \-
+     - \-
+     - \-
+     - none
+     - \-
+     - \-

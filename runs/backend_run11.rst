@@ -185,13 +185,15 @@ probes in runs/clock_tree.rst):
   (40.0 ps at SS, 12.9 ps at FF) and transpose 7 (39.1 and 11.4 ps) ended
   13.8 and 14.3 ps at SS below the leads the step planned before the first
   route (53.8 and 53.4 ps), and 10.1 and 8.0 ps at FF. Line buffers 0 and
-  2 and transpose 2 fell by as much and stayed inside. The plans were read
-  on the route stage's extraction, with the new pins on old tree nets read
-  as the arrival beside them; the routes of the tree nets that gained or
-  lost a pin are not known before the route. The two full routes of the
-  ECO agreed on the leads of run 10 within 2.8 ps, so a plan made on a
-  pass's own extraction should hold: commit cf0e9fe plans the leads again
-  at the start of each later pass (run 12).
+  2 and transpose 2 fell by as much and stayed inside. A later probe of
+  this layout found the causes (runs/clock_tree.rst, "What the lead plans
+  missed on runs 11 and 12"): the plans counted a delay buffer at the tree
+  stage's 24 ps, where the buffers at the taps take 28.5 ps on the mean at
+  SS, and a tree level's gain as the arrival beside the tap, while the
+  three taps moved onto ``clknet_2_1_0_clk_regs`` took that net from 2
+  loads to 5 and got the clock 16.5 ps later. Commit cf0e9fe planned the
+  leads again at the start of each later pass; run 12 tried it, and it
+  did not hold (runs/backend_run12.rst); it was taken out again.
 
 Hand-off views
 --------------

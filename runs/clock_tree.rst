@@ -607,12 +607,64 @@ at SS (latest register 438.2 ps, spread 89.9 ps, every lead inside) and
 failed at FF on two leads: line buffer 5 at 12.9 ps and transpose 7 at 11.4
 ps. Both, and line buffers 0 and 2 and transpose 2, which stayed inside,
 ended 10 to 14 ps at SS below their plans: the plans were made before the
-tree nets that gained or lost a pin were routed. Commit cf0e9fe plans the
-leads that stand less than 3 ps inside the window again at the start of
-each later pass, on the pass before's extraction (delay buffers and tree
-level only, since a new size has the long wire routed again), and takes a
-lead outside the window as a reason for another pass. A scratch run of
+tree nets that gained or lost a pin were routed. Commit cf0e9fe planned
+the leads that stood less than 3 ps inside the window again at the start
+of each later pass, on the pass before's extraction (delay buffers and
+tree level only, since a new size has the long wire routed again), and
+took a lead outside the window as a reason for another pass; run 12 tried
+it (next section), and it was taken out again. A scratch run of
 that step on run 11's final database and extraction (4 threads) planned
 line buffers 2 and 5 and transposes 2, 6 and 7 again, all back inside at
 both corners before routing; it fed transposes 6 and 7 from the clock
 port's own net, which the commit then rules out.
+
+What the lead plans missed on runs 11 and 12
+--------------------------------------------
+
+Runs: the clock paths of line buffer 5 on run 11's final database and on
+the route stage's (own probe script, SS, 2 threads); the delay buffers at
+the memory taps on run 11's final database and extraction (each cell's
+input-to-output arrival at SS and FF); the ECO log of run 12 (commit
+cf0e9fe on run 10's routed database, runs/backend_run12.rst).
+
+- The tree level's gain was counted as the arrival at the input of the
+  tree buffer beside the chain, on the route's extraction. Moving three
+  line buffers' taps onto ``clknet_2_1_0_clk_regs`` took that net from 2
+  loads to 5 and its driver from 30.5 to 36.3 ps at SS, and the taps then
+  received the clock at 220.5 ps, 16.5 ps after the 204.0 ps the plan had
+  read at ``clkbuf_3_2_0_clk_regs/A`` beside them. ``clknet_1_0_0_clk_regs``
+  went from 2 loads to 5 as well. The plans therefore overstated each
+  level's gain by 8 to 17 ps: line buffer 5, fed one level up with no
+  delay buffer, gained 29.6 ps at SS against the 40.7 ps planned.
+- The delay step was the tree stage's 24 ps. The 38 delay buffers at the
+  taps on run 11's final layout took 24.3 to 39.4 ps at SS, 28.5 ps on the
+  mean, the first of a chain (on a tree net's slew) the most; at FF 0.51 of
+  that. On the route stage's extraction the 26 buffers there read 27.8 ps
+  on the mean (24.7 to 36.8).
+- Run 12's second pass planned line buffer 2 again (two delay buffers and
+  one level up: 41.7 ps at SS and 21.5 ps at FF planned, 26.3 and 10.5 ps
+  after the pass's route) and skipped line buffers 5 and 7, which stood
+  outside the window: line buffer 2's edit had changed the net that feeds
+  both, the timer read that net without its parasitics, and their leads
+  then read inside. Run 12 ended its second pass with five leads outside
+  the window where its first had three.
+
+So reading the plan on the extraction of the pass before does not make it
+hold: each edit moves the arrivals on the tree nets it loads and unloads,
+by as much as the plan's margin, and the step as written reads the
+changed nets without wire. Run 12's third pass then stopped: OpenROAD
+received signal 11 in the incremental global route that closes the pass,
+right after the step had removed three delay buffers, one of them added
+by the second pass (``build/flow/logs/9_eco.log`` of that run; the stage
+kept the routed database, as it does when it stops). The later-pass step
+was taken out again, and ``flow/eco.tcl`` is 1c4f8e8's, the ECO stage of
+run 11.
+
+What a plan would need, none of it in the flow: every lead read and
+every plan made before any edit (a version that did so planned line
+buffers 2, 5 and 7 and transposes 2, 6 and 7 from run 11's final database
+in a scratch run, and ran its first-pass step on run 10's routed
+database without error); the delay step measured on the buffers at the
+taps (27.8 ps at SS on the route stage's extraction, in the same scratch
+run); and a gain that counts the load a move adds to the upper net, or
+one buffer at the upper net for all the taps moved there.

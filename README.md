@@ -40,7 +40,12 @@ its insertion and skew limits at both corners (latest register 438.2 ps,
 spread 89.9 ps at SS) and all 18 memory leads at SS, and fails at FF on
 line buffer 5 (12.9 ps) and transpose 7 (11.4 ps) against 15 ps; it
 stands in `signoff/pending` with its causes (runs/backend_run11.rst,
-"Clock tree on the final layout"). Release 1.0 (tag `release-1.0`,
+"Clock tree on the final layout"). Run 12 (runs/backend_run12.rst) tried
+commit cf0e9fe's ECO stage, which planned the memory leads again in each
+later pass, on the same routed block: it ended its second pass with five
+leads outside the window and stopped in its third with an OpenROAD crash
+(signal 11), giving no layout; that change was taken out again, and
+`flow/eco.tcl` is run 11's. Release 1.0 (tag `release-1.0`,
 doc/release.rst) is run 8's build of commit 9f56b6a; runs 10 and 11 have
 not been released. The function groups of sign-off and the early sign-off
 on the placed database pass in CI.
@@ -138,10 +143,13 @@ parasitics, an error of the flow's extraction that the second routed run
   tap and pin buffers; commit 1c4f8e8). On run 11, 16 of 18 ended inside 15
   to 65 ps at both corners; line buffer 5 and transpose 7 ended 14 ps at SS
   and 8 to 10 ps at FF below their plans, under 15 ps at FF (12.9 and 11.4
-  ps), because the plans read the routes of the tree nets that gained or
-  lost a pin before those nets were routed (runs/backend_run11.rst, "Clock
-  tree on the final layout"). Commit cf0e9fe plans those leads again on
-  each later pass's extraction; it has not yet given a signed-off run.
+  ps). The plans counted a delay buffer at 24 ps where those at the taps
+  take 28.5 ps on the mean at SS, and a tree level's gain without the load
+  that the moved taps add to the upper net, which made them 16.5 ps later
+  there (runs/clock_tree.rst, "What the lead plans missed on runs 11 and
+  12"). Planning those leads again on each later
+  pass's extraction (commit cf0e9fe) did not hold on run 12 and ended in
+  an OpenROAD crash; it was taken out again (runs/backend_run12.rst).
 - A new size of a memory's tap or pin buffer has the memory's long clock
   wire routed again, and on run 10 one such wire moved from M6 and M7 to M4
   and M5 and read 26 ps later at SS (runs/clock_tree.rst, "Why the ECO
