@@ -109,8 +109,9 @@ $(B)/6_stitch.odb: $(B)/5_place.odb $(B)/6_stitch.stamp
 # CLOCK TREE
 LATE_SDC := $(FLOW_SDC) constraints/sva_common.sdc constraints/sva_budgets.sdc $(SCAN_SDC)
 
+# flow/cts.tcl sources flow/clock_leaf.tcl, so the leaf split is an input.
 $(B)/7_cts.stamp: FORCE
-	$(call stamp,flow/cts.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC))
+	$(call stamp,flow/cts.tcl flow/clock_leaf.tcl $(BACKEND_COMMON) $(LATE_SDC),$(FLOW_SDC) $(SCAN_SDC))
 
 $(B)/7_cts.odb: $(B)/6_stitch.odb $(B)/7_cts.stamp
 	$(call run_openroad,flow/cts.tcl,7_cts)
