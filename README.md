@@ -198,9 +198,10 @@ placed design (four-state reset simulation, SLVT share, SRAM path slack),
 each with a negative case. The first four and sign-off's function level
 form one group, the flow to placement and the checks on it another, and
 the two groups run side by side (each line of the log tagged `[tests]` or
-`[flow]`). It took 13 minutes 46 seconds in a clean clone of commit
-d9de704 with an empty `HOME` beside an ECO stage at 12 threads, 18 minutes
-19 seconds for commit 351af9b on an otherwise idle machine, and 18 minutes
+`[flow]`). It took 11 minutes 15 seconds in a clean clone of commit
+717e2eb with an empty `HOME` on an otherwise idle machine, 13 minutes 46
+seconds for commit d9de704 beside an ECO stage at 12 threads, 18 minutes
+19 seconds for commit 351af9b on an idle machine, and 18 minutes
 3 seconds for commit 1f6dc5c beside a flow run at 12 threads (`.ci/run`
 under `nice`); run one after the other, the groups took 28 minutes 37 seconds on
 an idle machine (commit f58c5c5), of which sign-off's `mutants` took
