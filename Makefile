@@ -181,7 +181,7 @@ check-place-negative: $(B)/5_place.odb
 	grep -q 'FAIL south pin 7 is in_data\[4\], not in_data\[3\]' $(B)/logs/check_place_negative.log
 
 # Each mode SDC and the flow SDC on the placed design, one session each
-SDC_MODES := func mbist shift flow
+SDC_MODES := func mbist shift capture flow
 
 check-sdc: $(B)/5_place.odb
 	@for mode in $(SDC_MODES); do \

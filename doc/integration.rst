@@ -88,9 +88,10 @@ Clocks
 The two clocks are asynchronous to each other in ``func`` and ``mbist``.
 Every crossing between them is a two-flop synchronizer or a bus held still
 under a four-phase handshake, so the chip needs no relation between them. In
-``shift`` the tester drives both pins with one 10 ns waveform, and the two
-must rise together, because ``sva_shift.sdc`` times the scan path from the
+``shift`` and ``capture`` the tester drives both pins with one 10 ns
+waveform, and the two must rise together, because ``sva_shift.sdc`` times the scan path from the
 ``ring_clk`` flops into the ``clk`` flops with the two clocks in phase.
+``sva_capture.sdc`` gives both clocks the same edges.
 
 The block has its own clock trees (``BUFx12`` under a ``BUFx16f`` root).
 The port flops of ``clk`` see their clock 418.5 to 453.9 ps after the
@@ -129,6 +130,12 @@ Modes
      - 1
      - both 10 ns from the tester, in phase
      - the two pins set with the clocks stopped or at 10 ns
+   * - ``capture``
+     - 1
+     - 0
+     - both 10 ns from the tester, in phase
+     - ``scan_en`` lowered after a scan load, for the capture pulses of a
+       stuck-at pattern
 
 In ``func`` the engine takes beats once it holds a configuration with ENABLE
 set. STATUS.CONFIGURED and STATUS.ENABLED show that, and ``in_ready`` rises.
@@ -136,7 +143,9 @@ set. STATUS.CONFIGURED and STATUS.ENABLED show that, and ``in_ready`` rises.
 (``u_bist.select_q``), which a BIST start sets and which clears as
 ``bist_done`` rises.
 Streams stay idle in ``mbist``, with ``in_ready`` low. ``test_mode`` and
-``scan_en`` must be held at 0 outside scan test. Every mode SDC holds both
+``scan_en`` must be held at 0 outside scan test. In ``capture`` the
+memories are disabled and each collar's bypass register drives the read
+data, and every scan flop takes its functional input. Every mode SDC holds both
 constant, and the flow bounds their fan-out to 5 ns, half the shift period.
 They must therefore change only with the clocks stopped or at 10 ns, never
 with ``clk`` at speed.
@@ -257,9 +266,12 @@ run 8's, with the same LEF.
    * - ``sva_ss.spef``, ``sva_tt.spef``, ``sva_ff.spef``
      - parasitics. ASAP7 has one set of extraction rules, so the three come
        from the same extraction
-   * - ``sva_func.sdc``, ``sva_mbist.sdc``, ``sva_shift.sdc``
+   * - ``sva_func.sdc``, ``sva_mbist.sdc``, ``sva_shift.sdc``,
+       ``sva_capture.sdc``
      - the constraints that sign-off reads for each mode, with their
-       ``source`` lines inlined
+       ``source`` lines inlined. ``sva_capture.sdc`` is the stuck-at capture
+       mode (``constraints/sva_capture.sdc`` and ``constraints/sva_scan.sdc``).
+       The Liberty views are timed in ``func`` alone
 
 ``make views-integration`` reads the committed LEF and the SS and FF views,
 checks the LEF's south pins against the fabric order pin for pin, and times
@@ -296,7 +308,7 @@ uncertainty is 27 ps for setup and 8 ps for hold.
      - ``clk``
      - 444.5 ps (half the period)
      - 444.5 ps
-   * - every port in ``shift``
+   * - every port in ``shift`` and ``capture``
      - ``clk`` or ``ring_clk``
      - 5 ns
      - 5 ns

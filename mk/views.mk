@@ -6,7 +6,7 @@ VIEWS_DIR ?= build/views
 VIEWS_COMMITTED ?= views
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := ss tt ff
-VIEWS_MODES := func mbist shift
+VIEWS_MODES := func mbist shift capture
 VIEWS_PYTHON = $(or $(PYTHON),python3)
 VIEWS_OPENROAD = VIEWS_DIR=$(VIEWS_DIR) openroad -no_init -exit -threads $(VIEWS_THREADS)
 VIEWS_INPUTS := $(B)/final.odb $(B)/final.v $(B)/final.spef $(B)/scan_chains.txt

@@ -27,10 +27,10 @@ modes = ["func", "mbist"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# Scan shift drives both clock pins at 100 MHz
+# Scan shift and stuck-at capture drive both clock pins at 100 MHz
 [[timing.clock]]
 name = ["clk", "ring_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
@@ -62,7 +62,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"

@@ -26,6 +26,12 @@ sdc = ["constraints/sva_mbist.sdc", "constraints/sva_scan.sdc"]
 name = "shift"
 sdc = ["constraints/sva_shift.sdc"]
 
+# Stuck-at capture: test_mode 1, scan_en 0, both clocks from the tester at
+# 10 ns. The chains are stitched, so the scan SDC joins it, as in func.
+[[mode]]
+name = "capture"
+sdc = ["constraints/sva_capture.sdc", "constraints/sva_scan.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
