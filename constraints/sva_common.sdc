@@ -24,27 +24,53 @@ set_load 4 [all_inputs]
 # handshake signals below, each bounded rather than cut, and none is checked
 # for hold because the receiving side samples it through a synchronizer or
 # only after a synchronized qualifier.
+#
+# Each exception runs from the source register to the functional data pin
+# (D) of the one register that takes it in the other clock, and to no other
+# pin. A scan flop's SI pin is left out, so that a scan chain hop from a
+# source into a first stage, which joins two registers of one clock, keeps
+# its setup and hold checks in every mode (the shift period for setup, and
+# hold in the flow, so that repair sees it). No pair below lies inside one
+# clock: each source is clocked by the other clock than its destination
+# (rtl/sva_ring.sv).
 
 # Single-bit levels into two-flop synchronizers. The bound keeps the wire
 # delay under one clk period, so the synchronizer gets almost a whole cycle
-# of the receiving clock to settle.
-set sync_firsts [get_cells {u_ring.u_sync_*.first_q*}]
-set sync_sources [get_cells {u_ring.config_request_q* u_ring.status_request_q* u_ring.config_ack_q* u_ring.status_ack_q* u_ring.update_pending_q*}]
-set_max_delay -ignore_clock_latency 889 -from $sync_sources -to $sync_firsts
-set_false_path -hold -from $sync_sources -to $sync_firsts
+# of the receiving clock to settle. Each pair is a source register and the
+# D pin of the first stage of its own synchronizer.
+foreach {source sync} {
+  config_request_q u_sync_config_request
+  status_request_q u_sync_status_request
+  config_ack_q     u_sync_config_ack
+  update_pending_q u_sync_update
+  status_ack_q     u_sync_status_ack
+} {
+  set sync_source [get_cells u_ring.${source}*]
+  set sync_first [get_pins u_ring.${sync}.first_q*/D]
+  # Cross-clock level into its synchronizer: bounded to one clk period
+  set_max_delay -ignore_clock_latency 889 -from $sync_source -to $sync_first
+  # Cross-clock level into its synchronizer: no hold check
+  set_false_path -hold -from $sync_source -to $sync_first
+}
 
 # Configuration bus, ring_clk to clk. The ring loads it a whole ring_clk
 # period before it raises the acknowledge, and the core takes it two clk edges
-# after the synchronized acknowledge, so 5 ns leaves a wide margin.
+# after the synchronized acknowledge, so 5 ns leaves a wide margin. The
+# exception ends at the D pins of the core's hold register.
 set config_bus [get_cells {u_ring.config_bus_q*}]
-set config_held [get_cells {u_ring.held_config_q*}]
+set config_held [get_pins {u_ring.held_config_q*/D}]
+# Cross-clock bus held under the handshake: bounded to half a ring_clk period
 set_max_delay -ignore_clock_latency 5000 -from $config_bus -to $config_held
+# Cross-clock bus taken on a synchronized qualifier (see above): no hold check
 set_false_path -hold -from $config_bus -to $config_held
 
 # Status bus, clk to ring_clk. The core loads it one clk cycle before it
 # raises the request, and the ring takes it only after two ring_clk edges
-# have seen the request, so 5 ns leaves a wide margin.
+# have seen the request, so 5 ns leaves a wide margin. The exception ends at
+# the D pins of the ring's capture register.
 set status_bus [get_cells {u_ring.status_bus_q*}]
-set status_capture [get_cells {u_ring.status_capture_q*}]
+set status_capture [get_pins {u_ring.status_capture_q*/D}]
+# Cross-clock bus held under the handshake: bounded to half a ring_clk period
 set_max_delay -ignore_clock_latency 5000 -from $status_bus -to $status_capture
+# Cross-clock bus taken on a synchronized qualifier (see above): no hold check
 set_false_path -hold -from $status_bus -to $status_capture

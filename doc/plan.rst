@@ -387,9 +387,34 @@ Clocks and modes
      - 10 ns
      - 10 ns
      - test_mode 1, scan_en 1
+   * - ``capture``
+     - 10 ns
+     - 10 ns
+     - test_mode 1, scan_en 0
 
 The BIST select is one register in ``sva_bist`` (``u_bist.select_q``) that
-drives every collar's mux. clk and ring_clk are asynchronous to each other.
+drives every collar's mux. clk and ring_clk are asynchronous to each other in
+``func`` and ``mbist``. In ``shift`` and ``capture`` the tester drives both
+at 100 MHz in phase, and every port has 5 ns both ways.
+
+``capture`` is the stuck-at capture cycle between a scan load and unload.
+``test_mode`` stays high, so each macro is disabled and its collar's bypass
+register drives the read data, and every scan flop takes its functional
+input. Its hold paths, the bypass registers' outputs among them, are among the
+shortest in the block. The mode is constrained by ``sva_capture.sdc`` with
+``sva_scan.sdc`` added, as ``func`` is. The BIST select register is a scan
+flop and is not held, so both collar paths are timed. The flow's SDC leaves
+``test_mode`` and ``scan_en`` free, so repair sees the capture paths too.
+
+The crossing exceptions (``sva_common.sdc``) run from each source register
+to the D pin of the register that takes it in the other clock: the first
+stage of its own synchronizer, or the bus hold and capture registers. A scan
+hop from a crossing source into one of those registers reaches the SI pin,
+joins two registers of one clock, and keeps its setup and hold checks in
+every mode and in the flow's repair. The build of commit 3ebe973 had such a
+hop in chain 6, from ``u_ring.status_ack_q`` into
+``u_ring.u_sync_status_request.first_q`` (both on ring_clk), which the
+earlier cell-wide exceptions left without a hold check.
 Uncertainty is 27 ps for setup and 8 ps for hold. Setup is checked at the slow
 corner (SS, 0.63 V, 100 C) with 5% on-chip variation and 10% on the macros,
 whose Liberty view is typical only; hold at the slow and fast corners.
