@@ -142,9 +142,36 @@ Open list
   estimate; they have no layout in the GDS.
 - No mode SDC times scan capture, and the integration check does not time
   shift mode at the top.
-- One mutant of sign-off's draw survives the bench; a formal run proves it
-  changes no memory output while ``test_mode`` is static (README, "Known
-  weaknesses").
+- One mutant of sign-off's draw survives the bench (29 of 30 caught, 1
+  proved equivalent, 20 of 20 in control logic, in sign-off's ``mutants``
+  with the ``test=scan`` run). It inverts the test enable at the SE pin of
+  the bypass clock gate in line-buffer collar 2, so the bypass register is
+  also clocked while ``test_mode`` is low, and the read data differs only in
+  the first cycle after ``test_mode`` rises. The interface document makes
+  ``test_mode`` a static pin, and the specification does not say what the
+  bypass holds when test mode is entered, so no bench check can tell the two
+  apart. ``tests/formal/run.sh`` (``make formal``, part of ``make ci``)
+  proves the mutant collar equal to the original at ``rdata`` and ``fail``
+  while ``test_mode`` keeps its first value, and finds the counterexample
+  when ``test_mode`` may change. In the proof a one-word memory stands in
+  for the macro. The other two former survivors are caught. March C- must
+  leave every macro word at zero in ``test=bist`` and ``test=scan``, which
+  the inverted background register of line-buffer collar 6 breaks with 256
+  words of ones. The ``scan`` case carries a range triplet whose rounding
+  needs the carry that the stuck term of range lane 1 drops
+  (``ROUNDING_CARRY`` in ``model/make_cases.py``, also among the solver
+  vectors).
+- ``test=scan`` drives ``test_mode`` and ``scan_en`` at RTL. It covers shift
+  and capture, BIST in test mode, a frame in test mode, and a check that no
+  macro is enabled and no word changes in test mode. In BIST every collar
+  fails, because each read returns the bypass with the read's address and
+  ``ce`` folded in. The chains are stitched only in the layout, so at RTL
+  the shift just opens the clock gates, and the chains themselves are
+  exercised only by the scan shift script (``scripts/scan_flush.py``). The
+  data of the frame in test mode is checked only to differ from the
+  functional output, because the bypass follows the units' write registers
+  cycle by cycle, which the specification does not fix. Sign-off's
+  ``gatesim`` runs the case on the synthesized and the final netlist.
 - The ECO stage routes the whole block again in each pass (62 and 70
   minutes in run 8); the cause of DRT-1231 on its incremental route was
   not found.

@@ -195,11 +195,56 @@ that stage.
    * - ``backend_run12.rst``
      - cf0e9fe in a fresh clone with run 10's build through the route
        stage, ``make gds THREADS=12``
-     - ECO stopped in its third pass (OpenROAD signal 11); routed database
-       kept, no sign-off
+     - ECO stopped in its third pass (OpenROAD signal 11), with five
+       memory leads outside the window after its second; routed database
+       kept, no sign-off; the change taken out again (``flow/eco.tcl`` is
+       1c4f8e8's)
      - \-
      - \-
      - \-
      - none
      - \-
      - \-
+
+The first routed run (``backend_route.rst``) is superseded. Its routed slack
+figures (+71.3 ps setup, -59.5 ps hold) were timed without wire parasitics,
+an error of the flow's extraction that the second routed run
+(``backend_signoff.rst``, signed off without the ECO stage) found and fixed
+(doc/flow.rst, "Routing").
+
+Run 10 is the last run from a clean checkout end to end (``make gds
+THREADS=12`` from synthesis to the GDS). The stages are stamped by the
+content of their inputs, so runs 11 and 12 kept run 10's stages through the
+route stage and rebuilt only the ECO stage and the GDS. Release 1.0
+(doc/release.rst, tag ``release-1.0``) is run 8's build of commit 9f56b6a.
+Runs 10 and 11 have not been released.
+
+CI
+--
+
+``.ci/run`` runs ``make ci`` (README, "Using it"). Each row below is one
+run of it, and every one passed. Since commit 1f6dc5c the two groups of
+``make ci`` run side by side, and before it they ran one after the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Conditions
+     - Time
+   * - f58c5c5
+     - clean clone, idle machine, groups one after the other
+     - 28 min 37 s, of which sign-off's ``mutants`` about 7 min
+   * - 1f6dc5c
+     - clean clone with an empty ``HOME``, beside a flow run at 12 threads
+       (``.ci/run`` under ``nice``)
+     - 18 min 3 s
+   * - 351af9b
+     - clean clone with an empty ``HOME``, idle machine
+     - 18 min 19 s
+   * - d9de704
+     - clean clone with an empty ``HOME``, beside an ECO stage at 12 threads
+     - 13 min 46 s
+   * - 717e2eb
+     - clean clone with an empty ``HOME``, otherwise idle machine
+     - 11 min 15 s
