@@ -525,6 +525,10 @@ There is one SDC per mode, and ``sva_flow.sdc`` for the flow itself.
      - 10,000
      - 10,000
      - test_mode 1, scan_en 1
+   * - capture
+     - 10,000
+     - 10,000
+     - test_mode 1, scan_en 0
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +549,7 @@ There is one SDC per mode, and ``sva_flow.sdc`` for the flow itself.
      - clk
      - half the period
      - half the period
-   * - every port in shift mode
+   * - every port in shift and capture mode
      - clk or ring_clk
      - 5,000
      - 5,000
@@ -566,7 +570,7 @@ only, and ``sva_shift.sdc`` times it with both clocks at 10 ns and with hold.
 In the flow, where the two clocks are unrelated, it is bounded to 5 ns and
 not checked for hold. Sign-off times the SI pins in func and mbist too, with
 ``scan_en`` held at 0, so those two modes read ``sva_scan.sdc`` after their
-own SDC (``signoff/sva.toml``). The lockup latch exists only once the chains
+own SDC (``signoff/sva.toml``), and so does capture. The lockup latch exists only once the chains
 are stitched, so its two lines stand under a test for the cell and are left
 out on a placed database (``make early``). The budgets of ``scan_out`` stand in ``sva_budgets.sdc`` and
 ``sva_shift.sdc`` already.
@@ -574,11 +578,20 @@ out on a placed database (``make early``). The budgets of ``scan_out`` stand in 
 The flow SDC has no case analysis. ``scan_en`` and ``test_mode`` only change
 in shift mode, where the clocks run at 10 ns and these pins have 5 ns, so the
 flow SDC bounds their fan-out with ``set_max_delay 5000`` rather than half of
-the functional period. The crossings between ``ring_clk`` and ``clk``
-(toggle handshakes through ``sva_sync``, buses held stable under a four-phase
-handshake) are not constrained yet. They will get ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold`` once their register names
-are known.
+the functional period. Repair therefore sees the shift and capture
+paths as well as the functional ones: with ``test_mode`` free, both inputs of
+each collar's read data mux and the bypass registers behind their clock gates
+are timed. ``make capture-report`` shows it on the routed database.
+
+The crossings between ``ring_clk`` and ``clk`` (level handshakes through
+``sva_sync``, buses held stable under a four-phase handshake) carry
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` in
+``sva_common.sdc``. Each exception runs from a source register to the D pins
+of its own destination register in the other clock, one pair at a time. The
+SI pins stay out, because a chain can step from a crossing source into a
+destination register of the same clock (chain 6 steps from
+``u_ring.status_ack_q`` into ``u_ring.u_sync_status_request.first_q``), and
+that hop must keep its setup and hold checks.
 
 Checks
 ------
@@ -612,6 +625,18 @@ Checks
        on the chains
    * - ``make early``
      - ``signoff run --early`` on the placed database
+   * - ``make capture-report``
+     - ``scripts/report_capture.tcl`` on the final database and its
+       extraction, at SS and FF: every capture hold endpoint under 30 ps with
+       its hold slack under the flow SDC, the worst capture paths, and every
+       scan hop into a crossing destination in shift, capture and the flow
+       SDC. It fails where the flow SDC leaves a capture hold endpoint
+       untimed, where a hop into a crossing destination has no check, and on
+       a register with no clock edge that no held clock gate explains
+   * - ``make capture-report-negative``
+     - the same report with the earlier cell-wide crossing hold exception
+       added to a copy of the constraints, which must fail on the
+       ``status_ack_q`` hop in shift
    * - ``make signoff``
      - ``signoff run signoff/sva.toml`` on the final database and GDS, then
        ``own-final``, the project's own checks on the routed block (see
@@ -622,6 +647,7 @@ not found.
 
 OpenSTA gives no clock edge to a register behind an ICG that case analysis
 holds. In shift mode SE is at 1, and sign-off still times those registers. In
+capture ``test_mode`` holds the collar bypass gates open in the same way. In
 func and mbist the collar bypass gates have ENA and SE at 0, so their
 registers are stopped on purpose. ``scripts/check_sdc.tcl`` counts the
 endpoints that are untimed only for either reason and prints them as notes.
