@@ -248,3 +248,8 @@ run of it, and every one passed. Since commit 1f6dc5c the two groups of
    * - 717e2eb
      - clean clone with an empty ``HOME``, otherwise idle machine
      - 11 min 15 s
+   * - cbaaafe
+     - clean clone with an empty ``HOME``, beside the release 1.1 build at
+       12 threads (``.ci/run`` under ``nice``); the capture SDC checked
+       with the other modes
+     - 27 min 21 s

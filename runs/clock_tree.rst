@@ -668,3 +668,52 @@ database without error); the delay step measured on the buffers at the
 taps (27.8 ps at SS on the route stage's extraction, in the same scratch
 run); and a gain that counts the load a move adds to the upper net, or
 one buffer at the upper net for all the taps moved there.
+
+Lead plans with every edit counted (scratch runs, not in release 1.1)
+---------------------------------------------------------------------
+
+Runs: a version of the ECO's memory lead step that makes the three changes
+above together, run on the tree stage's database of a scratch build of
+commit 3ebe973 (``7_cts.odb``, placement estimates standing in for the
+route's extraction; 3 to 6 threads), and then as the ECO stage of that
+scratch build on its routed database, which equals run 10's (the route
+stage's reports are identical). The step reads as follows.
+
+- Every memory is read before any edit: its lead at SS and FF on the
+  route's extraction, its delay buffers and the two tree levels above its
+  tap.
+- The delay step is measured at each corner on the delay buffers at the
+  taps: 27.8 ps at SS and 14.0 ps at FF on the route's extraction (26
+  buffers, 24.7 to 36.8 ps at SS), where the step as released counts 24 ps
+  and 0.50 of it.
+- The plans of all memories less than 6 ps inside the window are made, and
+  only then are the edits made. Every lead is then read again on placement
+  estimates, plus each memory's difference between the extraction and the
+  estimate before any edit, so that the load a moved tap adds to its upper
+  net, and the wire to it, are counted for every memory below that net.
+- Two more rounds set the delay counts again on those readings (a delay
+  buffer moves its own memory alone), and last the tap and pin sizes are
+  tried where a memory still stands less than 6 ps inside.
+
+What the tree-stage runs found:
+
+- With one round of plans, the leads of memories that the plans had not
+  reckoned with moved: transpose 4 read 43.5 and 15.1 ps before the edits
+  and 17.5 and 6.9 ps after them, its own plan and sizes included. Loading
+  an upper net makes every register and memory below it later, so a move
+  shifts the leads of its neighbours as well as its own.
+- The resizer's ``insert_buffer``, used with placement estimates in force,
+  stopped the third round with EST-0104 (inconsistent parasitics state).
+  The delay buffers are now made with database calls.
+- A master swap leaves the placement estimates of the cell's nets stale.
+  Memories whose tap and pin sizes had been tried and put back then read up
+  to 67 ps higher (transpose 7, 60.9 to 128.0 ps at SS). Each trial now
+  estimates the swapped cells' nets again.
+- With both fixed, 17 of the 18 leads were expected inside 15 to 65 ps at
+  both corners before routing (transpose 7 at 67.7 and 13.8 ps); the step
+  took 19 minutes on 3 threads, most of it the size trials.
+
+A judge on global-route parasitics (the route's leads read again after
+``global_route -end_incremental``) was tried and dropped: its own
+``estimate_parasitics -global_routing`` made the ECO's resizer steps stop
+with EST-0104, so the steps it judged were not the stage's.
