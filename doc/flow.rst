@@ -570,7 +570,9 @@ only, and ``sva_shift.sdc`` times it with both clocks at 10 ns and with hold.
 In the flow, where the two clocks are unrelated, it is bounded to 5 ns and
 not checked for hold. Sign-off times the SI pins in func and mbist too, with
 ``scan_en`` held at 0, so those two modes read ``sva_scan.sdc`` after their
-own SDC (``signoff/sva.toml``), and so does capture. The lockup latch exists only once the chains
+own SDC (``signoff/sva.toml``). Capture, like shift, reads its own file alone,
+because there every port already has 5 ns of input delay and the bound on
+``scan_in`` would leave no time. The lockup latch exists only once the chains
 are stitched, so its two lines stand under a test for the cell and are left
 out on a placed database (``make early``). The budgets of ``scan_out`` stand in ``sva_budgets.sdc`` and
 ``sva_shift.sdc`` already.

@@ -270,7 +270,7 @@ run 8's, with the same LEF.
        ``sva_capture.sdc``
      - the constraints that sign-off reads for each mode, with their
        ``source`` lines inlined. ``sva_capture.sdc`` is the stuck-at capture
-       mode (``constraints/sva_capture.sdc`` and ``constraints/sva_scan.sdc``).
+       mode (``constraints/sva_capture.sdc``).
        The Liberty views are timed in ``func`` alone
 
 ``make views-integration`` reads the committed LEF and the SS and FF views,

@@ -401,8 +401,10 @@ at 100 MHz in phase, and every port has 5 ns both ways.
 ``test_mode`` stays high, so each macro is disabled and its collar's bypass
 register drives the read data, and every scan flop takes its functional
 input. Its hold paths, the bypass registers' outputs among them, are among the
-shortest in the block. The mode is constrained by ``sva_capture.sdc`` with
-``sva_scan.sdc`` added, as ``func`` is. The BIST select register is a scan
+shortest in the block. The mode is constrained by ``sva_capture.sdc`` alone, as
+``shift`` is. ``sva_scan.sdc`` bounds ``scan_in`` to 5 ns from the port,
+which in ``func`` sits on top of half a ``clk`` period of input delay, but in
+``capture`` on top of 5 ns, and would leave the scan inputs no time at all. The BIST select register is a scan
 flop and is not held, so both collar paths are timed. The flow's SDC leaves
 ``test_mode`` and ``scan_en`` free, so repair sees the capture paths too.
 

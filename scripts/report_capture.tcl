@@ -47,7 +47,7 @@ file delete -force $endpoint_file
 set results {}
 foreach {session sdc_names} {
   shift   {sva_shift.sdc}
-  capture {sva_capture.sdc sva_scan.sdc}
+  capture {sva_capture.sdc}
   flow    {sva_flow.sdc sva_scan.sdc}
 } {
   set sdc_files [lmap name $sdc_names {file join $constraint_dir $name}]

@@ -27,10 +27,14 @@ name = "shift"
 sdc = ["constraints/sva_shift.sdc"]
 
 # Stuck-at capture: test_mode 1, scan_en 0, both clocks from the tester at
-# 10 ns. The chains are stitched, so the scan SDC joins it, as in func.
+# 10 ns. Like shift, it reads no scan SDC: that file bounds scan_in to 5 ns
+# from the port, on top of the 5 ns input delay that every port has here,
+# and so failed every scan_in path by up to 353 ps at SS on the release 1.1
+# build. The 10 ns clock and the port budget bound those paths instead, and
+# the lockup latch is timed with hold, both clocks being in phase.
 [[mode]]
 name = "capture"
-sdc = ["constraints/sva_capture.sdc", "constraints/sva_scan.sdc"]
+sdc = ["constraints/sva_capture.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
