@@ -12,7 +12,7 @@ import pathlib
 import re
 import sys
 
-MODES = ("func", "mbist", "shift")
+MODES = ("func", "mbist", "shift", "capture")
 CORNERS = ("SS", "TT", "FF")
 KEEP = 14  # data path lines kept from each end of a long path
 
