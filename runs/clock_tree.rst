@@ -717,3 +717,36 @@ A judge on global-route parasitics (the route's leads read again after
 ``global_route -end_incremental``) was tried and dropped: its own
 ``estimate_parasitics -global_routing`` made the ECO's resizer steps stop
 with EST-0104, so the steps it judged were not the stage's.
+
+The ECO stage with this step then ran in a scratch clone of commit 3ebe973
+on its routed database, which equals run 10's (``make gds``, 3 threads for
+the step; one pass, its route held back until the release build had
+routed). The step ran to its end in 70 minutes on 3 threads beside the
+release build, most of them in the size trials, and expected 16 of 18 leads
+inside 15 to 65 ps at both corners before routing: line buffer 5 at 43.6
+and 14.0 ps and transpose 6 at 44.9 and 10.3 ps fell under 15 at FF, and
+line buffer 2 stood at 15.0 ps. Run 11's step, on the same database, had
+expected all 18 inside (line buffer 5 at 53.8 and 23.0 ps, transpose 7 at
+53.4 and 19.4 ps), and its route left line buffer 5 and transpose 7 at 12.9
+and 11.4 ps at FF. The stage then stopped at the first repair of its first
+pass:
+
+::
+
+   ECO pass 1 violations before repair: 5
+   [ERROR EST-0104] inconsistent parasitics state
+   ECO NOT APPLIED (the ECO stage failed, see logs/9_eco.log): final.* is the routed database
+
+so no route measured the step. The same stop came back when the step and
+``repair_design`` ran alone on that database. Single edits under placement
+estimates, each followed by the route's SPEF and ``repair_design``, did
+not bring it back: a buffer made and a net destroyed in the database, a
+delay buffer made at a memory tap, one made, estimated and taken out again,
+a tap delay buffer taken out, a tap moved onto its upper net, a master
+swapped and put back, ``est::estimate_parasitic_net`` on a tap's nets, and
+``set_wire_rc -clock`` (one OpenROAD session each, 2 threads). The cause is not found. The step is therefore not
+in the flow, and release 1.1 carries run 11's ECO stage (commit 1c4f8e8).
+What stands from the attempt: the measured step (27.8 ps at SS and 14.0 ps
+at FF on the route's extraction), and the finding that a move onto an upper
+tree net shifts the leads of the other memories below that net, which the
+step as released does not count.
