@@ -242,8 +242,9 @@ Views
 flow's final database. The LEF and the three Liberty files are also
 committed under ``views/``, and sign-off's ``rebuilt`` check holds them to
 the build. The committed ones come from run 11 (runs/backend_run11.rst,
-commit 6096a96); release 1.0 (doc/release.rst, tag ``release-1.0``) holds
-run 8's, with the same LEF.
+commit 6096a96), and run 13, the build of release 1.1
+(runs/backend_run13.rst), rebuilt them unchanged; release 1.0
+(doc/release.rst, tag ``release-1.0``) holds run 8's, with the same LEF.
 
 .. list-table::
    :header-rows: 1
@@ -380,15 +381,15 @@ listed in ``doc/ring_map.rst``.
 Limits and open items
 =====================
 
-The items below stand as of the committed views of run 11 (run 10's
-clean-checkout build of commit 1f6dc5c through the route stage, the ECO
-stage of commit 1c4f8e8; runs/backend_run11.rst), and of
-``signoff/pending`` and the README's "Known weaknesses". Release 1.0
-(doc/release.rst) is run 8's build; its figures are given where they
-differ.
+The items below stand as of run 13, the build of release 1.1 (commit
+3c8e436 from a clean checkout; runs/backend_run13.rst), whose layout and
+views equal run 11's, and of ``signoff/pending`` and the README's "Known
+weaknesses". Release 1.0 (doc/release.rst) is run 8's build; its figures are
+given where they differ.
 
-- Sign-off: SIGNOFF PASS on run 11's build (29 checks, ``rebuilt`` among
-  them). Setup +19.1 ps at SS and hold +8.7 ps at FF at worst; every port
+- Sign-off: SIGNOFF PASS on run 13's build in func, mbist, shift and
+  capture (29 checks, ``rebuilt`` among them). Setup +19.1 ps at SS and
+  hold +8.7 ps at FF at worst, capture included; every port
   register within 5% of the period of the mean clock latency (33.9 ps at
   SS, 26.7 ps at TT, 22.3 ps at FF, against 44.45 ps). The integration
   check on the committed views passed at SS (setup 49.4 ps, hold 30.7 ps
@@ -410,15 +411,16 @@ differ.
 - The memories have no layout in ``sva.gds``, and LVS traces metal to cell
   pins only, because ASAP7 has no device deck. ASAP7 has no antenna rules
   either.
-- No mode SDC times scan capture (``test_mode`` 1, ``scan_en`` 0), so the
-  capture paths, including the collar bypass registers' outputs, have not
-  been timed in that state.
+- Scan capture (``test_mode`` 1, ``scan_en`` 0) is timed by sign-off in
+  the ``capture`` mode at SS, TT and FF (hold +11.4 ps at SS and +8.7 ps at
+  FF). Its SDC is ``sva_capture.sdc`` among the views. The Liberty views
+  model ``func`` only.
 - One mutant of the sign-off draw survives the bench (an inverted test
   enable of one collar's bypass gate); a formal run proves that it changes
   no memory output while ``test_mode`` is static (``tests/formal/``).
-- Clock insertion is about 400 ps at SS (tree stage); on run 11 the mean
+- Clock insertion is about 400 ps at SS (tree stage); on run 13 the mean
   register latency was 369.5 ps at SS, the latest 438.2 ps, on the final
   layout (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
 - The views are built by ``make views`` from the final database of that
-  run. Shift mode is not timed at the top by the integration check, and no
+  run. Shift and capture are not timed at the top by the integration check, and no
   top-level router has read the LEF.

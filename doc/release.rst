@@ -10,6 +10,161 @@ of that build (``make views``) and its LEF and Liberty committed under
 ``signoff/sva.toml``. The project's own checks run on the same build; a
 miss among them stands in ``signoff/pending`` and in the open list below.
 
+Release 1.1
+===========
+
+Commit
+------
+
+Release 1.1 is the commit that adds this section, tagged ``release-1.1``.
+Its flow is that of commit 3c8e436. The commits after 3c8e436 up to the
+release change the capture mode's SDC list in ``signoff/sva.toml``
+(9b94be8), scripts that no stage runs (``scripts/report_capture*.tcl``,
+``scripts/path_excerpts.py``, ``mk/reports.mk`` and its include in the
+Makefile), the own row of ``signoff/pending``, records and documents, and no
+input of a flow stage. The views
+under ``views/`` are unchanged since commit 6096a96, because this build
+rebuilt them equal.
+
+The build: clean-checkout run 13 (runs/backend_run13.rst), commit 3c8e436
+cloned afresh, with the locked files beside it, and run with ``make gds
+THREADS=12`` from synthesis to the GDS without interruption on 2026-12-28
+from 00:43 to 03:13 UTC. Its layout equals run 11's.
+
+What changed since 1.0
+----------------------
+
+- Scan capture is timed. The locked limits add the mode ``capture``
+  (``test_mode`` 1, ``scan_en`` 0, ``clk`` and ``ring_clk`` at 10 ns, every
+  port at 5 ns), ``constraints/sva_capture.sdc`` constrains it, and
+  sign-off times it at SS, TT and FF. ``make capture-report`` shows that the
+  flow's SDC, which leaves ``test_mode`` free, times every capture hold
+  endpoint with the same slack, so repair sees them.
+- The crossing exceptions end at the D pin of each source's own
+  destination register, so no scan hop into a synchronizer's first stage
+  or a bus register, and no path inside one clock, is excepted. Sign-off's
+  note on false paths inside one clock is gone.
+- The clock tree: run 10's tree stage (the ungated leaves' padding ahead of
+  their drivers, legal positions at each step) and run 11's ECO stage
+  (larger leaf drivers, tree-level feeds for the memory taps). Insertion
+  and spread now meet the limits at both corners, and two memory leads
+  remain under 15 ps at FF (release 1.0: insertion and spread over their
+  limits at SS, one lead outside at SS and five at FF).
+- The README is cut to the design, the targets and the hand-off. The
+  history of runs is in runs/README.rst.
+
+Verdict
+-------
+
+- ``make signoff RECORD=1 THREADS=12`` on that build at commit 9b94be8:
+  SIGNOFF PASS, 29 checks, ``lock`` and ``rebuilt`` among them, in func,
+  mbist, shift and capture. The target exited 2 because the own clock tree
+  check failed at FF (open list). A first run at commit 679d5ac was stopped
+  after ``slack`` failed the capture mode's setup on the ``scan_in`` paths
+  (-352.7 ps at SS), which the scan SDC's bound caused; commit 9b94be8 has
+  capture read its own SDC alone (runs/backend_run13.rst).
+- ``make release`` on the same build at commit 7250a54: SIGNOFF PASS with
+  the release bars (``report.json``: release true), 30 checks passing,
+  ``lock``, ``rebuilt`` and ``record`` among them; frozen, antenna, levels
+  and faults not applicable. It ran from 04:06 to 04:38 UTC.
+
+Figures (run 13; sign-off's, on extracted parasitics)
+-----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, func / mbist / shift / capture
+     - +19.1 / +19.1 / +667.4 / +667.4 ps
+     - +155.7 / +155.7 / +743.1 / +743.1 ps
+     - +218.2 / +218.2 / +783.3 / +783.3 ps
+   * - hold slack, func / mbist / shift / capture
+     - +11.4 ps in every mode
+     - +14.6 / +14.6 / +13.6 / +13.6 ps
+     - +8.7 ps in every mode
+   * - port flops of ``clk`` in func, farthest from the mean (limit 44.45
+       ps)
+     - 33.9 ps
+     - 26.7 ps
+     - 22.3 ps
+   * - clock pin slew (limit 60 ps at TT)
+     - \-
+     - 49.3 ps
+     - \-
+
+Cells: 61,122 synthesized, 68,535 placed with the 18 macros; utilisation
+58.90% of the core; die 328.32 x 164.16 um. Power 167.3 mW at TT on the
+workload and static drop 0.97% (both estimates, since the memories have a
+typical view only). 0 router markers and 0 judged deck markers; LVS traces
+metal to cell pins (ASAP7 has no device deck). Hold buffers over the flow:
+3,043.
+
+What was run
+------------
+
+- Sign-off, whole, on the build: the recorded run and the release run
+  (above). ``gatesim`` ran the bench's runs on the synthesized and on the
+  final netlist.
+- The own checks of ``make own-final``, each with its negative case: the
+  floorplan, pin and chain check, the scan flush of all 16 chains (PASS),
+  the four-state reset simulation (PASS), the SLVT share (0 of 68,535), the
+  SRAM path slack at SS (read 164.7 ps, write 177.7 ps; estimates), the
+  clock-path slew check (N/A: no SDC sets a clock-path transition) and the
+  clock tree check (FAIL at FF, open list).
+- ``make capture-report`` and ``make capture-report-negative`` on the final
+  database: PASS, and FAIL on the bad input as it should.
+- ``make views-build`` (the views equal the committed ones), and ``make
+  views-integration`` and ``make views-integration-negative`` on the
+  committed views: passed at SS with setup 49.4 ps and hold 30.7 ps at
+  worst, at FF with 218.2 ps and 14.0 ps; the negative cases failed as they
+  should.
+
+What was not run
+----------------
+
+- No top-level router has read the LEF, and the integration check times
+  func only at the top, not shift or capture.
+- The memories have no layout in the GDS and a typical timing view only;
+  every figure through them is an estimate.
+- The memory lead step of runs/clock_tree.rst, "Lead plans with every edit
+  counted", was not routed: its scratch ECO stage stopped with EST-0104.
+
+Open list
+---------
+
+- The project's clock tree check misses the memory lead window at FF on
+  line buffer 5 (12.9 ps) and transpose 7 (11.4 ps), under 15 ps. Insertion
+  and spread meet their limits at both corners, and every lead is inside at
+  SS. ``signoff/pending`` lists the item with its attempts.
+- Hold buffers: 3,043 over the flow, against the plan's expectation of
+  about 3,000.
+- Size: 61,122 cells synthesized and 68,535 placed, against the
+  requirements' estimate of about 48,000 placed cells (doc/plan.rst,
+  "Sizing").
+- The surviving mutant and the limits of ``test=scan`` stand as in release
+  1.0 (its open list below).
+- OpenSTA passes no clock edge through a clock gate that case analysis
+  holds open, so ``make capture-report`` cannot time the 1,664 collar
+  bypass registers in capture. Sign-off times them, and the flow's SDC
+  repairs them.
+- The ECO stage routes the whole block again in each pass (41.4 and 35.6
+  minutes in run 13).
+
+Contents
+--------
+
+- The commit, the run record (runs/backend_run13.rst), ``runs/signoff.csv``
+  and ``runs/paths.rst`` from that run.
+- The views of ``make views`` (``build/views/``): GDS, netlist, scan chain
+  description, LEF, Liberty at SS, TT and FF, SPEF, and the SDC of each of
+  the four modes. The LEF and Liberty are committed under ``views/``; GDS,
+  netlist and SPEF are rebuilt by ``make signoff`` or ``make views`` from
+  the commit and are not committed.
+
 Release 1.0
 ===========
 

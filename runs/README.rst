@@ -205,6 +205,31 @@ that stage.
      - none
      - \-
      - \-
+   * - ``backend_run13.rst``
+     - 3c8e436 from a clean checkout, ``make gds THREADS=12``; ``make
+       signoff RECORD=1 THREADS=12`` at 9b94be8, ``make release`` at
+       7250a54 (release 1.1)
+     - ECO loop PASS after two passes with full routes; SIGNOFF PASS (29
+       checks, four modes); own clock tree check FAIL at FF on two memory
+       leads; layout equal to run 11's
+     - +19.1 (SS, sign-off)
+     - 0
+     - +11.4 (SS), +8.7 (FF), sign-off
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,087.5 (sign-off's cell and macro area)
+   * - ``clock_tree.rst``, "Lead plans with every edit counted"
+     - scratch clone of 3ebe973 (``make route THREADS=12``, route reports
+       equal to run 10's) with the lead step of that section in
+       ``flow/eco.tcl``, ``make gds THREADS=3``
+     - ECO stage stopped at its first repair with EST-0104; routed database
+       kept, no sign-off; the step not taken into the flow
+     - 0.0 (flow extraction, route stage)
+     - 0
+     - -21.8 (SS), -22.0 (FF), route stage
+     - none
+     - 0 router markers
+     - \-
 
 The first routed run (``backend_route.rst``) is superseded. Its routed slack
 figures (+71.3 ps setup, -59.5 ps hold) were timed without wire parasitics,
@@ -212,12 +237,14 @@ an error of the flow's extraction that the second routed run
 (``backend_signoff.rst``, signed off without the ECO stage) found and fixed
 (doc/flow.rst, "Routing").
 
-Run 10 is the last run from a clean checkout end to end (``make gds
-THREADS=12`` from synthesis to the GDS). The stages are stamped by the
-content of their inputs, so runs 11 and 12 kept run 10's stages through the
-route stage and rebuilt only the ECO stage and the GDS. Release 1.0
-(doc/release.rst, tag ``release-1.0``) is run 8's build of commit 9f56b6a.
-Runs 10 and 11 have not been released.
+Run 13 is the last run from a clean checkout end to end (``make gds
+THREADS=12`` from synthesis to the GDS), and the build of release 1.1
+(doc/release.rst, tag ``release-1.1``). Its layout equals run 11's: the
+stages are deterministic at a fixed thread count, and the changes since run
+11 (the crossing exceptions, the capture mode) changed no repair. Runs 11 and
+12 kept run 10's stages through the route stage and rebuilt only the ECO
+stage and the GDS. Release 1.0 (tag ``release-1.0``) is run 8's build of
+commit 9f56b6a.
 
 CI
 --

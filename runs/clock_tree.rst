@@ -738,7 +738,8 @@ pass:
    ECO NOT APPLIED (the ECO stage failed, see logs/9_eco.log): final.* is the routed database
 
 so no route measured the step. The same stop came back when the step and
-``repair_design`` ran alone on that database. Single edits under placement
+``repair_design`` ran alone on that database, also with the size trials
+left out and with the first round alone. Single edits under placement
 estimates, each followed by the route's SPEF and ``repair_design``, did
 not bring it back: a buffer made and a net destroyed in the database, a
 delay buffer made at a memory tap, one made, estimated and taken out again,

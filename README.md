@@ -13,27 +13,27 @@ the project's own Yosys and OpenROAD scripts.
 
 ![Routed design](runs/routed.png)
 
-The picture is the routed block of run 11, drawn by `make routed-image`
-(the floorplan is described in doc/flow.rst, "Floorplan").
+The picture is the routed block of run 13, the release 1.1 build, drawn by
+`make routed-image` (the floorplan is described in doc/flow.rst,
+"Floorplan").
 
 ## Status
 
-The figures in this README come from run 11 (runs/backend_run11.rst). It is
-run 10's clean-checkout build of commit 1f6dc5c through the route stage with
-the ECO stage of commit 1c4f8e8, and it was signed off at commit 6096a96.
-Sign-off gave SIGNOFF PASS with 29 checks, `lock` and `rebuilt` among them.
+The figures in this README come from run 13 (runs/backend_run13.rst), the
+build of release 1.1: commit 3c8e436 from a clean checkout, signed off at
+commit 9b94be8. Sign-off gave SIGNOFF PASS with 29 checks in all four modes
+(func, mbist, shift and capture), `lock` and `rebuilt` among them, and
+`make release` gave SIGNOFF PASS with its release bars (doc/release.rst).
 The project's own clock tree check is open. It fails at FF on two memory
 leads (line buffer 5 at 12.9 ps, transpose 7 at 11.4 ps, against 15 ps), so
-`make signoff` exits 2, and the miss stands in `signoff/pending`. Scan
-capture is open as well, because no mode SDC times it yet (`test_mode` 1,
-`scan_en` 0). The cell count and the hold buffers exceed their estimates
-(table below). Release 1.0 (tag `release-1.0`, doc/release.rst) is run 8's
-build of commit 9f56b6a. The RTL is frozen (doc/plan.rst, "RTL freeze"), and
-the runs are listed in runs/README.rst.
+`make signoff` exits 2, and the miss stands in `signoff/pending`. The cell
+count and the hold buffers exceed their estimates (table below). The RTL is
+frozen (doc/plan.rst, "RTL freeze"), and the runs are listed in
+runs/README.rst.
 
 ## Targets and measured results
 
-Every figure is run 11's unless its cell names another source, and sign-off's
+Every figure is run 13's unless its cell names another source, and sign-off's
 figures are in `runs/signoff.csv`. Timing is sign-off's, on extracted
 parasitics, at SS (0.63 V, 100 C), TT and FF, with 5% derates, 10% on the
 memories and 27 ps / 8 ps uncertainty. The memories have a typical Liberty
@@ -41,8 +41,9 @@ view only, so every figure through them is an estimate.
 
 | Target | Required | Measured | Check | State |
 |---|---|---|---|---|
-| Core clock | 889 ps at SS with OCV | setup +19.1 ps at SS (func and mbist), +667.4 ps (shift) | sign-off | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +11.4 ps (SS), +13.6 ps (TT), +8.7 ps (FF) | sign-off | met |
+| Core clock | 889 ps at SS with OCV | setup +19.1 ps at SS (func and mbist), +667.4 ps (shift and capture) | sign-off | met |
+| Hold at SS, TT and FF | 8 ps uncertainty, every mode | +11.4 ps (SS), +13.6 ps (TT), +8.7 ps (FF), capture included | sign-off | met |
+| Scan capture | timed at SS, TT and FF (`test_mode` 1, `scan_en` 0, 10 ns) | setup +667.4 ps, hold +11.4 ps at SS and +8.7 ps at FF; every capture hold endpoint under 30 ps seen by the flow's repair with the same slack | sign-off, own `report_capture.tcl` | met |
 | Ring clock | 10 ns, asynchronous | met in every mode and corner | sign-off | met |
 | Port flops | within 5% of the period (44.45 ps) of the mean clock latency, each corner | 33.9 ps at SS (0 of 219 over), 26.7 ps at TT, 22.3 ps at FF | sign-off `clocks` | met |
 | Clock-pin slew | 60 ps at TT | 49.3 ps, no pin over | sign-off `clocks` | met |
@@ -50,7 +51,7 @@ view only, so every figure through them is an estimate.
 | Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2 (overhead 0) | sign-off `bench`, `goals` | met |
 | MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles from ring write to `bist_done`, and March C- passes on the final netlist | sign-off `bench`, `gatesim` | met |
 | Lane latency | at most 18 cycles | 15 at P = 10 (16 at P = 12), from the RTL, not from a run | `rtl/sva_solver_array.sv` | met |
-| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan (run 10's floorplan, kept by run 11), die 328.32 x 164.16 um | sign-off `goals`, own `check_floorplan` | met |
+| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan, die 328.32 x 164.16 um | sign-off `goals`, own `check_floorplan` | met |
 | South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan` | met |
 | SLVT share | at most 25% of cells | 0 of 68,535 cells (LVT and RVT only) | own `check_slvt` | met |
 | Scan | 16 chains within 10% | 16 chains of 785 or 786 flops, with 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py` | met |
@@ -60,24 +61,25 @@ view only, so every figure through them is an estimate.
 | Routing and DRC | no marker | 0 router markers, 0 deck markers judged | sign-off `routing`, `drc` | met |
 | LVS and equivalence | layout against netlist, netlist against RTL | met (metal traced to cell pins, because ASAP7 has no device deck) | sign-off `lvs`, `equiv` | met |
 | Cells | about 48,000 placed (requirements' estimate) | 61,122 synthesized, 68,535 placed with the macros | sign-off `size`, `placement` | over (P = 10, doc/plan.rst, "Sizing") |
-| Hold buffers | under about 3,000 (plan) | 3,043 in all (2,147 at the tree stage and 412 at global route, both run 10's, and 484 in the two ECO passes) | flow logs, runs/backend_run11.rst | over by 43 |
+| Hold buffers | under about 3,000 (plan) | 3,043 in all (2,147 at the tree stage, 412 at global route and 484 in the two ECO passes) | flow logs, runs/backend_run13.rst | over by 43 |
 | Power | (estimate) | 167.3 mW at TT on the workload | sign-off `power` | \- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the recorded `make signoff` | `signoff` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the recorded `make signoff`; SIGNOFF PASS with the release bars in `make release` | `signoff` | met |
 
 ## Known weaknesses
 
 - One mutant of sign-off's draw survives the bench (an inverted test enable
   on the bypass clock gate of line-buffer collar 2). `tests/formal/run.sh`
   proves that it changes no memory output while `test_mode` is static
-  (doc/release.rst, "Open list").
+  (doc/release.rst, "Release 1.0", "Open list").
 - `test=scan` checks the data of a frame in test mode only for a difference
   from the functional output, and the chains exist only in the layout, where
-  `scan_flush.py` exercises them (doc/release.rst, "Open list").
+  `scan_flush.py` exercises them (doc/release.rst, "Release 1.0", "Open list").
 - Figures through the macros rest on their typical-only Liberty view and are
   estimates.
-- No mode SDC times scan capture (`test_mode` 1, `scan_en` 0), so the capture
-  paths, the collar bypass registers' outputs among them, are not timed in
-  that state.
+- OpenSTA passes no clock edge through a clock gate that case analysis
+  holds open, so the project's own capture report cannot time the 1,664
+  collar bypass registers in capture (sign-off times them, and the flow's
+  SDC, which leaves `test_mode` free, repairs them; runs/backend_run13.rst).
 - Clock insertion is about 400 ps at SS at the tree stage, against the 300 ps
   that a `BUFx12` tree on M5 gives a block of this size, because each solver
   array hangs about 4,000 flops on one clock gate, five buffer levels deep,
@@ -85,22 +87,22 @@ view only, so every figure through them is an estimate.
 - The memory clock leads move between the tree stage and the ECO's routes.
   Two leads ended about 14 ps at SS and 8 to 10 ps at FF below the plans
   (runs/clock_tree.rst, "What the lead plans missed on runs 11 and 12").
+  A step that reads every lead and counts every edit stopped the ECO stage
+  with EST-0104 in a scratch run and is not in the flow (runs/clock_tree.rst,
+  "Lead plans with every edit counted").
 - Planning the leads again in each later ECO pass (commit cf0e9fe) ended in
   an OpenROAD crash on run 12 and was taken out (runs/backend_run12.rst).
 - A new size of a memory's tap or pin buffer has its long clock wire routed
   again, on run 10 onto lower layers and 26 ps later at SS, so the ECO stage
   tries sizes last (runs/clock_tree.rst, "Why the ECO route moved the line
   buffers' leads").
-- The ECO stage routes the whole block again in each pass (40.7 and 39.1
-  minutes at 12 threads). Its incremental detailed route took as long and
+- The ECO stage routes the whole block again in each pass (41.4 and 35.6
+  minutes at 12 threads on run 13). Its incremental detailed route took as long and
   stopped twice with DRT-1231 in an earlier run, for a cause not found
   (runs/backend_tree.rst, runs/eco_loop.rst).
 - The ungated registers end behind the gated ones, and the farthest port
   flop stands 33.9 ps after the mean at SS against 44.45 ps
   (runs/backend_run11.rst, "Clock tree on the final layout").
-- Run 11 is not a run from a clean checkout end to end. Its stages through
-  the route stage are run 10's, kept by make because their inputs did not
-  change (runs/README.rst).
 - P = 10 is the smallest value the plan allows, and the block is larger than
   the requirements' estimate of about 48,000 placed cells (doc/plan.rst,
   "Sizing").
@@ -147,13 +149,18 @@ tree check (`scripts/check_clock_tree.tcl`, insertion and spread of every
 register and memory clock pin at SS and FF against the limits derived in
 doc/plan.rst, "Clock tree"). Their output goes to
 `build/flow/logs/own_final.log` and is shown at the end. `ECO=0` keeps the
-routed database instead of running the ECO stage.
+routed database instead of running the ECO stage. `make capture-report`
+shows, on the final database, that every scan capture hold endpoint is timed
+by the flow's SDC and that every scan hop into a crossing destination keeps
+its checks in shift, capture and the flow (`make capture-report-negative`
+shows it failing).
 
 ## Hand-off
 
 `views/` holds the LEF abstract `sva.lef` and the timing views `sva_ss.lib`,
-`sva_tt.lib` and `sva_ff.lib`, built from run 11's final database and
-committed at 6096a96 (the LEF is release 1.0's, the Liberty files differ).
+`sva_tt.lib` and `sva_ff.lib`, committed at 6096a96 from run 11's final
+database and rebuilt unchanged from run 13's, the release 1.1 build (the LEF
+is release 1.0's, the Liberty files differ from release 1.0's).
 `views/README.md` says what the timing views assume.
 `make views` writes the full set into `build/views/` from the flow's final
 files (run `make gds` or `make signoff` first): these four, `sva.gds`, the
@@ -165,8 +172,8 @@ them. `make views-check` and sign-off's `rebuilt` check (`[[rebuilt]]` in
 
 `make views-integration` times the committed views in a minimal top against
 the fabric's budgets and checks the LEF's south pins against the fabric order
-(`make views-integration-negative` shows it failing). It passed on run 11's
-views (runs/backend_run11.rst, "Hand-off views").
+(`make views-integration-negative` shows it failing). It passed on these
+views (runs/backend_run13.rst, "Release").
 
 The views, modes, pins and budgets are described in doc/integration.rst, the
 ports in doc/interface.rst, the ring registers and the BIST fail map in
