@@ -56,4 +56,6 @@ and on a setup arc raised past its budget.
 
 The top is timed like sign-off's func mode: `test_mode` and `scan_en` are
 held at 0, and `scan_in` is bounded to 5 ns as in `constraints/sva_scan.sdc`.
-Shift mode is not checked at the top.
+Shift and capture are not checked at the top. The mode constraints in
+`build/views/` include `sva_capture.sdc`, the stuck-at capture mode
+(`test_mode` 1, `scan_en` 0, both clocks at 10 ns).
