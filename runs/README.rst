@@ -280,3 +280,6 @@ run of it, and every one passed. Since commit 1f6dc5c the two groups of
        12 threads (``.ci/run`` under ``nice``); the capture SDC checked
        with the other modes
      - 27 min 21 s
+   * - 06e6b82 (release 1.1)
+     - clean clone with an empty ``HOME``, otherwise idle machine
+     - 16 min 9 s
