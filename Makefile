@@ -320,3 +320,4 @@ own-placed: $(B)/5_place.odb
 include mk/own_checks.mk
 include mk/views.mk
 include mk/reports.mk
+include mk/base.mk

@@ -211,3 +211,82 @@ Each was settled in the specification before the RTL was written.
        ``test=core_reset``. Passes at 50d35e3 and in the
        sign-off of the second routed run (runs/backend_signoff.rst) and of both
        clean-checkout runs (runs/backend_eco.rst).
+
+Release 1.2
+===========
+
+The release 1.2 plan (the clamp counts, built as a functional ECO on the
+release 1.1 layout) was read against the requirements and the released
+design, and five cases were worked through it. The plan carries each fix.
+"To be run" marks a covering test or run that has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - A 1,024 by 1,024 frame has 1,048,576 samples a pass. In clutter whose
+       neighbours are independent about a fifth of the weights exceed a wmax
+       of 0.5, so 16-bit counts would read 0xFFFF on every full-size frame.
+     - high
+     - 21-bit counts at 0x15 to 0x1A, read as LO, MID and HI bytes with a
+       13-bit snapshot taken on the LO read. They hold every sample of the
+       largest frame.
+     - ``make clamp-full-frame`` (outside CI): a 1,024 by 1,024 bench frame
+       at a small wmax whose counts exceed 65,535, against the model,
+       recorded in runs/. To be run. The model's self-test
+       (``test_full_size_counts_need_21_bits``) counts 484,088 and 481,494
+       on a 1,024 by 1,024 frame at wmax 0x1000 and P = 10.
+   * - DR-12
+     - N = 2, 1,024 by 1,024: the range count is final about 15 cycles after
+       the last input beat, and the flush and last strip take about 3,000
+       cycles more. A count published at the end of its pass would pair
+       frame k's range count with frame k-1's azimuth count.
+     - medium
+     - Each pass copies its final count into a pending count, and both move
+       to the held counts in one cycle when the frame's last output beat
+       leaves. A pass keeps room for two pending counts, because a next frame
+       of 8 lines can end both passes while the sink holds the last beats of
+       the frame before. A BIST start with a frame in flight is refused
+       (SR-2), so no frame is discarded and a refused start changes no
+       count.
+     - bench ``test=drain`` (both counts read during the flush and the last
+       strip still show the previous frame) and ``test=bist`` (a start during
+       a frame and one after its last input beat leave the held counts
+       unchanged). To be run. No bench run covers a next frame of 8 lines
+       behind a held sink yet.
+   * - DR-13
+     - The base layout is filled, so the free sites near the lanes and the
+       ring hold fillers. Placing the new cells removes them, and the frozen
+       placement check counts every removed cell and fails on the first run.
+     - medium
+     - Fillers are removed before the new cells are placed and inserted again
+       after routing. Their name pattern is an exception of the frozen
+       placement, with that reason.
+     - the ECO sign-off's frozen check (``signoff/sva_eco.toml``), with only
+       the fillers and the new flops excepted. To be run.
+   * - DR-14
+     - 68 of the new flops are on ring_clk. Stitched into the nearest chain
+       they land between clk flops without a lockup latch, and a shift hop
+       from the shallow ring_clk tree into a clk flop about 300 ps later in
+       the tree loses a bit.
+     - medium
+     - New ring_clk flops join the ring_clk segment at the head of its chain,
+       ahead of the existing lockup latch. The new clk flops balance the
+       chains, which stay within 10% of each other.
+     - the scan flush of the ECO netlist through all 16 chains, and shift
+       timing at SS, TT and FF in the ECO sign-off. To be run.
+   * - DR-15
+     - An incremental detailed route of a block of 70,000 cells runs the
+       router's first passes again at about 15 minutes each, and a DRT-1231
+       pass and the antenna passes add more, so one round takes about 70
+       minutes against a budget of 60.
+     - low
+     - The budget is under 2 hours from the base to the routed and extracted
+       ECO, with every detailed route pass incremental.
+     - the ECO run's stage times in its run record. To be run.

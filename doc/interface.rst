@@ -1,6 +1,6 @@
-===================
+=====================
 SVA engine: interface
-===================
+=====================
 
 This document gives what is seen at the ports and the registers of ``sva``:
 the ports, the stream and ring protocols, the register map, and the outcome
@@ -236,7 +236,8 @@ and retries it.
 Register map
 ============
 
-Unused addresses read 0 and ignore writes. Reserved bits read 0.
+Unused addresses (0x0F and 0x1B to 0x7F) read 0 and ignore writes, and so
+do the read-only registers. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +320,18 @@ Unused addresses read 0 and ignore writes. Reserved bits read 0.
      - 0x00
      - fail map bits 7:0, 15:8 and 17:16: bit 2 bank + half for the line
        buffer, bit 10 + 4 strip + line for the transpose
+   * - 0x15, 0x16, 0x17
+     - CLAMP_R_LO, CLAMP_R_MID, CLAMP_R_HI
+     - R
+     - 0x00
+     - range clamp count of the last completed frame, 21 bits, in bits 7:0,
+       15:8 and 20:16 (HI bits 4:0, bits 7:5 read 0)
+   * - 0x18, 0x19, 0x1A
+     - CLAMP_A_LO, CLAMP_A_MID, CLAMP_A_HI
+     - R
+     - 0x00
+     - azimuth clamp count of the last completed frame, laid out as the range
+       count
 
 Staging and commit. Writes to CTRL, S, L and the wmax registers change only
 the staging registers. A write of 1 to COMMIT checks the staged S and L: S
@@ -338,7 +351,146 @@ Status values come from the core by the status handshake, at most about 9
 ring cycles old. A read of FRAMES_LO takes a snapshot of the 16-bit count and
 FRAMES_HI returns the snapshot; a read of FAIL_MAP_0 likewise takes a snapshot
 of the 18-bit map for FAIL_MAP_1 and FAIL_MAP_2. BIST_STATUS and the fail map
-are the core's, valid once DONE is set.
+are the core's, valid once DONE is set. The clamp counts are read the same
+way, each with its own snapshot (see "Clamp counts").
+
+Clamp counts
+============
+
+The engine counts, for each pass of every frame, the samples whose solved
+weight was above that pass's wmax and was therefore replaced by it. The host
+reads the two counts to tune WMAX_R and WMAX_A in flight. A count is 21 bits
+wide, which holds every sample of the largest frame, so it cannot saturate or
+wrap.
+
+Counting rule
+-------------
+
+A sample counts once in a pass when the pass solves it and its scaled weight
+W_raw (step 5 of the solver arithmetic, doc/plan.rst, "Solver arithmetic") is
+strictly greater than the frame's wmax for that pass. W_raw is the weight
+before the clamp. Its saturation at 1 does not change the outcome, because
+wmax is at most 0xFFFF / 2^16 and so below 1. A counted sample always leaves
+the pass with W = wmax.
+
+These samples do not count:
+
+- a sample whose W_raw equals wmax exactly
+- a sample whose weight is 0 because s = 0 or because the numerator is zero
+  or negative (the clamp at 0)
+- a sample that passes unchanged because a neighbour lies outside the line or
+  the frame
+- every sample of a pass that the frame's configuration bypasses, so a
+  bypassed pass counts 0
+
+With wmax = 0 every solved sample whose W_raw is 1 or more counts.
+
+A pass solves these samples of a frame of L lines of S samples, and no
+others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Solved samples
+     - Largest count
+   * - range
+     - samples k = N to S - N - 1 of every line
+     - L (S - 2N)
+   * - azimuth
+     - every sample of lines j = N to L - N - 1
+     - S (L - 2N)
+
+A frame of 1,024 by 1,024 therefore counts at most 1,046,528 samples a pass
+(N = 1), against 2,097,151 for 21 bits. In the range pass with N = 1, lane 0
+of a line's first beat and lane 1 of its last beat are not solved. With
+N = 2 neither lane of those two beats is.
+
+The azimuth pass works on the output of the range pass, so its count depends
+on the range results. The range count depends on the input alone. Only valid
+beats count. The empty beats that the framer sends when it has no beat, and
+the flush positions, do not count. The zero beats that pad a short frame are
+valid beats of the frame and are solved like any other (a zero sample cannot
+count itself, since its numerator is 0, but it is a neighbour of others).
+Beats dropped after a long frame belong to no frame. Each frame counts with
+its own wmax and bypass bits, so a commit during a frame changes the counts
+from the next frame on.
+
+The reference model gives both counts of a frame
+(``model/sva_model.py``, ``clamp_counts``), and the RTL must match it on
+every frame.
+
+When the counts change
+----------------------
+
+- Each pass keeps a running count. The frame-start mark clears it as it
+  reaches that pass's clamp stage, and each valid beat then adds the flags
+  of its two lanes.
+- When the frame's last valid beat has passed the clamp stage, the running
+  count is copied into that pass's pending count.
+- Both pending counts are copied into the held counts together, on the clk
+  edge at which FRAMES counts the frame. That is the edge after the handshake
+  of the frame's last output beat (beat 63 of the last tile of the last strip,
+  with ``out_eol`` and ``out_eot``).
+
+The held counts always belong to one frame, the last one that completed at the
+output since the core reset, and do not pair the range count of one frame with
+the azimuth count of another. FRAMES and both held counts are loaded and
+captured together in one status transfer, so every status capture brings the
+frame count and the two counts of the same frame. A read returns the new
+counts once a status transfer has run after that edge, at most about 9 ring
+cycles later, as for the other core values. Until then, and through the whole
+of a frame including its flush and its last strip, reads return the counts of
+the frame before it, or 0 when no frame has completed since the core reset.
+
+A pending count must be kept until the held counts take it. When the next
+frame has 8 lines, both of its passes can end while the sink still holds the
+last beats of this frame (``out_ready`` low), because the next frame's lines
+4 to 7 all fit into the free transpose strip. Each pass therefore keeps room
+for two pending counts. The older is published at this frame's last output
+beat and the younger at the next frame's. A third frame cannot end a pass
+before then, because the transpose stops the pipeline once the next frame's
+second strip is full.
+
+Resets and BIST
+---------------
+
+The running, pending and held counts are core values. A core reset clears all
+of them, and the counts read 0 from the first status capture after the reset
+until a frame completes. A frame cut by the reset publishes nothing.
+
+A ring reset alone leaves the core's counts as they are. The ring's copy reads
+0 from the reset until the first status capture after it, which brings the
+held counts back, like the other core values. The snapshots (below) are ring
+registers and a ring reset clears them.
+
+A BIST start while a frame is open or in flight is refused (doc/plan.rst,
+"MBIST"). The refused start changes no count, and the frame runs on and
+publishes its counts as usual. A start after a frame's last input beat, while
+its flush and last strip are still running, is refused in the same way. No
+frame is ever discarded. A BIST run itself changes no count, so after it the
+counts of the last frame before it are still read.
+
+Reading a count
+---------------
+
+Each count is read low byte first. The read of CLAMP_R_LO returns bits 7:0 of
+the range count and, in the same ring cycle, stores bits 20:8 in the range
+snapshot. CLAMP_R_MID then returns snapshot bits 7:0 (count bits 15:8) and
+CLAMP_R_HI returns snapshot bits 12:8 (count bits 20:16) in bits 4:0, with
+bits 7:5 zero. CLAMP_A_LO, CLAMP_A_MID and CLAMP_A_HI work the same way with
+the azimuth snapshot. This is the rule of FRAMES_LO and FRAMES_HI. The two
+snapshots are separate from each other and from those of FRAMES and the fail
+map, and only a read of the LO register of their own count loads them.
+Reading MID or HI does not change a snapshot, and a write to any of the six
+addresses is ignored and takes no snapshot.
+
+The range and azimuth counts are read in separate ring frames, so a status
+capture can fall between them. To read the two counts of one frame, the host
+reads FRAMES_LO before and after the six count registers. If both reads agree,
+the counts belong to the frame that FRAMES names, because FRAMES and the
+counts change in one status transfer. This holds unless 256 frames complete
+between the two reads.
 
 Requests that meet
 ==================
@@ -389,3 +541,51 @@ Requests that meet
    * - in_eot early, late or missing
      - padding or dropping as above; the engine is back in step at the next
        ``in_eot``
+   * - read of a clamp count during the flush or the last strip of a frame
+     - returns the count of the frame completed before it (0 if none since
+       the core reset)
+   * - LO read executed in the ring cycle in which the ring captures a
+       status transfer with new counts
+     - the read returns bits 7:0 of the count before the capture and stores
+       bits 20:8 of that same count in the snapshot. The new count is read
+       from the next ring cycle on
+   * - MID or HI read before any LO read of that count since the ring reset
+     - returns 0, the reset value of the snapshot
+   * - status capture with new counts between a LO read and the MID and HI
+       reads
+     - MID and HI return the snapshot of the LO read, so the three bytes
+       belong to one count. The next LO read returns the new count
+   * - MID and HI read more than once, or HI before MID
+     - each read returns the same snapshot
+   * - LO read of one count between the LO and MID reads of the other
+     - no effect, because each count has its own snapshot
+   * - core reset between a LO read and the MID and HI reads
+     - the snapshot is kept, because it is a ring register. LO reads 0 from
+       the first status capture after the reset
+   * - ring reset between a LO read and the MID and HI reads
+     - the snapshot is cleared and MID and HI read 0
+   * - status transfer loaded in the clk cycle in which the held counts and
+       FRAMES change
+     - order free. The transfer carries the old values of all three or the
+       new values of all three, never a mix
+   * - held counts updated in the same clk cycle as a pass copies its
+       running count into a pending count
+     - the held counts take the counts of the frame whose last output beat
+       left, and the newly copied count stays pending until its own frame
+       completes
+   * - next frame of 8 lines ends both passes while the sink holds the last
+       beats of a frame
+     - the held counts take this frame's counts at its last output beat and
+       the next frame's counts at the next frame's last output beat
+   * - BIST start during a frame, or after its last input beat while it
+       drains
+     - refused with ERRORS.BIST_REFUSED. No count changes, and the frame
+       publishes its counts at its last output beat
+   * - core reset during a frame, its flush or its last strip
+     - the frame publishes nothing, and the counts read 0 from the first
+       status capture after the reset
+   * - commit of a new wmax or bypass bit during a frame
+     - the frame counts with its own values, and the new values apply from
+       the next frame that starts with the copy
+   * - write to a clamp count register
+     - ignored, and no snapshot is taken

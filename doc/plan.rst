@@ -526,7 +526,7 @@ Every crossing is one of these schemes, bounded in the constraints by
    * - status acknowledge
      - ring_clk to clk
      - two-flop synchronizer, set on core reset
-   * - status bus (about 50 bits)
+   * - status bus (44 bits, 86 from release 1.2)
      - clk to ring_clk
      - held stable under the 4-phase handshake, captured on the synchronized
        request
@@ -549,6 +549,58 @@ about 9 ring cycles (90 ns) old.
 
 The bus registers on the sending side have no reset, so a reset of either
 side never changes a bus while the other side may capture it.
+
+Register ring
+=============
+
+``sva_ring`` is the engine's node on the payload's register ring. It forwards
+every ring beat, executes the ring frames addressed to it, and keeps the
+staging registers, the committed set and the ring's copy of the status
+values. The protocol and the register map are given in the interface document
+(``doc/interface.rst``, "Register ring" and "Register map"), and the one-page
+map in ``doc/ring_map.rst``.
+
+Configuration reaches the core by the configuration transfer after a commit,
+and status values come back by the status transfer (above). A multi-byte
+status value is read from a snapshot that the read of its low byte takes, so
+its bytes always belong to one value. From release 1.2 the status transfer
+also carries the two clamp counts.
+
+Clamp counts
+------------
+
+From release 1.2 the engine counts, for each pass of every frame, the samples
+whose solved weight was above that pass's wmax and was replaced by it. The
+counts let the ground tune WMAX_R and WMAX_A in flight. They are read on the
+ring at 0x15 to 0x1A.
+
+- Each lane's clamp stage gives a registered clamp flag. The flag is set on a
+  valid beat when W_raw (step 5 of "Solver arithmetic") is above wmax, and is
+  clear for a pass-through sample.
+- Each pass adds its two lanes' flags into a 21-bit running count, which the
+  frame-start mark clears as it reaches that pass's clamp stage. Flags and
+  sum are two register stages, so the counter fits the clock period wherever
+  its cells are placed.
+- When the frame's last valid beat has passed the clamp stage, the running
+  count is copied into a pending count. Each pass has room for two pending
+  counts, because a next frame of 8 lines can end both passes while the sink
+  still holds the last beats of the frame before.
+- Both pending counts move to the held counts together, on the clk edge at
+  which FRAMES counts the frame after its last output beat. The held counts
+  therefore always belong to the last completed frame.
+- The held counts travel with the other status values in the status
+  transfer, whose bus grows by 42 bits, and a core reset clears them. The
+  ring node keeps a 13-bit snapshot for each count, loaded by the read of its
+  LO register.
+
+A 1,024 by 1,024 frame has at most 1,046,528 solved samples a pass, which
+21 bits hold, so a count cannot saturate. A 16-bit count would saturate on
+most full-size frames (doc/design_review.rst, DR-11). The reference model
+counts both passes of each frame (``clamp_counts`` and ``Engine.clamps`` in
+``model/sva_model.py``). The exact rule, the solved samples at the frame's
+edges and the outcome wherever a read, a status capture and a count update
+can meet are given in the interface document (``doc/interface.rst``, "Clamp
+counts").
 
 MBIST
 =====
@@ -771,6 +823,16 @@ The RTL is frozen from commit bd28a04 on (the RTL of commit 1884d5b, which
 the second routed run synthesizes). After the freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the two clamp counts ("Register ring", "Clamp counts"). It
+is the only change to the function since release 1.1. The ports, the other
+registers and the data path stay as they are, and the six new registers take
+addresses that read 0 in release 1.1. Release 1.2 is built as a functional
+ECO on the release 1.1 layout. The plan of the release was reviewed in the
+same way as the first plan (doc/design_review.rst, "Release 1.2").
+
 Sizing
 ======
 
@@ -813,7 +875,9 @@ The testbench (``tb/``) is self-checking against the model's vectors
    * - ``test=reconfig``
      - back-to-back frames with different S, L, N and wmax, committed mid-frame
    * - ``test=drain``
-     - one frame, then an idle source; every output beat checked
+     - one frame, then an idle source; every output beat checked; both clamp
+       counts read during the flush and the last strip still show the
+       previous frame
    * - ``test=core_reset``
      - core reset alone mid-traffic at its minimum length, a beat offered in
        the first cycle after it, realignment at ``in_eot``
@@ -827,7 +891,9 @@ The testbench (``tb/``) is self-checking against the model's vectors
      - ring reads, writes, snapshots and forwarding to other hops
    * - ``test=bist``
      - BIST pass, a stuck bit injected through the macro model (fail map), a
-       start during a frame refused, BIST after idling
+       start during a frame refused, BIST after idling; a start during a
+       frame and one after its last input beat leave the held clamp counts
+       unchanged
    * - ``test=framing``
      - short and long frames and wrong ``in_eol`` against the counts
    * - ``test=scan``
@@ -835,6 +901,9 @@ The testbench (``tb/``) is self-checking against the model's vectors
        collar bypass, BIST and a frame in test mode, no memory enable or write
        while in test mode, then a functional frame and BIST again; a directed
        lane vector that needs the range lane's rounding carry
+   * - ``make clamp-full-frame``
+     - outside CI: a 1,024 by 1,024 frame at a small wmax whose clamp counts
+       exceed 65,535, against the model; recorded in runs/
 
 Unit interfaces
 ===============

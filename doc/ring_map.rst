@@ -32,7 +32,7 @@ A write to address A is therefore the command byte 0x80 + A and a read is A.
 Registers
 =========
 
-Reset is the ring reset (``ring_rst_n``). Addresses 0x0F and 0x15 to 0x7F
+Reset is the ring reset (``ring_rst_n``). Addresses 0x0F and 0x1B to 0x7F
 are unused, read 0 and ignore writes, and so do reserved bits. The "Kept in"
 column says whether a value lives in the ring node (``ring_clk``) or comes
 from the core (``clk``) through the status transfer. Core values read 0 after
@@ -160,6 +160,50 @@ a ring reset until the first status capture.
      - 2 (bits 1:0)
      - ring (snapshot)
      - fail map bits 17:16 as of the last FAIL_MAP_0 read
+   * - 0x15
+     - CLAMP_R_LO
+     - R
+     - 0x00
+     - 8
+     - core
+     - range clamp count bits 7:0; the read takes the snapshot for
+       CLAMP_R_MID and CLAMP_R_HI
+   * - 0x16
+     - CLAMP_R_MID
+     - R
+     - 0x00
+     - 8
+     - ring (snapshot)
+     - range clamp count bits 15:8 as of the last CLAMP_R_LO read
+   * - 0x17
+     - CLAMP_R_HI
+     - R
+     - 0x00
+     - 5 (bits 4:0)
+     - ring (snapshot)
+     - range clamp count bits 20:16 as of the last CLAMP_R_LO read
+   * - 0x18
+     - CLAMP_A_LO
+     - R
+     - 0x00
+     - 8
+     - core
+     - azimuth clamp count bits 7:0; the read takes the snapshot for
+       CLAMP_A_MID and CLAMP_A_HI
+   * - 0x19
+     - CLAMP_A_MID
+     - R
+     - 0x00
+     - 8
+     - ring (snapshot)
+     - azimuth clamp count bits 15:8 as of the last CLAMP_A_LO read
+   * - 0x1A
+     - CLAMP_A_HI
+     - R
+     - 0x00
+     - 5 (bits 4:0)
+     - ring (snapshot)
+     - azimuth clamp count bits 20:16 as of the last CLAMP_A_LO read
 
 CTRL, S, L and both wmax registers read back the staged values. The values
 that the core runs with are not readable, apart from STATUS.ENABLED.
@@ -277,10 +321,24 @@ REJECTED and RING_RESET and starts a copy to the core, which uses it from its
 next frame start and clears ERRORS when it takes the copy (a core reset
 clears them too). A commit that
 meets a copy in progress waits as PENDING and then takes the staging
-registers as they are when the copy ends. A read of FRAMES_LO or FAIL_MAP_0
-returns the low byte of the status value and freezes the rest of that same
-value for the following reads of the higher bytes, so multi-byte values are
-read low byte first. Core values are at most about 9 ring cycles old.
+registers as they are when the copy ends. A read of FRAMES_LO, FAIL_MAP_0,
+CLAMP_R_LO or CLAMP_A_LO returns the low byte of the status value and freezes
+the rest of that same value for the following reads of the higher bytes, so
+multi-byte values are read low byte first. Each of the four values has its
+own snapshot. Core values are at most about 9 ring cycles old.
+
+Clamp counts
+------------
+
+CLAMP_R and CLAMP_A count the samples of the last completed frame whose
+solved weight was above WMAX_R or WMAX_A and was replaced by it, one count
+for each pass. A weight equal to wmax, a weight of 0 and a sample that the
+pass leaves unchanged (edge, s = 0 or bypass) do not count. Both counts change
+together when a frame's last output beat leaves, on the same clk edge as
+FRAMES, so during a frame's flush and last strip they still show the frame
+before it. A core reset clears them. The counting rule, the solved samples at
+the frame's edges and the timing are given in the interface document
+(``doc/interface.rst``, "Clamp counts").
 
 BIST
 ====

@@ -22,14 +22,19 @@ foreach lib $macro_libs {
 }
 
 # ELABORATE
-read_slang -D SYNTHESIS --top $design --keep-hierarchy --compat=vcs --ignore-assertions {*}$::env(RTL_FILES)
-hierarchy -check -top $design
+# SYNTH_TOP names another top, for the ECO patch of eco/, with the same settings.
+set top $design
+if {[info exists ::env(SYNTH_TOP)]} {
+  set top $::env(SYNTH_TOP)
+}
+read_slang -D SYNTHESIS --top $top --keep-hierarchy --compat=vcs --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $top
 
 # GENERIC
 # Hierarchy stays until the flops are named and mapped. Flattened earlier, a
 # register takes whichever alias sorts first (u_bist.g_linebuf[0].u_collar.select
 # rather than u_bist.select_q), and the SDC could not find it.
-synth -top $design -noabc
+synth -top $top -noabc
 splitnets
 yosys rename -wire
 opt_clean -purge

@@ -35,15 +35,23 @@ def weight_terms(g, s, P=12):
             "q": quotient, "e": ls - lg - 1 + 16 - P}
 
 
-def weight(g, s, wmax, P=12):
+def weight_raw(g, s, P=12):
     if s == (0, 0):
         return 0
     terms = weight_terms(g, s, P)
     if terms["num"] <= 0:
         return 0
     e = terms["e"]
-    w_raw = terms["q"] << e if e >= 0 else terms["q"] >> -e
-    return min(w_raw, wmax)
+    return terms["q"] << e if e >= 0 else terms["q"] >> -e
+
+
+def weight(g, s, wmax, P=12):
+    return min(weight_raw(g, s, P), wmax)
+
+
+def clamped(g, s, wmax, P=12):
+    # Equal to wmax is not a clamp
+    return weight_raw(g, s, P) > wmax
 
 
 def apply_weight(g, s, w):
@@ -179,36 +187,58 @@ def split_frames(beats, configs):
 
 # FRAME PASSES, SCALAR
 
-def range_pass(lines, config, P=12):
+def solve_counted(g, a, b, wmax, P, pass_through):
+    if pass_through:
+        return g, 0
+    s = (a[0] + b[0], a[1] + b[1])
+    w_raw = weight_raw(g, s, P)
+    return apply_weight(g, s, min(w_raw, wmax)), int(w_raw > wmax)
+
+
+def range_pass_counted(lines, config, P=12):
     S, N = config["samples"], config["n"]
     wmax = config["wmax_range"]
     result = []
+    count = 0
     for line in lines:
         out = []
         for k in range(S):
             edge = k < N or k + N >= S
             a = line[k - N] if k >= N else (0, 0)
             b = line[k + N] if k + N < S else (0, 0)
-            out.append(solve(line[k], a, b, wmax, P,
-                             edge or config["bypass_range"]))
+            y, clamp = solve_counted(line[k], a, b, wmax, P,
+                                     edge or config["bypass_range"])
+            out.append(y)
+            count += clamp
         result.append(out)
-    return result
+    return result, count
 
 
-def azimuth_pass(lines, config, P=12):
+def azimuth_pass_counted(lines, config, P=12):
     L, N = config["lines"], config["n"]
     wmax = config["wmax_azimuth"]
     result = []
+    count = 0
     for j in range(L):
         edge = j < N or j + N >= L
         out = []
         for k, g in enumerate(lines[j]):
             a = lines[j - N][k] if j >= N else (0, 0)
             b = lines[j + N][k] if j + N < L else (0, 0)
-            out.append(solve(g, a, b, wmax, P,
-                             edge or config["bypass_azimuth"]))
+            y, clamp = solve_counted(g, a, b, wmax, P,
+                                     edge or config["bypass_azimuth"])
+            out.append(y)
+            count += clamp
         result.append(out)
-    return result
+    return result, count
+
+
+def range_pass(lines, config, P=12):
+    return range_pass_counted(lines, config, P)[0]
+
+
+def azimuth_pass(lines, config, P=12):
+    return azimuth_pass_counted(lines, config, P)[0]
 
 
 def data_to_lines(data, config):
@@ -260,7 +290,7 @@ def solve_array(gI, gQ, aI, aQ, bI, bQ, wmax, P, pass_mask):
     w = np.minimum(w_raw, wmax)
     yI = np.clip(gI + ((w * sI + (1 << 15)) >> 16), -32768, 32767)
     yQ = np.clip(gQ + ((w * sQ + (1 << 15)) >> 16), -32768, 32767)
-    return yI, yQ
+    return yI, yQ, active & (w_raw > wmax)
 
 
 def _shifted(values, offset, axis):
@@ -291,10 +321,11 @@ def _pass_array(gI, gQ, config, axis, P):
     pass_mask = np.broadcast_to(edge if axis == 1 else edge[:, None], gI.shape)
     if bypass:
         pass_mask = np.ones(gI.shape, dtype=bool)
-    return solve_array(gI, gQ,
-                       _shifted(gI, -N, axis), _shifted(gQ, -N, axis),
-                       _shifted(gI, N, axis), _shifted(gQ, N, axis),
-                       wmax, P, pass_mask)
+    yI, yQ, clamps = solve_array(gI, gQ,
+                                 _shifted(gI, -N, axis), _shifted(gQ, -N, axis),
+                                 _shifted(gI, N, axis), _shifted(gQ, N, axis),
+                                 wmax, P, pass_mask)
+    return yI, yQ, int(np.count_nonzero(clamps))
 
 
 def _frame_numpy(data, config, P):
@@ -306,8 +337,8 @@ def _frame_numpy(data, config, P):
     gI = np.where(gI >= 0x8000, gI - 0x10000, gI)
     gQ = np.where(gQ >= 0x8000, gQ - 0x10000, gQ)
 
-    rI, rQ = _pass_array(gI, gQ, config, 1, P)
-    zI, zQ = _pass_array(rI, rQ, config, 0, P)
+    rI, rQ, range_clamps = _pass_array(gI, gQ, config, 1, P)
+    zI, zQ, azimuth_clamps = _pass_array(rI, rQ, config, 0, P)
 
     packed = ((zQ & 0xFFFF) << 16 | (zI & 0xFFFF)).astype(np.uint64)
     strips = packed.reshape(L // 4, 4, S)
@@ -318,8 +349,9 @@ def _frame_numpy(data, config, P):
     index = np.arange(count)
     eot = index % 64 == 63
     eol = index % (2 * S) == 2 * S - 1
-    return [(int(word), bool(l), bool(t))
-            for word, l, t in zip(out_words.tolist(), eol.tolist(), eot.tolist())]
+    out = [(int(word), bool(l), bool(t))
+           for word, l, t in zip(out_words.tolist(), eol.tolist(), eot.tolist())]
+    return out, (range_clamps, azimuth_clamps)
 
 
 # STREAM LEVEL
@@ -333,17 +365,21 @@ class Engine:
         self.events = []
         self.open_beats = 0
         self.frame_count = 0
+        self.clamps = []                  # (range, azimuth) of every completed frame
 
-    def frame(self, data, config):
+    def frame_counted(self, data, config):
         check_config(config)
         if len(data) != config["samples"] * config["lines"] // 2:
             raise ValueError("frame data does not match its counts")
         if self.use_numpy:
             return _frame_numpy(data, config, self.P)
         lines = data_to_lines(data, config)
-        lines = range_pass(lines, config, self.P)
-        lines = azimuth_pass(lines, config, self.P)
-        return transpose(lines, config)
+        lines, range_clamps = range_pass_counted(lines, config, self.P)
+        lines, azimuth_clamps = azimuth_pass_counted(lines, config, self.P)
+        return transpose(lines, config), (range_clamps, azimuth_clamps)
+
+    def frame(self, data, config):
+        return self.frame_counted(data, config)[0]
 
     def run(self, beats, configs):
         frames, events, open_beats = split_frames(beats, configs)
@@ -352,14 +388,24 @@ class Engine:
         self.open_beats = open_beats
         out = []
         for config, data in frames:
-            out.extend(self.frame(data, config))
+            frame_out, counts = self.frame_counted(data, config)
+            out.extend(frame_out)
+            self.clamps.append(counts)
         return out
 
     def errors(self):
         return {name for _, name in self.events}
+
+    def held_clamps(self):
+        # What CLAMP_R and CLAMP_A show once the last frame has left
+        return self.clamps[-1] if self.clamps else (0, 0)
 
 
 def run_stream(beats, configs, P=12):
     engine = Engine(P)
     out = engine.run(beats, configs)
     return out, engine.errors()
+
+
+def clamp_counts(data, config, P=12, use_numpy=None):
+    return Engine(P, use_numpy).frame_counted(data, config)[1]

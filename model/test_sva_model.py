@@ -530,3 +530,204 @@ def test_normalized_quotient_above_one_is_not_saturated(P):
     W = model.weight(g, (8192, 0), 0x8000, P)
     assert abs(W - 0x3FF8) <= 16
     assert model.solve(g, a, b, 0x8000, P) in ((0, 0), (-1, 0), (1, 0))
+
+
+# CLAMP COUNTS
+
+V = (1000, -1500)
+
+
+def scaled(sample, factor):
+    return sample[0] * factor, sample[1] * factor
+
+
+def blank_lines(S, L):
+    return [[(0, 0)] * S for _ in range(L)]
+
+
+def frame_data(lines):
+    return [data for data, _, _ in make_cases.frame_beats(lines)]
+
+
+def test_clamp_needs_weight_above_wmax():
+    # g = -s gives W_raw = 2^16, above every wmax
+    g, s = (-2000, 3000), (2000, -3000)
+    assert model.weight_raw(g, s) == 1 << 16
+    assert model.clamped(g, s, 0xFFFF)
+    assert model.clamped(g, s, 0)
+
+    # Equal to wmax is not a clamp, one LSB below it is
+    g, s = (0, 30000), (1000, -10)
+    w_raw = model.weight_raw(g, s)
+    assert 0 < w_raw < 0xFFFF
+    assert model.weight(g, s, w_raw) == w_raw
+    assert not model.clamped(g, s, w_raw)
+    assert model.clamped(g, s, w_raw - 1)
+
+
+def test_weight_clamped_at_zero_never_counts():
+    # Numerator negative, numerator zero and s = 0, against wmax = 0
+    for g, s in (((1000, 1000), (500, 500)), ((1000, -1000), (500, 500)), ((1234, -5678), (0, 0))):
+        assert model.weight_raw(g, s) == 0
+        assert not model.clamped(g, s, 0)
+
+
+def hand_lines():
+    # Triples v, -2v, v: the centre solves to w = 1 and each side to w = 0.5
+    # exactly (W_raw = 0x8000 at P = 10 to 14). Every other sample is 0.
+    lines = blank_lines(32, 8)
+    for j, k in ((3, 9), (0, 0), (7, 29)):
+        lines[j][k:k + 3] = [V, scaled(V, -2), V]
+    for j, k in ((2, 20), (0, 25)):
+        for offset, sample in enumerate((V, scaled(V, -2), V)):
+            lines[j + offset][k] = sample
+    return lines
+
+
+# Range: line 3 counts all three, line 0 loses column 0 and line 7 column 31
+# to the edge, so 3 + 2 + 2. Azimuth: column 20 counts all three, column 25
+# loses line 0, so 3 + 2. From wmax 0x8000 up the sides equal wmax and drop out.
+HAND_COUNTS = [
+    (0x0000, (7, 5)),
+    (0x4000, (7, 5)),
+    (0x7FFF, (7, 5)),
+    (0x8000, (3, 2)),
+    (0xFFFF, (3, 2)),
+    pytest.param(0x8000, (3, 3), marks=pytest.mark.xfail(strict=True, reason="expected count wrong on purpose")),
+]
+
+
+@pytest.mark.parametrize("wmax, expected", HAND_COUNTS)
+@pytest.mark.parametrize("P", [10, 12, 14])
+def test_hand_checked_counts(wmax, expected, P):
+    data = frame_data(hand_lines())
+    config = model.make_config(32, 8, 1, wmax, wmax)
+    assert model.clamp_counts(data, config, P, use_numpy=False) == expected
+    assert model.clamp_counts(data, config, P, use_numpy=True) == expected
+
+
+def test_hand_checked_counts_with_bypass():
+    data = frame_data(hand_lines())
+    assert model.clamp_counts(data, model.make_config(32, 8, 1, 0x4000, 0x4000, bypass_range=True)) == (0, 5)
+    assert model.clamp_counts(data, model.make_config(32, 8, 1, 0x4000, 0x4000, bypass_azimuth=True)) == (7, 0)
+    assert model.clamp_counts(data, model.make_config(32, 8, 1, 0, 0, True, True)) == (0, 0)
+
+
+@pytest.mark.parametrize("N", [1, 2])
+def test_edge_samples_never_count(N):
+    # Every edge sample of line 3 and column 10 would solve to w = 1 against a
+    # zero neighbour outside, and every solved sample near it to w = 0.
+    S, L = 32, 8
+    lines = blank_lines(S, L)
+    for index, sample in enumerate((scaled(V, -1), V, scaled(V, 2))):
+        lines[3][index * N] = sample
+        lines[3][S - 1 - index * N] = sample
+        lines[index * N][10] = sample
+        lines[L - 1 - index * N][10] = sample
+    assert model.clamped(scaled(V, -1), V, 0xFFFF)
+    config = model.make_config(S, L, N, 0, 0)
+    for use_numpy in (False, True):
+        assert model.clamp_counts(frame_data(lines), config, use_numpy=use_numpy) == (0, 0)
+
+    # The same edge pattern moved one sample and one line inwards counts
+    inner = blank_lines(S, L)
+    for index, sample in enumerate((scaled(V, -1), V, scaled(V, 2))):
+        inner[3][N + index * N] = sample
+        inner[N + index * N][10] = sample
+    counts = model.clamp_counts(frame_data(inner), config)
+    assert counts[0] >= 1 and counts[1] >= 1
+
+
+def test_frame_without_clamps():
+    # A constant frame has s = 2g everywhere, so every weight is 0
+    lines = [[(-700, 1234)] * 64 for _ in range(8)]
+    for wmax in (0, 0x8000, 0xFFFF):
+        config = model.make_config(64, 8, 2, wmax, wmax)
+        for use_numpy in (False, True):
+            assert model.clamp_counts(frame_data(lines), config, use_numpy=use_numpy) == (0, 0)
+    assert model.clamp_counts(frame_data(blank_lines(32, 8)), model.make_config(32, 8, 1, 0, 0)) == (0, 0)
+
+
+def independent_counts(lines, config, P=12):
+    # Restated from the table of solved samples, on dictionaries
+    S, L, N = config["samples"], config["lines"], config["n"]
+    x = {(j, k): lines[j][k] for j in range(L) for k in range(S)}
+    counts = [0, 0]
+    for index, (solved, step, wmax, bypass) in enumerate((
+            (lambda j, k: N <= k <= S - N - 1, (0, N), config["wmax_range"], config["bypass_range"]),
+            (lambda j, k: N <= j <= L - N - 1, (N, 0), config["wmax_azimuth"], config["bypass_azimuth"]))):
+        y = dict(x)
+        for (j, k), g in x.items():
+            if bypass or not solved(j, k):
+                continue
+            a, b = x[j - step[0], k - step[1]], x[j + step[0], k + step[1]]
+            s = (a[0] + b[0], a[1] + b[1])
+            w_raw = model.weight_raw(g, s, P)
+            counts[index] += w_raw > wmax
+            y[j, k] = model.apply_weight(g, s, min(w_raw, wmax))
+        x = y
+    return tuple(counts)
+
+
+@pytest.mark.parametrize("S, L, N, wmax", [(64, 16, 2, 0x1000), (96, 12, 1, 0x2000), (32, 8, 2, 0x0400)])
+def test_frame_with_many_clamps(S, L, N, wmax):
+    rng = random.Random(S + L + N + wmax)
+    lines = make_cases.random_frame(rng, S, L, N, azimuth_opposite=True)
+    config = model.make_config(S, L, N, wmax, wmax)
+    expected = independent_counts(lines, config)
+    assert model.clamp_counts(frame_data(lines), config, use_numpy=False) == expected
+    assert model.clamp_counts(frame_data(lines), config, use_numpy=True) == expected
+    assert expected[0] > L * (S - 2 * N) // 6
+    assert expected[1] > S * (L - 2 * N) // 6
+
+    # Range samples whose exact weight lies clear of wmax by the error bound
+    surely_above = surely_below = 0
+    for line in lines:
+        for k in range(N, S - N):
+            g = line[k]
+            s = (line[k - N][0] + line[k + N][0], line[k - N][1] + line[k + N][1])
+            if s == (0, 0):
+                assert not model.clamped(g, s, wmax)
+                continue
+            w = exact_weight(g, s)
+            bound = 2.0 ** -8 * math.hypot(*g) / math.hypot(*s) + 2.0 ** -16
+            if w > wmax / 65536 + bound:
+                surely_above += 1
+                assert model.clamped(g, s, wmax), (g, s)
+            elif w < wmax / 65536 - bound:
+                surely_below += 1
+                assert not model.clamped(g, s, wmax), (g, s)
+    assert surely_above > 0 and surely_below > 0
+
+
+def test_full_size_counts_need_21_bits():
+    config = model.make_config(1024, 1024, 2, 0x1000, 0x1000)
+    _, beats = make_cases.prng_beats(0x5EED, config)
+    range_count, azimuth_count = model.clamp_counts([data for data, _, _ in beats], config, 10, use_numpy=True)
+    print(f"1,024 x 1,024 at wmax 0x1000: range {range_count}, azimuth {azimuth_count}")
+    assert 65535 < range_count <= 1024 * 1020
+    assert 65535 < azimuth_count <= 1024 * 1020
+
+
+def test_engine_keeps_counts_of_every_frame():
+    rng = random.Random(31)
+    first = make_cases.random_frame(rng, 64, 8, 2)
+    second = hand_lines()
+    configs = [model.make_config(64, 8, 2, 0x2000, 0x3000), model.make_config(32, 8, 1, 0x8000, 0x8000)]
+    engine = model.Engine()
+    assert engine.held_clamps() == (0, 0)
+    engine.run(make_cases.frame_beats(first) + make_cases.frame_beats(second), configs)
+    assert engine.clamps == [independent_counts(first, configs[0]), (3, 2)]
+    assert engine.held_clamps() == (3, 2)
+
+
+def test_padded_frame_counts_its_zero_beats():
+    rng = random.Random(32)
+    config = model.make_config(32, 8, 2, 0x1000, 0x1000)
+    beats = make_cases.frame_beats(make_cases.random_frame(rng, 32, 8, 2))[:50]
+    beats[-1] = (beats[-1][0], False, True)
+    engine = model.Engine()
+    engine.run(beats, [config])
+    padded = [data for data, _, _ in beats] + [0] * (128 - 50)
+    assert engine.clamps == [model.clamp_counts(padded, config)]
+    assert engine.events == [(0, "SHORT_FRAME")]
