@@ -244,7 +244,7 @@ committed under ``views/``, and sign-off's ``rebuilt`` check holds them to
 the build. The committed ones come from run 11 (runs/backend_run11.rst,
 commit 6096a96), and run 13, the build of release 1.1
 (runs/backend_run13.rst), rebuilt them unchanged; release 1.0
-(doc/release.rst, tag ``release-1.0``) holds run 8's, with the same LEF.
+(doc/release.rst, commit db9e72e) holds run 8's, with the same LEF.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ Release 1.1
 Commit
 ------
 
-Release 1.1 is the commit that adds this section, tagged ``release-1.1``.
+Release 1.1 is commit 06e6b82, the commit that adds this section.
 Its flow is that of commit 3c8e436. The commits after 3c8e436 up to the
 release change the capture mode's SDC list in ``signoff/sva.toml``
 (9b94be8), scripts that no stage runs (``scripts/report_capture*.tcl``,
@@ -171,7 +171,7 @@ Release 1.0
 Commit
 ------
 
-Release 1.0 is the commit that adds this section, tagged ``release-1.0``.
+Release 1.0 is commit db9e72e, the commit that adds this section.
 Its flow is that of commit 9f56b6a;
 the commits after 9f56b6a up to the release change records, the views
 under ``views/``, ``[[rebuilt]]`` in ``signoff/sva.toml``, the Makefile's

@@ -239,11 +239,11 @@ an error of the flow's extraction that the second routed run
 
 Run 13 is the last run from a clean checkout end to end (``make gds
 THREADS=12`` from synthesis to the GDS), and the build of release 1.1
-(doc/release.rst, tag ``release-1.1``). Its layout equals run 11's: the
+(doc/release.rst, commit 06e6b82). Its layout equals run 11's: the
 stages are deterministic at a fixed thread count, and the changes since run
 11 (the crossing exceptions, the capture mode) changed no repair. Runs 11 and
 12 kept run 10's stages through the route stage and rebuilt only the ECO
-stage and the GDS. Release 1.0 (tag ``release-1.0``) is run 8's build of
+stage and the GDS. Release 1.0 (commit db9e72e) is run 8's build of
 commit 9f56b6a.
 
 CI
