@@ -274,7 +274,7 @@ clean-flow:
 PYTHON ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci cases cases-check test-model test-solver formal function own-placed
+.PHONY: ci cases cases-check test-model test-solver clamp-full-frame formal function own-placed
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -287,6 +287,10 @@ test-model:
 
 test-solver:
 	SOLVER_BUILD_DIR=build/solver tests/solver/run.sh
+
+# One 1,024 by 1,024 frame whose clamp counts pass 65,535, outside CI
+clamp-full-frame:
+	FULL_FRAME_BUILD_DIR=build/full_frame tests/full_frame/run.sh
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function

@@ -15,6 +15,7 @@
     "rtl/sva_solver_delay.sv",
     "rtl/sva_solver_srt_step.sv",
     "rtl/sva_solver_lane.sv",
+    "rtl/sva_solver_clamp_count.sv",
     "rtl/sva_solver_array.sv",
     "rtl/sva_linebuf.sv",
     "rtl/sva_transpose.sv",

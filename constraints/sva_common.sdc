@@ -74,3 +74,12 @@ set status_capture [get_pins {u_ring.status_capture_q*/D}]
 set_max_delay -ignore_clock_latency 5000 -from $status_bus -to $status_capture
 # Cross-clock bus taken on a synchronized qualifier (see above): no hold check
 set_false_path -hold -from $status_bus -to $status_capture
+
+# Clamp counts, clk to ring_clk, loaded and captured with the status bus
+# under the same handshake (release 1.2).
+set count_bus [get_cells {u_ring.count_bus_q*}]
+set count_capture [get_pins {u_ring.count_capture_q*/D}]
+# Cross-clock bus held under the handshake: bounded to half a ring_clk period
+set_max_delay -ignore_clock_latency 5000 -from $count_bus -to $count_capture
+# Cross-clock bus taken on a synchronized qualifier (see above): no hold check
+set_false_path -hold -from $count_bus -to $count_capture

@@ -14,6 +14,10 @@ WORKLOAD_STORED_BEATS = 4096
 SOLVER_COUNTS = {10: 1024, 12: 4096, 14: 1024}
 SOLVER_BAD_COUNT = 64
 SOLVER_BAD_VECTOR = 37
+CLAMP_DRAIN_SEED = 0xC1A3D5E7F9B1D3F5
+CLAMP_RING_SEED = 0x2545F4914F6CDD1D
+CLAMP_FULL_SEED = 0x5851F42D4C957F2D
+CLAMP_STORED_BEATS = 1024
 
 
 def operand_bits():
@@ -122,8 +126,15 @@ def output_line(beat):
     return f"{int(eol) << 65 | int(eot) << 64 | data:017x}"
 
 
-def stream_case(configs, beats, output, output_checked=None, post_beats=(),
+def clamp_line(counts):
+    range_count, azimuth_count = counts
+    return f"{range_count:06x}{azimuth_count:06x}"
+
+
+def stream_case(configs, beats, output, clamps, output_checked=None, post_beats=(),
                 pre_output=(), post_frames=0, seed=0, stored_input=True):
+    if len(clamps) != len(configs):
+        raise RuntimeError(f"{len(clamps)} clamp counts for {len(configs)} frames")
     if output_checked is None:
         output_checked = output
     total = model.checksum(data for data, _, _ in output_checked)
@@ -137,17 +148,21 @@ def stream_case(configs, beats, output, output_checked=None, post_beats=(),
         "output.hex": hex_file(output_line(b) for b in output),
         "input_post.hex": hex_file(input_line(b) for b in post_beats),
         "output_pre.hex": hex_file(output_line(b) for b in pre_output),
+        "clamp.hex": hex_file(clamp_line(c) for c in clamps),
     }
 
 
 def run(beats, configs, expected_errors=()):
+    """Output beats and the (range, azimuth) clamp counts of every frame."""
     engine = model.Engine(operand_bits())
     output = engine.run(beats, configs)
     if engine.open_beats or engine.frame_count != len(configs):
         raise RuntimeError("case input does not close every frame")
     if engine.errors() != set(expected_errors):
         raise RuntimeError(f"unexpected errors {sorted(engine.errors())}")
-    return output
+    if len(engine.clamps) != len(configs):
+        raise RuntimeError("the model gave no clamp counts for every frame")
+    return output, list(engine.clamps)
 
 
 def simple_case(rng, configs, **frame_options):
@@ -156,7 +171,8 @@ def simple_case(rng, configs, **frame_options):
         lines = random_frame(rng, config["samples"], config["lines"],
                              config["n"], **frame_options)
         beats += frame_beats(lines)
-    return stream_case(configs, beats, run(beats, configs))
+    output, clamps = run(beats, configs)
+    return stream_case(configs, beats, output, clamps)
 
 
 # STREAM CASES
@@ -171,8 +187,8 @@ def case_workload():
     for config in configs:
         state, frame = prng_beats(state, config)
         beats += frame
-    output = run(beats, configs)
-    return stream_case(configs, [], output[:WORKLOAD_STORED_BEATS], output_checked=output,
+    output, clamps = run(beats, configs)
+    return stream_case(configs, [], output[:WORKLOAD_STORED_BEATS], clamps, output_checked=output,
                        seed=WORKLOAD_SEED, stored_input=False)
 
 
@@ -203,7 +219,8 @@ def case_reconfig(rng):
         lines = random_frame(rng, config["samples"], config["lines"], config["n"],
                              azimuth_opposite=config["bypass_range"])
         beats += frame_beats(lines)
-    return stream_case(configs, beats, run(beats, configs))
+    output, clamps = run(beats, configs)
+    return stream_case(configs, beats, output, clamps)
 
 
 def case_core_reset(rng):
@@ -216,9 +233,9 @@ def case_core_reset(rng):
     # flags are off the counts.
     cut = 9 * 64 + 23
     post = first[cut:] + second
-    output = run(post, [config, config], ("EOL_MISMATCH", "SHORT_FRAME"))
-    pre_output = run(first, [config])
-    return stream_case([config] * 3, first[:cut], output, post_beats=post,
+    output, clamps = run(post, [config, config], ("EOL_MISMATCH", "SHORT_FRAME"))
+    pre_output, pre_clamps = run(first, [config])
+    return stream_case([config] * 3, first[:cut], output, pre_clamps + clamps, post_beats=post,
                        pre_output=pre_output, post_frames=2)
 
 
@@ -226,9 +243,10 @@ def case_both_resets(rng):
     config = model.make_config(32, 8, 2)
     before = frame_beats(random_frame(rng, 32, 8, 2))
     after = frame_beats(random_frame(rng, 32, 8, 2))
-    return stream_case([config, config], before, run(after, [config]),
-                       post_beats=after, pre_output=run(before, [config]),
-                       post_frames=1)
+    output, clamps = run(after, [config])
+    pre_output, pre_clamps = run(before, [config])
+    return stream_case([config, config], before, output, pre_clamps + clamps,
+                       post_beats=after, pre_output=pre_output, post_frames=1)
 
 
 def case_framing(rng):
@@ -254,8 +272,8 @@ def case_framing(rng):
 
     good = frame_beats(random_frame(rng, 64, 8, 2))
     beats = wrong_eol + short + long + extra + good
-    output = run(beats, configs, ("EOL_MISMATCH", "SHORT_FRAME", "LONG_FRAME"))
-    return stream_case(configs, beats, output)
+    output, clamps = run(beats, configs, ("EOL_MISMATCH", "SHORT_FRAME", "LONG_FRAME"))
+    return stream_case(configs, beats, output, clamps)
 
 
 def case_scan():
@@ -268,7 +286,107 @@ def case_scan():
         for k in (5, 13, 21, 29):
             line[k - 1], line[k], line[k + 1] = a, g, b
     beats = frame_beats(lines)
-    return stream_case([config], beats, run(beats, [config]))
+    output, clamps = run(beats, [config])
+    return stream_case([config], beats, output, clamps)
+
+
+# CLAMP COUNT CASES
+
+def prng_case(configs, seed, stored_beats=CLAMP_STORED_BEATS):
+    state = seed
+    beats = []
+    for config in configs:
+        state, frame = prng_beats(state, config)
+        beats += frame
+    output, clamps = run(beats, configs)
+    return stream_case(configs, [], output[:stored_beats], clamps, output_checked=output,
+                       seed=seed, stored_input=False), clamps
+
+
+def small_mantissa(rng):
+    # Values whose weight against -2 times themselves is exactly 0x8000 at any P
+    while True:
+        shift = rng.randint(0, 8)
+        value = (rng.randint(-63, 63) << shift, rng.randint(-63, 63) << shift)
+        if value != (0, 0):
+            return value
+
+
+def alternating_frame(rng, S, L, N, along_range):
+    # Neighbours at distance N have the opposite sign, so s = -2 g exactly
+    if along_range:
+        rows = [small_mantissa(rng) for _ in range(L)]
+        return [[rows[j] if (k // N) % 2 == 0 else negate(rows[j]) for k in range(S)] for j in range(L)]
+    columns = [small_mantissa(rng) for _ in range(S)]
+    return [[columns[k] if (j // N) % 2 == 0 else negate(columns[k]) for k in range(S)] for j in range(L)]
+
+
+def case_clamp_reconfig():
+    # Its own generator, so that adding the case leaves the others as they are
+    rng = random.Random(0xC1A4)
+    many = random_frame(rng, 64, 32, 2)
+    along_range = alternating_frame(rng, 64, 32, 2, True)
+    along_azimuth = alternating_frame(rng, 32, 64, 1, False)
+    last = random_frame(rng, 128, 16, 1)
+    frames = [
+        (model.make_config(64, 32, 2, 0x0800, 0x1000), many),
+        (model.make_config(64, 32, 2, 0x8000, 0x0000, bypass_azimuth=True), along_range),
+        (model.make_config(64, 32, 2, 0x7FFF, 0x0000, bypass_azimuth=True), along_range),
+        (model.make_config(32, 64, 1, 0x0000, 0x8000, bypass_range=True), along_azimuth),
+        (model.make_config(32, 64, 1, 0x0000, 0x7FFF, bypass_range=True), along_azimuth),
+        (model.make_config(128, 16, 1, 0xFFFF, 0x0000), last),
+    ]
+    configs = [config for config, _ in frames]
+    beats = []
+    for _, lines in frames:
+        beats += frame_beats(lines)
+    output, clamps = run(beats, configs)
+
+    # Weights equal to wmax count nothing, and with wmax one step below them
+    # every solved sample counts
+    expected = {1: (0, 0), 2: (32 * (64 - 4), 0), 3: (0, 0), 4: (0, 32 * (64 - 2))}
+    for index, counts in expected.items():
+        if clamps[index] != counts:
+            raise RuntimeError(f"clamp_reconfig frame {index}: counts {clamps[index]}, expected {counts}")
+    if min(clamps[0]) < 256 or min(clamps[5]) == 0:
+        raise RuntimeError(f"clamp_reconfig: too few clamps {clamps[0]} {clamps[5]}")
+    return stream_case(configs, beats, output, clamps)
+
+
+def distinct_bytes(first, second):
+    return all((a >> shift & 0xFF) != (b >> shift & 0xFF)
+               for a, b in zip(first, second) for shift in (0, 8))
+
+
+def case_clamp_drain():
+    configs = [model.make_config(1024, 8, 2, 0x2000, 0x1000),
+               model.make_config(1024, 8, 2, 0x0800, 0x4000),
+               model.make_config(1024, 8, 2, 0x4000, 0x1800)]
+    files, clamps = prng_case(configs, CLAMP_DRAIN_SEED)
+    for first, second in ((0, 1), (1, 2), (2, 0)):
+        if not distinct_bytes(clamps[first], clamps[second]):
+            raise RuntimeError(f"clamp_drain: counts {clamps} share a byte")
+
+    # The bench tells a ring copy of 0 from the first frame's range count by its LO byte
+    if clamps[0][0] & 0xFF == 0:
+        raise RuntimeError(f"clamp_drain: range count {clamps[0][0]} has a LO byte of 0")
+    return files
+
+
+def case_clamp_ring():
+    configs = [model.make_config(1024, 136, 1, 0x0000, 0x0000)]
+    files, clamps = prng_case(configs, CLAMP_RING_SEED)
+    if min(clamps[0]) <= 0xFFFF or (clamps[0][0] >> 8 & 0xFF) == (clamps[0][1] >> 8 & 0xFF):
+        raise RuntimeError(f"clamp_ring: counts {clamps[0]} do not reach bit 16 or share bits 15:8")
+    return files
+
+
+def case_clamp_full():
+    configs = [model.make_config(1024, 1024, 2, 0x0400, 0x0800)]
+    files, clamps = prng_case(configs, CLAMP_FULL_SEED, WORKLOAD_STORED_BEATS)
+    if min(clamps[0]) <= 0xFFFF:
+        raise RuntimeError(f"clamp_full: counts {clamps[0]} do not exceed 16 bits")
+    return files
 
 
 # SOLVER VECTORS
@@ -388,6 +506,9 @@ def all_cases():
         "bist": simple_case(rng, [model.make_config(32, 8, 2)]),
         "framing": case_framing(rng),
         "scan": case_scan(),
+        "clamp_reconfig": case_clamp_reconfig(),
+        "clamp_drain": case_clamp_drain(),
+        "clamp_ring": case_clamp_ring(),
     }
     cases["solver"], cases["solver_bad"] = solver_cases()
     return cases
@@ -427,7 +548,13 @@ def main(argv=None):
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--check", action="store_true",
                         help="compare the files on disk with a fresh generation")
+    parser.add_argument("--full-frame", metavar="DIR",
+                        help="write only the 1,024 by 1,024 clamp case into DIR")
     args = parser.parse_args(argv)
+    if args.full_frame:
+        write({"clamp_full": case_clamp_full()}, args.full_frame)
+        print(f"wrote clamp_full to {args.full_frame}")
+        return 0
     cases = all_cases()
     if args.check:
         problems = check(cases, args.out)

@@ -72,6 +72,8 @@ module sva (
   logic                    error_eol;
   logic                    error_short;
   logic                    error_long;
+  logic [20:0]             range_clamps;
+  logic [20:0]             azimuth_clamps;
 
   // INPUT FRAMER
 
@@ -121,19 +123,22 @@ module sva (
   beat_tag_t        range_ahead_tag;
 
   sva_solver_array u_range (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .advance   (advance),
-    .in_g      (range_g),
-    .in_a      (range_a),
-    .in_b      (range_b),
-    .in_pass   (range_pass),
-    .in_wmax   (range_wmax),
-    .in_tag    (range_tag),
-    .out_y     (range_y),
-    .out_tag   (range_y_tag),
-    .ahead_tag (range_ahead_tag)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .advance       (advance),
+    .in_g          (range_g),
+    .in_a          (range_a),
+    .in_b          (range_b),
+    .in_pass       (range_pass),
+    .in_wmax       (range_wmax),
+    .in_tag        (range_tag),
+    .slot_config   (slot_config),
+    .clamp_publish (frame_done),
+    .out_y         (range_y),
+    .out_tag       (range_y_tag),
+    .ahead_tag     (range_ahead_tag),
+    .clamp_count   (range_clamps)
   );
 
   // LINE BUFFER
@@ -179,19 +184,22 @@ module sva (
   beat_tag_t        azimuth_ahead_tag;
 
   sva_solver_array u_azimuth (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .advance   (advance),
-    .in_g      (azimuth_g),
-    .in_a      (azimuth_a),
-    .in_b      (azimuth_b),
-    .in_pass   (azimuth_pass),
-    .in_wmax   (azimuth_wmax),
-    .in_tag    (azimuth_tag),
-    .out_y     (azimuth_y),
-    .out_tag   (azimuth_y_tag),
-    .ahead_tag (azimuth_ahead_tag)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .advance       (advance),
+    .in_g          (azimuth_g),
+    .in_a          (azimuth_a),
+    .in_b          (azimuth_b),
+    .in_pass       (azimuth_pass),
+    .in_wmax       (azimuth_wmax),
+    .in_tag        (azimuth_tag),
+    .slot_config   (slot_config),
+    .clamp_publish (frame_done),
+    .out_y         (azimuth_y),
+    .out_tag       (azimuth_y_tag),
+    .ahead_tag     (azimuth_ahead_tag),
+    .clamp_count   (azimuth_clamps)
   );
 
   // TRANSPOSE
@@ -253,7 +261,9 @@ module sva (
     .bist_running   (bist_running),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
-    .fail_map       (fail_map)
+    .fail_map       (fail_map),
+    .range_clamps   (range_clamps),
+    .azimuth_clamps (azimuth_clamps)
   );
 
   // MBIST AND MACROS

@@ -25,7 +25,9 @@ module sva_ring
   input  logic          bist_running,
   input  logic          bist_done,
   input  logic          bist_fail,
-  input  logic [17:0]   fail_map
+  input  logic [17:0]   fail_map,
+  input  logic [20:0]   range_clamps,
+  input  logic [20:0]   azimuth_clamps
 );
 
   // REGISTER MAP
@@ -49,6 +51,12 @@ module sva_ring
   localparam logic [6:0] ADDR_FAIL_MAP_0  = 7'h12;
   localparam logic [6:0] ADDR_FAIL_MAP_1  = 7'h13;
   localparam logic [6:0] ADDR_FAIL_MAP_2  = 7'h14;
+  localparam logic [6:0] ADDR_CLAMP_R_LO  = 7'h15;
+  localparam logic [6:0] ADDR_CLAMP_R_MID = 7'h16;
+  localparam logic [6:0] ADDR_CLAMP_R_HI  = 7'h17;
+  localparam logic [6:0] ADDR_CLAMP_A_LO  = 7'h18;
+  localparam logic [6:0] ADDR_CLAMP_A_MID = 7'h19;
+  localparam logic [6:0] ADDR_CLAMP_A_HI  = 7'h1A;
 
   localparam logic [7:0]  ID_VALUE           = 8'h5A;
   localparam logic [3:0]  DEFAULT_CONTROL    = 4'b1000;   // N = 2, disabled
@@ -74,6 +82,13 @@ module sva_ring
     logic        bist_done;
     logic [17:0] fail_map;
   } status_word_t;
+
+  // The clamp counts travel beside the status word rather than in it, so that
+  // the status registers keep their bit positions.
+  typedef struct packed {
+    logic [20:0] range_clamps;
+    logic [20:0] azimuth_clamps;
+  } count_word_t;
 
   localparam frame_config_t DEFAULT_CONFIG = '{
     enable:         DEFAULT_CONTROL[0],
@@ -126,10 +141,14 @@ module sva_ring
   logic          status_ack_q;
   logic [7:0]    frames_snapshot_q;
   logic [9:0]    fail_map_snapshot_q;
+  count_word_t   count_capture_q;
+  logic [12:0]   range_snapshot_q;
+  logic [12:0]   azimuth_snapshot_q;
 
   logic          config_request_q;
   logic          status_request_q;
   status_word_t  status_bus_q;
+  count_word_t   count_bus_q;
 
   // NODE
   logic       beat;
@@ -337,13 +356,16 @@ module sva_ring
   always_ff @(posedge ring_clk) begin
     if (status_capture) begin
       status_capture_q <= status_bus_q;
+      count_capture_q  <= count_bus_q;
     end
   end
 
   // Status reads 0 until the first capture after a ring reset.
   status_word_t status;
+  count_word_t  counts;
 
   assign status = status_valid_q ? status_capture_q : '0;
+  assign counts = status_valid_q ? count_capture_q : '0;
 
   // READ DATA
   always_comb begin
@@ -369,6 +391,12 @@ module sva_ring
       ADDR_FAIL_MAP_0:  read_data = status.fail_map[7:0];
       ADDR_FAIL_MAP_1:  read_data = fail_map_snapshot_q[7:0];
       ADDR_FAIL_MAP_2:  read_data = {6'd0, fail_map_snapshot_q[9:8]};
+      ADDR_CLAMP_R_LO:  read_data = counts.range_clamps[7:0];
+      ADDR_CLAMP_R_MID: read_data = range_snapshot_q[7:0];
+      ADDR_CLAMP_R_HI:  read_data = {3'd0, range_snapshot_q[12:8]};
+      ADDR_CLAMP_A_LO:  read_data = counts.azimuth_clamps[7:0];
+      ADDR_CLAMP_A_MID: read_data = azimuth_snapshot_q[7:0];
+      ADDR_CLAMP_A_HI:  read_data = {3'd0, azimuth_snapshot_q[12:8]};
       default: ;
     endcase
   end
@@ -378,12 +406,20 @@ module sva_ring
     if (ring_rst) begin
       frames_snapshot_q   <= '0;
       fail_map_snapshot_q <= '0;
+      range_snapshot_q    <= '0;
+      azimuth_snapshot_q  <= '0;
     end else if (execute_read) begin
       if (address == ADDR_FRAMES_LO) begin
         frames_snapshot_q <= status.frames[15:8];
       end
       if (address == ADDR_FAIL_MAP_0) begin
         fail_map_snapshot_q <= status.fail_map[17:8];
+      end
+      if (address == ADDR_CLAMP_R_LO) begin
+        range_snapshot_q <= counts.range_clamps[20:8];
+      end
+      if (address == ADDR_CLAMP_A_LO) begin
+        azimuth_snapshot_q <= counts.azimuth_clamps[20:8];
       end
     end
   end
@@ -474,6 +510,18 @@ module sva_ring
     end
   end
 
+  // CLAMP COUNTS
+  // Both passes are taken together when the frame's last output beat leaves.
+  count_word_t clamps_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clamps_q <= '0;
+    end else if (frame_done) begin
+      clamps_q <= {range_clamps, azimuth_clamps};
+    end
+  end
+
   // STATUS TRANSFER
   logic         status_ack_seen;
   logic         status_load;
@@ -515,6 +563,7 @@ module sva_ring
   always_ff @(posedge clk) begin
     if (status_load) begin
       status_bus_q <= status_now;
+      count_bus_q  <= clamps_q;
     end
   end
 

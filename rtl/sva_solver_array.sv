@@ -13,9 +13,12 @@ module sva_solver_array #(
   input  logic [1:0]          in_pass,
   input  logic [15:0]         in_wmax,
   input  logic [TAG_BITS-1:0] in_tag,
+  input  sva_pkg::frame_config_t [3:0] slot_config,
+  input  logic                clamp_publish,
   output logic [1:0][31:0]    out_y,
   output logic [TAG_BITS-1:0] out_tag,
-  output logic [TAG_BITS-1:0] ahead_tag
+  output logic [TAG_BITS-1:0] ahead_tag,
+  output logic [20:0]         clamp_count
 );
 
   localparam int LATENCY = 9 + (P + 3) / 2;
@@ -66,18 +69,36 @@ module sva_solver_array #(
   );
 
   // LANES
+  logic [1:0] clamp_hit;
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     sva_solver_lane #(
       .P (P)
     ) u_lane (
-      .clk        (gated_clk),
-      .in_g       (in_g[lane]),
-      .in_a       (in_a[lane]),
-      .in_b       (in_b[lane]),
-      .in_pass    (in_pass[lane]),
-      .clamp_wmax (clamp_wmax),
-      .out_y      (out_y[lane])
+      .clk         (gated_clk),
+      .in_g        (in_g[lane]),
+      .in_a        (in_a[lane]),
+      .in_b        (in_b[lane]),
+      .in_pass     (in_pass[lane]),
+      .clamp_wmax  (clamp_wmax),
+      .clamp_valid (tag_q[CLAMP][TAG_BITS-1]),
+      .out_y       (out_y[lane]),
+      .clamp_hit   (clamp_hit[lane])
     );
   end
+
+  // CLAMP COUNT
+  sva_solver_clamp_count u_clamp_count (
+    .clk         (clk),
+    .gated_clk   (gated_clk),
+    .rst         (rst),
+    .advance     (advance),
+    .slot_config (slot_config),
+    .clamp_tag   (tag_q[CLAMP]),
+    .hit_tag     (tag_q[CLAMP+1]),
+    .hit         (clamp_hit),
+    .publish     (clamp_publish),
+    .count       (clamp_count)
+  );
 
 endmodule

@@ -8,7 +8,9 @@ module sva_solver_lane #(
   input  logic [31:0] in_b,
   input  logic        in_pass,
   input  logic [15:0] clamp_wmax,     // wmax of the beat entering the clamp stage
-  output logic [31:0] out_y
+  input  logic        clamp_valid,    // valid bit of the beat in the clamp stage
+  output logic [31:0] out_y,
+  output logic        clamp_hit
 );
 
   localparam int DIGITS = (P + 3) / 2;
@@ -317,6 +319,21 @@ module sva_solver_lane #(
   always_ff @(posedge clk) begin
     remainder_negative_q <= remainder_negative;
   end
+
+  // CLAMP FLAGS
+  // Each candidate keeps its own flag, because the remainder sign picks Q or
+  // Q - 1 only after the clamp register.
+  logic [1:0] clamp_flag_q;                   // weight from Q and from Q - 1 replaced by wmax
+  logic       clamp_hit_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      clamp_flag_q[k] <= ~pass_q[CLAMP-1] & (scaled[k][16] | above_wmax[k]);
+    end
+    clamp_hit_q <= clamp_valid & (remainder_negative_q ? clamp_flag_q[1] : clamp_flag_q[0]);
+  end
+
+  assign clamp_hit = clamp_hit_q;
 
   // WEIGHT TIMES SUM
   // The rows give W s + g 2^16 + 2^15, so bits 33:16 of their total are

@@ -206,7 +206,7 @@ foreach {session label title} {
 
 # SCAN HOPS INTO CROSSING DESTINATIONS
 say ""
-say "SCAN HOPS INTO CROSSING DESTINATIONS (SI of u_ring.u_sync_*.first_q*, u_ring.held_config_q*, u_ring.status_capture_q*)"
+say "SCAN HOPS INTO CROSSING DESTINATIONS (SI of u_ring.u_sync_*.first_q*, u_ring.held_config_q*, u_ring.status_capture_q*, u_ring.count_capture_q*)"
 set modes {}
 foreach mode {shift capture flow} {
   if {[dict exists $results $mode]} { lappend modes $mode } else { fail "scan hops: no $mode session" }

@@ -138,7 +138,7 @@ dict set results unclocked_bypass [llength [lsearch -all -glob $unclocked u_bist
 dict set results unclocked_examples [lrange [lsort -dictionary $unclocked] 0 2]
 
 # SCAN HOPS INTO CROSSING DESTINATIONS
-set destinations [get_cells -quiet {u_ring.u_sync_*.first_q* u_ring.held_config_q* u_ring.status_capture_q*}]
+set destinations [get_cells -quiet {u_ring.u_sync_*.first_q* u_ring.held_config_q* u_ring.status_capture_q* u_ring.count_capture_q*}]
 dict set results destinations [llength $destinations]
 set hops {}
 foreach cell $destinations {

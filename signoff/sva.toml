@@ -54,7 +54,7 @@ reason = "single-bit handshake levels into two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.config_bus_q*", "u_ring.status_bus_q*"]
+from = ["u_ring.config_bus_q*", "u_ring.status_bus_q*", "u_ring.count_bus_q*"]
 reason = "buses held stable under the four-phase handshake and taken on the synchronized acknowledge or request"
 
 [[crossing]]

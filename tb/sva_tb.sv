@@ -123,6 +123,7 @@ module sva_tb;
   endfunction
 
   // CASE FILES
+  string       case_root = "tests/cases";
   string       case_dir = "";
   logic [31:0] meta           [0:15];
   logic [79:0] frame_config   [0:MAX_FRAMES-1];
@@ -139,9 +140,11 @@ module sva_tb;
   logic [63:0] prng_seed      = '0;
   logic [63:0] case_checksum  = '0;
   logic [7:0]  frame_errors   [0:MAX_FRAMES-1];
+  logic [48:0] frame_clamps   [0:MAX_FRAMES-1];   // range count in 44:24, azimuth in 20:0
 
   task automatic load_case(string name);
-    case_dir = {"tests/cases/", name};
+    void'($value$plusargs("cases=%s", case_root));
+    case_dir = {case_root, "/", name};
     foreach (meta[i]) meta[i] = '0;
     $readmemh({case_dir, "/meta.hex"}, meta);
     frame_count    = int'(meta[0]);
@@ -165,16 +168,20 @@ module sva_tb;
     foreach (expected_beats[i]) expected_beats[i] = MISSING;
     foreach (post_beats[i]) post_beats[i] = MISSING;
     foreach (pre_expected[i]) pre_expected[i] = MISSING;
+    foreach (frame_clamps[i]) frame_clamps[i] = {1'b1, 48'b0};
 
     $readmemh({case_dir, "/config.hex"}, frame_config);
     if (prng_seed == 0 && input_count > 0) $readmemh({case_dir, "/input.hex"}, input_beats);
     if (expected_count > 0) $readmemh({case_dir, "/output.hex"}, expected_beats);
     if (post_count > 0) $readmemh({case_dir, "/input_post.hex"}, post_beats);
     if (pre_count > 0) $readmemh({case_dir, "/output_pre.hex"}, pre_expected);
+    $readmemh({case_dir, "/clamp.hex"}, frame_clamps);
 
     if (frame_config[frame_count - 1] == {1'b1, 79'b0}
         || (frame_count < MAX_FRAMES && frame_config[frame_count] != {1'b1, 79'b0}))
       fail($sformatf("%s/config.hex does not hold %0d lines", case_dir, frame_count));
+    if (frame_clamps[frame_count - 1][48] || (frame_count < MAX_FRAMES && !frame_clamps[frame_count][48]))
+      fail($sformatf("%s/clamp.hex does not hold %0d lines", case_dir, frame_count));
     if (prng_seed == 0) check_length("input.hex", input_count, input_count > 0 ? input_beats[input_count - 1] : '0,
                                      input_beats[input_count]);
     check_length("output.hex", expected_count, expected_count > 0 ? expected_beats[expected_count - 1] : '0,
@@ -190,6 +197,8 @@ module sva_tb;
       if (samples < 32 || samples > 1024 || samples % 32 != 0 || lines < 8 || lines > 1024 || lines % 4 != 0
           || !frame_config[k][72])
         fail($sformatf("%s/config.hex line %0d holds no legal enabled frame: %h", case_dir, k, frame_config[k]));
+      if (frame_clamps[k][47:45] != 3'd0 || frame_clamps[k][23:21] != 3'd0)
+        fail($sformatf("%s/clamp.hex line %0d holds a count beyond 21 bits: %h", case_dir, k, frame_clamps[k]));
       frame_errors[k] = '0;
     end
     if (error_count != 0) finish_test();
@@ -421,6 +430,7 @@ module sva_tb;
   int          stall_mode       = 0;
   int          stall_left       = 0;
   bit          sink_hold_last   = 1'b0;   // leave the last expected beat at the port
+  int          sink_hold_at     = -1;     // leave this beat at the port
 
   task automatic sink_arm(bit use_pre, int total, int exact, int modulo, int first_config, int configs, bit sum_check);
     sink_use_pre      = use_pre;
@@ -486,7 +496,7 @@ module sva_tb;
   always @(negedge clk) begin
     if (!sink_live) begin
       out_ready = 1'b0;
-    end else if (sink_hold_last && sink_armed && sink_index == sink_total - 1) begin
+    end else if (sink_armed && ((sink_hold_last && sink_index == sink_total - 1) || sink_index == sink_hold_at)) begin
       out_ready = 1'b0;
     end else if (stall_mode == 0) begin
       out_ready = 1'b1;
@@ -823,7 +833,146 @@ module sva_tb;
       fail($sformatf("%0d frames came out, expected %0d", sink_frames_done, frame_count));
   endtask
 
-  task automatic final_checks(int frames_since_reset, int first_frame, int last_frame);
+  // CLAMP COUNTS
+  localparam int COUNT_SETTLE = 12;   // ring cycles from a count update to a read that must show it
+
+  bit watch_stop = 1'b0;
+
+  function automatic logic [20:0] clamp_expected(int frame, bit azimuth);
+    return azimuth ? frame_clamps[frame][20:0] : frame_clamps[frame][44:24];
+  endfunction
+
+  function automatic string count_name(bit azimuth);
+    return azimuth ? "CLAMP_A" : "CLAMP_R";
+  endfunction
+
+  // Every count read runs in this one process. A task is expanded at each
+  // place that calls it, and ring_read at every call site made the bench too
+  // large to compile in reasonable time.
+  logic [7:0] read_list     [0:7];
+  logic [7:0] read_result   [0:7];
+  int         read_length   = 0;
+  int         read_requests = 0;
+  int         read_served   = 0;
+
+  initial begin
+    forever begin
+      while (read_requests == read_served) @(negedge ring_clk);
+      for (int index = 0; index < read_length; index++) ring_read(read_list[index], read_result[index]);
+      read_served = read_requests;
+    end
+  end
+
+  task automatic read_registers(int length);
+    while (read_requests != read_served) @(negedge ring_clk);
+    read_length = length;
+    read_requests++;
+    while (read_served != read_requests) @(negedge ring_clk);
+  endtask
+
+  function automatic void list_count(int position, bit azimuth);
+    for (int offset = 0; offset < 3; offset++)
+      read_list[position + offset] = (azimuth ? REG_CLAMP_A_LO : REG_CLAMP_R_LO) + 8'(offset);
+  endfunction
+
+  function automatic logic [20:0] count_from(int position, bit azimuth);
+    logic [7:0] high = read_result[position + 2];
+    if (high[7:5] != 3'd0) fail($sformatf("%s_HI reads %h with bits 7:5 set", count_name(azimuth), high));
+    return {high[4:0], read_result[position + 1], read_result[position]};
+  endfunction
+
+  // LO, MID and HI in that order
+  task automatic read_count(bit azimuth, output logic [20:0] value);
+    list_count(0, azimuth);
+    read_registers(3);
+    value = count_from(0, azimuth);
+  endtask
+
+  task automatic expect_byte(bit azimuth, int offset, logic [20:0] count, string what);
+    logic [7:0] value;
+    logic [7:0] expected = (offset == 0) ? count[7:0] : (offset == 1) ? count[15:8] : {3'd0, count[20:16]};
+    string      name = (offset == 0) ? "LO" : (offset == 1) ? "MID" : "HI";
+    read_list[0] = (azimuth ? REG_CLAMP_A_LO : REG_CLAMP_R_LO) + 8'(offset);
+    read_registers(1);
+    value = read_result[0];
+    if (value != expected)
+      fail($sformatf("%s: %s_%s reads %h, expected %h (count %0d)", what, count_name(azimuth), name,
+                     value, expected, count));
+  endtask
+
+  task automatic expect_counts(logic [20:0] range, logic [20:0] azimuth, string what);
+    logic [20:0] value;
+    list_count(0, 1'b0);
+    list_count(3, 1'b1);
+    read_registers(6);
+    value = count_from(0, 1'b0);
+    if (value != range) fail($sformatf("%s: CLAMP_R reads %0d, expected %0d", what, value, range));
+    value = count_from(3, 1'b1);
+    if (value != azimuth) fail($sformatf("%s: CLAMP_A reads %0d, expected %0d", what, value, azimuth));
+  endtask
+
+  task automatic expect_frame_counts(int frame, string what);
+    expect_counts(clamp_expected(frame, 1'b0), clamp_expected(frame, 1'b1),
+                  $sformatf("%s, counts of frame %0d", what, frame));
+  endtask
+
+  // FRAMES_LO is read before and after the six count registers, as a host
+  // does, so that the counts can be matched to the frame that FRAMES names.
+  task automatic read_counts_framed(output logic [7:0] frames, output logic [20:0] range,
+                                    output logic [20:0] azimuth, output bit agreed);
+    read_list[0] = REG_FRAMES_LO;
+    list_count(1, 1'b0);
+    list_count(4, 1'b1);
+    read_list[7] = REG_FRAMES_LO;
+    read_registers(8);
+    range   = count_from(1, 1'b0);
+    azimuth = count_from(4, 1'b1);
+    frames  = read_result[7];
+    agreed  = read_result[0] == read_result[7];
+  endtask
+
+  // Reads the counts after every frame that completes until watch_stop, and
+  // checks that each frame of the case was read while its counts were held.
+  // FRAMES reads base before the case's first frame.
+  task automatic watch_counts(int base, string what);
+    bit          checked [0:MAX_FRAMES-1];
+    int          seen = 0;
+    int          index;
+    logic [7:0]  distance;
+    logic [7:0]  frames;
+    logic [20:0] range;
+    logic [20:0] azimuth;
+    bit          agreed;
+
+    foreach (checked[i]) checked[i] = 1'b0;
+    while (!watch_stop) begin
+      if (sink_frames_done == seen) begin
+        @(negedge clk);
+        continue;
+      end
+      seen = sink_frames_done;
+      ring_settle(COUNT_SETTLE);
+      agreed = 1'b0;
+      for (int attempt = 0; attempt < 3 && !agreed; attempt++)
+        read_counts_framed(frames, range, azimuth, agreed);
+      if (!agreed) continue;
+
+      distance = frames - 8'(base);
+      index    = int'(distance) - 1;
+      if (index < 0 || index >= frame_count) begin
+        fail($sformatf("%s: FRAMES_LO reads %0d, outside the case's frames after %0d", what, frames, base));
+        continue;
+      end
+      if (range != clamp_expected(index, 1'b0) || azimuth != clamp_expected(index, 1'b1))
+        fail($sformatf("%s: counts %0d and %0d with FRAMES_LO %0d, expected %0d and %0d of frame %0d", what,
+                       range, azimuth, frames, clamp_expected(index, 1'b0), clamp_expected(index, 1'b1), index));
+      checked[index] = 1'b1;
+    end
+    for (int k = 0; k < frame_count; k++)
+      if (!checked[k]) fail($sformatf("%s: the counts of frame %0d were not read while they were held", what, k));
+  endtask
+
+  task automatic state_checks(int frames_since_reset, int first_frame, int last_frame);
     ring_settle(20);
     check_frames(frames_since_reset, "after the last frame");
     check_errors(first_frame, last_frame);
@@ -831,12 +980,21 @@ module sva_tb;
                 STATUS_CONFIGURED | STATUS_IDLE, "STATUS after the last frame");
   endtask
 
+  task automatic final_checks(int frames_since_reset, int first_frame, int last_frame);
+    state_checks(frames_since_reset, first_frame, last_frame);
+    run_counts(COUNTS_LAST_FRAME, last_frame - 1);
+  endtask
+
   // TESTS
   task automatic test_workload();
     longint interval;
     load_case("workload");
     init_engine();
+    watch_stop = 1'b0;
+    start_counts(COUNTS_WATCH, 0);
     run_case(1'b0, 1_200_000);
+    watch_stop = 1'b1;
+    finish_counts();
 
     // Frame 1 is the full-size frame. Frame 0 goes ahead of it so that the
     // interval is taken between two frames in steady state, not from idle.
@@ -885,6 +1043,27 @@ module sva_tb;
                      config_waits - 1));
     if (commits < 2) fail($sformatf("only %0d commits: the case does not reconfigure", commits));
     final_checks(frame_count, 0, frame_count);
+    run_counts(COUNTS_RECONFIG, frame_count);
+  endtask
+
+  // Back-to-back frames, each with its own wmax and bypass bits
+  task automatic reconfig_counts(int frames_before);
+    load_case("clamp_reconfig");
+    commits    = 0;
+    watch_stop = 1'b0;
+    fork
+      begin
+        run_case(1'b0, 100_000);
+        watch_stop = 1'b1;
+      end
+      watch_counts(frames_before, "back-to-back counted frames");
+    join
+    if (config_waits > 1)
+      fail($sformatf("counted frames were not back to back: the source waited for a commit at %0d frame starts",
+                     config_waits - 1));
+    if (commits < frame_count) fail($sformatf("%0d commits for %0d counted frames", commits, frame_count));
+    state_checks(frames_before + frame_count, 0, frame_count);
+    expect_frame_counts(frame_count - 1, "after the last frame");
   endtask
 
   task automatic test_drain();
@@ -896,6 +1075,99 @@ module sva_tb;
     ring_expect(REG_STATUS, STATUS_IDLE, STATUS_IDLE, "STATUS.IDLE after the drain");
     if (out_valid || in_ready !== 1'b1)
       fail($sformatf("after the drain out_valid %b in_ready %b, expected 0 and 1", out_valid, in_ready));
+    run_counts(COUNTS_DRAIN, frame_count);
+  endtask
+
+  // Three frames of 1,024 x 8. Every read from the last frame's input end
+  // to its last output beat, which the sink holds at the port for a while,
+  // must return the counts of the frame before it.
+  task automatic drain_counts(int frames_before);
+    int  total;
+    int  last;
+    int  strip_start;
+    int  flush_sets = 0;
+    int  strip_sets = 0;
+    int  held_sets  = 0;
+    bit  committed;
+
+    load_case("clamp_drain");
+    last        = frame_count - 1;
+    total       = total_output(0, frame_count);
+    strip_start = total - 2 * config_samples(frame_config[last]);
+    reset_stream();
+    sink_arm(1'b0, total, expected_count, expected_count, 0, frame_count, 1'b1);
+    sink_hold_last = 1'b1;
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_PRNG, total, 0, 1);
+      commit_early(0, frame_count);
+      begin
+        while (sink_frames_done < last) @(negedge clk);
+        ring_settle(COUNT_SETTLE);
+        expect_frame_counts(last - 1, "last frame in flight");
+        while (frames_ended < frame_count) @(negedge clk);
+
+        // Flush, last strip, then the last beat held
+        while (held_sets < 2) begin
+          int first = sink_index;
+          expect_frame_counts(last - 1, $sformatf("read from output beat %0d of %0d of the last frame",
+                                                  first - total_output(0, last), frame_beats(last)));
+          if (first == total - 1) held_sets++;
+          else if (sink_index < strip_start) flush_sets++;
+          else if (first >= strip_start && sink_index < total - 1) strip_sets++;
+        end
+        note($sformatf("count reads after the last input beat: %0d in the flush, %0d in the last strip, %0d held",
+                       flush_sets, strip_sets, held_sets));
+        if (flush_sets == 0 || strip_sets == 0)
+          fail($sformatf("no whole read of the counts fell in the flush (%0d) or the last strip (%0d)",
+                         flush_sets, strip_sets));
+        sink_hold_last = 1'b0;
+      end
+    join
+    sink_wait(50_000, "counted frames of the drain");
+    state_checks(frames_before + frame_count, 0, frame_count);
+    expect_frame_counts(last, "after the last frame");
+
+    // The same frames, each one's last beat held at the port until the next
+    // one's input and flush are done, so that both passes of the next frame
+    // end while this frame still waits for its counts. Each pass then holds
+    // two pending counts.
+    reset_stream();
+    sink_arm(1'b0, total, expected_count, expected_count, 0, frame_count, 1'b1);
+    sink_hold_at = frame_beats(0) - 1;
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_PRNG, total, 0, 1);
+      commit_early(0, frame_count);
+      begin
+        for (int frame = 0; frame < last; frame++) begin
+          longint start;
+          while (sink_index < sink_hold_at) @(negedge clk);
+          start = cycle;
+          while (frames_ended < frame + 2 && cycle - start < 20_000) @(negedge clk);
+          if (frames_ended < frame + 2)
+            fail($sformatf("the input of frame %0d did not end while the last beat of frame %0d was held",
+                           frame + 1, frame));
+          repeat (2 * config_samples(frame_config[frame + 1])) @(negedge clk);
+          expect_frame_counts((frame == 0) ? last : frame - 1,
+                              $sformatf("last beat of frame %0d held, input of frame %0d done", frame, frame + 1));
+          sink_hold_at = (frame + 1 < last) ? total_output(0, frame + 2) - 1 : -1;
+          while (sink_frames_done < frame + 1) @(negedge clk);
+          ring_settle(COUNT_SETTLE);
+          expect_frame_counts(frame, $sformatf("frame %0d released", frame));
+          if (sink_frames_done != frame + 1)
+            fail($sformatf("frame %0d ended before the counts of frame %0d were read", frame + 1, frame));
+        end
+      end
+    join
+    sink_wait(50_000, "counted frames with each last beat held");
+    ring_settle(COUNT_SETTLE);
+    expect_frame_counts(last, "last frame after the held frames");
+    check_frames(frames_before + 2 * frame_count, "after the held frames");
   endtask
 
   task automatic test_core_reset();
@@ -956,6 +1228,105 @@ module sva_tb;
       fail($sformatf("in_ready rose %0d cycles after rst_n, before a configuration copy can be held", low_cycles));
     sink_wait(200_000, "frames after the core reset");
     final_checks(post_frames, pre_frames, frame_count);
+    run_counts(COUNTS_CORE_RESET, 0);
+  endtask
+
+  // Read frame whose data beat is taken on the first ring edge after rst_n
+  // rises. The reset starts at the ring's falling edge and lasts 4 clk
+  // cycles, so it ends within the half ring cycle before that edge.
+  task automatic read_across_core_reset(logic [7:0] address, output logic [7:0] value, output real rise_ns,
+                                        output real sample_ns);
+    int returns = ring_returns;
+    ring_acquire();
+    ring_drive(1'b1, 1'b1, 8'd0);
+    ring_drive(1'b1, 1'b0, address);
+    @(negedge ring_clk);
+    fork
+      begin
+        #1;
+        ring_in_valid = 1'b1;
+        ring_in_frame = 1'b0;
+        ring_in_data  = 8'h00;
+      end
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n   = 1'b1;
+        rise_ns = $realtime;
+      end
+    join
+    @(posedge ring_clk);
+    sample_ns       = $realtime;
+    ring_data_cycle = cycle;
+    ring_drive(1'b0, 1'b0, 8'h00);
+    value     = ring_result;
+    ring_busy = 1'b0;
+    if (ring_returns != returns + 1) fail($sformatf("read of %h across the core reset did not come back", address));
+  endtask
+
+  // A frame completes, the same frame is cut halfway through its input by a
+  // core reset, then it runs again. The core holds back its status transfer
+  // for 48 cycles after the reset, so a read just after it still returns the
+  // counts from before. From the first status capture on the counts read 0.
+  task automatic core_reset_counts(int frames_before);
+    logic [20:0] range;
+    logic [7:0]  low;
+    real         rise_ns;
+    real         sample_ns;
+    int          total;
+    bit          committed;
+
+    load_case("clamp_drain");
+    range = clamp_expected(0, 1'b0);
+    total = frame_beats(0);
+    reset_stream();
+    sink_arm(1'b0, total, expected_count, expected_count, 0, 1, 1'b0);
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+    @(negedge clk);
+    source_run(SOURCE_PRNG, total, 0, 1);
+    sink_wait(50_000, "counted frame before the core reset");
+    ring_settle(COUNT_SETTLE);
+    expect_frame_counts(0, "before the core reset");
+
+    // Cut by the reset
+    reset_stream();
+    sink_ignore  = 1'b1;
+    config_ready = 1;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_PRNG, total, 0, 1);
+      begin
+        while (beats_accepted < total / 2) @(negedge clk);
+        source_stop = 1'b1;
+        read_across_core_reset(REG_CLAMP_R_LO, low, rise_ns, sample_ns);
+      end
+    join
+    note($sformatf("CLAMP_R_LO read %0.3f ns after rst_n rose: %h", sample_ns - rise_ns, low));
+    if (sample_ns - rise_ns <= 0.0 || sample_ns - rise_ns > 10.0)
+      fail($sformatf("the read's data beat came %0.3f ns after rst_n rose, not in the next ring cycle",
+                     sample_ns - rise_ns));
+    if (low != range[7:0])
+      fail($sformatf("CLAMP_R_LO in the first ring cycle after the core reset reads %h, expected %h from before it",
+                     low, range[7:0]));
+    expect_byte(1'b0, 1, range, "CLAMP_R_MID after the core reset, snapshot from before it");
+    expect_byte(1'b0, 2, range, "CLAMP_R_HI after the core reset, snapshot from before it");
+    ring_settle(20);
+    expect_counts(21'd0, 21'd0, "after the status capture that follows the core reset");
+    check_frames(0, "after the core reset");
+
+    // The frame again, whole
+    sink_ignore = 1'b0;
+    reset_stream();
+    sink_arm(1'b0, total, expected_count, expected_count, 0, 1, 1'b0);
+    config_ready = 1;
+    @(negedge clk);
+    source_run(SOURCE_PRNG, total, 0, 1);
+    sink_wait(50_000, "counted frame after the core reset");
+    ring_settle(COUNT_SETTLE);
+    expect_frame_counts(0, "first frame after the core reset");
+    check_frames(1, "after the frame that follows the core reset");
   endtask
 
   task automatic test_ring_reset();
@@ -1007,6 +1378,98 @@ module sva_tb;
     join
     sink_wait(200_000, "frames across the ring reset");
     final_checks(frame_count, 0, frame_count);
+    run_counts(COUNTS_RING_RESET, frame_count);
+  endtask
+
+  // Counted frames with a ring reset halfway through the second one's
+  // input. The hop beat of the first read goes on the third ring edge after
+  // the pin rises, the first that the node takes. Its status copy reads 0
+  // until the first status capture, which may come before that read's data
+  // beat or after it, so its LO byte is 0 or the held count and its MID and
+  // HI follow the same capture. The snapshots are cleared by the reset.
+  task automatic ring_reset_counts(int frames_before);
+    logic [20:0] range;
+    logic [7:0]  low;
+    logic [20:0] from_capture;
+    int          zeros = 0;
+    int          total;
+    bit          committed;
+
+    load_case("clamp_drain");
+    range = clamp_expected(0, 1'b0);
+    total = total_output(0, frame_count);
+    reset_stream();
+    sink_arm(1'b0, total, expected_count, expected_count, 0, frame_count, 1'b1);
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_PRNG, total, 0, 1);
+      commit_early(0, frame_count);
+      begin
+        while (sink_frames_done < 1) @(negedge clk);
+        ring_settle(COUNT_SETTLE);
+        expect_frame_counts(0, "before the ring reset");
+        while (config_ready < frame_count || beats_accepted < frame_beats(0) + frame_beats(1) / 2) @(negedge clk);
+        if (frames_ended == frame_count) fail("the input ended before the ring reset");
+
+        ring_acquire();
+        @(negedge ring_clk);
+        #1;
+        ring_rst_n    = 1'b0;
+        ring_in_valid = 1'b0;
+        ring_in_frame = 1'b0;
+        ring_dropping = 1'b1;
+        ring_position = 3;
+        repeat (4) @(negedge ring_clk);
+        #1;
+        ring_rst_n = 1'b1;
+        reset_staging();
+        ring_drive(1'b0, 1'b0, 8'h00);
+        ring_transfer(8'd0, REG_CLAMP_R_LO, 8'h00, 0, low);
+        ring_busy = 1'b0;
+
+        from_capture = (low == 8'h00) ? 21'd0 : range;
+        if (low != 8'h00 && low != range[7:0])
+          fail($sformatf("CLAMP_R_LO in the first read after the ring reset reads %h, expected 00 or %h",
+                         low, range[7:0]));
+        note($sformatf("CLAMP_R_LO in the first read after the ring reset: %h (%s)", low,
+                       (low == 8'h00) ? "before the first status capture" : "after the first status capture"));
+        expect_byte(1'b0, 1, from_capture, "CLAMP_R_MID from the snapshot of the first read after the ring reset");
+        expect_byte(1'b0, 2, from_capture, "CLAMP_R_HI from the snapshot of the first read after the ring reset");
+        expect_byte(1'b1, 1, 21'd0, "CLAMP_A_MID before any CLAMP_A_LO read since the ring reset");
+        expect_byte(1'b1, 2, 21'd0, "CLAMP_A_HI before any CLAMP_A_LO read since the ring reset");
+        expect_frame_counts(0, "after the ring reset, second frame in flight");
+        commit_config(frame_config[frame_count - 1]);
+      end
+    join
+    sink_wait(50_000, "counted frames across the ring reset");
+    state_checks(frames_before + frame_count, 0, frame_count);
+    expect_frame_counts(frame_count - 1, "after the last frame");
+
+    // With clk stopped the core starts no status transfer, so the ring's
+    // copy stays 0 after a ring reset unless a request was already up when
+    // clk stopped. Stopping clk at several points of the handshake must
+    // leave it at 0 at least once, and every read is 0 or the held count.
+    range = clamp_expected(frame_count - 1, 1'b0);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      repeat (5 * attempt + 1) @(negedge clk);
+      clk_stop = 1'b1;
+      ring_acquire();
+      ring_reset_pulse(4);
+      ring_busy = 1'b0;
+      ring_settle(20);
+      read_count(1'b0, from_capture);
+      if (from_capture == 21'd0) zeros++;
+      else if (from_capture != range)
+        fail($sformatf("CLAMP_R reads %0d after a ring reset with clk stopped, expected 0 or %0d",
+                       from_capture, range));
+      clk_stop = 1'b0;
+      ring_settle(COUNT_SETTLE);
+      expect_frame_counts(frame_count - 1, $sformatf("ring reset %0d with clk stopped, clk running again", attempt));
+    end
+    note($sformatf("CLAMP_R read 0 after %0d of 8 ring resets with clk stopped", zeros));
+    if (zeros == 0) fail("no ring reset with clk stopped left the ring's copy of the counts at 0");
   endtask
 
   // Both pins fall together and rise in either order. The ring checker rests
@@ -1443,12 +1906,16 @@ module sva_tb;
     ring_expect(REG_FAIL_MAP_0, 8'hFF, 8'h00, "FAIL_MAP_0 at rest");
     ring_expect(REG_FAIL_MAP_1, 8'hFF, 8'h00, "FAIL_MAP_1 at rest");
     ring_expect(REG_FAIL_MAP_2, 8'hFF, 8'h00, "FAIL_MAP_2 at rest");
+    for (int offset = 0; offset < 3; offset++) begin
+      expect_byte(1'b0, offset, 21'd0, "at rest");
+      expect_byte(1'b1, offset, 21'd0, "at rest");
+    end
 
     // Unused addresses and read-only registers
     ring_write(8'h0F, 8'hA5);
     ring_expect(8'h0F, 8'hFF, 8'h00, "unused 0x0F after a write");
-    ring_write(8'h15, 8'h3C);
-    ring_expect(8'h15, 8'hFF, 8'h00, "unused 0x15 after a write");
+    ring_write(8'h1B, 8'h3C);
+    ring_expect(8'h1B, 8'hFF, 8'h00, "unused 0x1B after a write");
     ring_write(8'h7F, 8'hFF);
     ring_expect(8'h7F, 8'hFF, 8'h00, "unused 0x7F after a write");
     ring_write(REG_ID, 8'h00);
@@ -1566,6 +2033,123 @@ module sva_tb;
     ring_expect(REG_STATUS, STATUS_REJECTED, STATUS_REJECTED, "STATUS.REJECTED after the held commit");
     ring_one_frame("frame after the rejected held commit");
     check_frames(258, "after the held commits");
+    run_counts(COUNTS_RING, 258);
+  endtask
+
+  localparam int STOP_STEPS = 100;   // clk cycles, more than one status handshake after the update
+
+  // A frame of 136 lines at wmax 0 gives counts above 65,535, then the ring
+  // case's frame gives counts below 256, so every byte changes at the update.
+
+  task automatic ring_counts(int frames_before);
+    logic [20:0] small_range   = clamp_expected(0, 1'b0);
+    logic [20:0] small_azimuth = clamp_expected(0, 1'b1);
+    logic [20:0] range;
+    logic [20:0] azimuth;
+    logic [20:0] range_counts [0:1];
+    logic [20:0] held;
+    logic [7:0]  frames;
+    int          newer = 0;
+    int          total;
+    bit          committed;
+
+    // Large counts, read in order
+    load_case("clamp_ring");
+    range   = clamp_expected(0, 1'b0);
+    azimuth = clamp_expected(0, 1'b1);
+    total   = frame_beats(0);
+    reset_stream();
+    sink_arm(1'b0, total, expected_count, expected_count, 0, 1, 1'b1);
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+    @(negedge clk);
+    source_run(SOURCE_PRNG, total, 0, 1);
+    sink_wait(150_000, "frame of 136 lines at wmax 0");
+    ring_settle(COUNT_SETTLE);
+    expect_frame_counts(0, "frame of 136 lines, in order");
+
+    // LO of both counts, then the update
+    expect_byte(1'b0, 0, range, "CLAMP_R_LO before the update");
+    expect_byte(1'b1, 0, azimuth, "CLAMP_A_LO before the update");
+    load_case("ring");
+    apply_config(frame_config[0], committed);
+    ring_one_frame("frame with small counts");
+    ring_settle(COUNT_SETTLE);
+    check_frames(frames_before + 2, "after the frame with small counts");
+
+    // Writes are ignored and take no snapshot, and MID and HI still return
+    // the snapshot of the LO read before the update
+    for (int address = REG_CLAMP_R_LO; address <= REG_CLAMP_A_HI; address++) ring_write(8'(address), 8'hA5);
+    expect_byte(1'b0, 1, range, "CLAMP_R_MID after the update and the writes, LO read before them");
+    expect_byte(1'b1, 0, small_azimuth, "CLAMP_A_LO after the update");
+    expect_byte(1'b0, 2, range, "CLAMP_R_HI after a CLAMP_A_LO read");
+    expect_byte(1'b0, 1, range, "CLAMP_R_MID read again");
+    expect_byte(1'b1, 2, small_azimuth, "CLAMP_A_HI before CLAMP_A_MID");
+    expect_byte(1'b1, 1, small_azimuth, "CLAMP_A_MID after CLAMP_A_HI");
+
+    // FRAMES_LO and a fresh LO read
+    read_list[0] = REG_FRAMES_LO;
+    read_registers(1);
+    expect_byte(1'b0, 1, range, "CLAMP_R_MID after a FRAMES_LO read");
+    expect_byte(1'b0, 0, small_range, "CLAMP_R_LO after the update");
+    expect_byte(1'b0, 2, small_range, "CLAMP_R_HI before CLAMP_R_MID");
+    expect_byte(1'b0, 1, small_range, "CLAMP_R_MID after CLAMP_R_HI");
+    expect_counts(small_range, small_azimuth, "frame with small counts, in order");
+
+    // FRAMES and the counts travel in one status word. Stopping clk a
+    // growing number of cycles after a frame's last output beat freezes the
+    // core, at one of the steps, between loading the status bus and raising
+    // its request. The reads with clk stopped must then show FRAMES and the
+    // counts of one frame. The ring and drain cases have the same set and
+    // different counts, and alternate.
+    load_short(0, "ring");
+    range_counts[0] = clamp_expected(0, 1'b0);
+    load_short(1, "drain");
+    range_counts[1] = clamp_expected(0, 1'b0);
+    if (range_counts[0][7:0] == range_counts[1][7:0])
+      fail("the ring and drain frames share the low byte of their range count");
+    held   = small_range;
+    frames = 8'(frames_before + 2);
+    sink_tail = 20;
+    for (int step = 0; step < STOP_STEPS; step++) begin
+      int index = (step + 1) % 2;
+      use_short(index);
+      reset_stream();
+      sink_arm(1'b0, SHORT_BEATS, SHORT_BEATS, SHORT_BEATS, 0, 1, 1'b1);
+      config_ready = 1;
+      @(negedge clk);
+      fork
+        source_run(SOURCE_INPUT, SHORT_BEATS, 0, 1);
+        begin
+          while (sink_frames_done < 1) @(negedge clk);
+          repeat (step) @(negedge clk);
+          clk_stop = 1'b1;
+        end
+      join
+      ring_settle(15);
+      read_list[0] = REG_CLAMP_R_LO;
+      read_list[1] = REG_FRAMES_LO;
+      read_registers(2);
+      if (read_result[1] == frames + 8'd1) begin
+        newer++;
+        if (read_result[0] != range_counts[index][7:0])
+          fail($sformatf("clk stopped %0d cycles after a frame: FRAMES_LO %0d is new, CLAMP_R_LO %h, expected %h",
+                         step, read_result[1], read_result[0], range_counts[index][7:0]));
+      end else if (read_result[1] == frames) begin
+        if (read_result[0] != held[7:0])
+          fail($sformatf("clk stopped %0d cycles after a frame: FRAMES_LO %0d is old, CLAMP_R_LO %h, expected %h",
+                         step, read_result[1], read_result[0], held[7:0]));
+      end else begin
+        fail($sformatf("clk stopped %0d cycles after a frame: FRAMES_LO %0d, expected %0d or %0d",
+                       step, read_result[1], frames, frames + 8'd1));
+      end
+      clk_stop = 1'b0;
+      sink_wait(20_000, $sformatf("frame with clk stopped %0d cycles after it", step));
+      held   = range_counts[index];
+      frames = frames + 8'd1;
+    end
+    sink_tail = 400;
+    note($sformatf("clk stopped after a frame: FRAMES and the counts new at %0d of %0d steps", newer, STOP_STEPS));
   endtask
 
   // Stopping clk keeps the core from capturing the bus, so the copy stays in
@@ -1852,6 +2436,59 @@ module sva_tb;
     sink_wait(50_000, "frame after BIST");
     ring_settle(20);
     check_frames(3, "after BIST");
+    run_counts(COUNTS_BIST, 3);
+  endtask
+
+  // Refused starts during a frame and after its last input beat leave the
+  // held counts alone, and the frame still publishes its own.
+  task automatic bist_counts(int frames_before);
+    logic [20:0] range   = clamp_expected(0, 1'b0);
+    logic [20:0] azimuth = clamp_expected(0, 1'b1);
+    bit          done    = bist_done;
+    bit          failed  = bist_fail;
+    int          rises   = bist_done_rises;
+    int          falls   = bist_done_falls;
+    int          total;
+    bit          committed;
+
+    load_case("clamp_drain");
+    total = frame_beats(0);
+    reset_stream();
+    sink_arm(1'b0, total, expected_count, expected_count, 0, 1, 1'b0);
+    sink_hold_last = 1'b1;
+    apply_config(frame_config[0], committed);
+    config_ready = 1;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_PRNG, total, 0, 1);
+      begin
+        wait_frame_open(0);
+        ring_write(REG_BIST_CTRL, 8'h01);
+        ring_settle(COUNT_SETTLE);
+        expect_counts(range, azimuth, "start during a counted frame");
+        while (frames_ended < 1) @(negedge clk);
+        ring_write(REG_BIST_CTRL, 8'h01);
+        ring_settle(COUNT_SETTLE);
+        if (sink_index >= total - 2 * config_samples(frame_config[0]))
+          fail("the start after the last input beat did not come before the last strip");
+        expect_counts(range, azimuth, "start after the last input beat");
+        while (sink_index < total - 1) @(negedge clk);
+        ring_expect(REG_BIST_STATUS, BIST_RUNNING, 8'h00, "BIST_STATUS with the last beat held");
+        ring_expect(REG_ERRORS, 8'hFF, ERROR_BIST_REFUSED, "ERRORS after the starts during the counted frame");
+        expect_counts(range, azimuth, "last beat held after the refused starts");
+        sink_hold_last = 1'b0;
+      end
+    join
+    sink_wait(50_000, "counted frame with refused BIST starts");
+    if (bist_done_rises != rises || bist_done_falls != falls || bist_done != done || bist_fail != failed)
+      fail("a refused start during the counted frame changed bist_done or bist_fail");
+    ring_settle(COUNT_SETTLE);
+    expect_frame_counts(0, "counted frame after the refused starts");
+
+    // BIST itself changes no count
+    bist_run_stuck("", 0, 1'b0, '0, "BIST after the counted frame");
+    expect_frame_counts(0, "after BIST");
+    check_frames(frames_before + 1, "after the counted frame and BIST");
   endtask
 
   // SCAN TEST MODE
@@ -1935,11 +2572,81 @@ module sva_tb;
     check_march_contents("after March C- after test mode");
   endtask
 
+  // FULL-SIZE CLAMP COUNTS
+  // Not in the CI runs. The case is written by make_cases.py --full-frame,
+  // and +cases names the folder that holds it.
+  task automatic test_clamp_full();
+    logic [20:0] range;
+    logic [20:0] azimuth;
+    load_case("clamp_full");
+    init_engine();
+    run_case(1'b0, 1_200_000);
+    state_checks(frame_count, 0, frame_count);
+    expect_frame_counts(frame_count - 1, "after the last frame");
+    read_count(1'b0, range);
+    read_count(1'b1, azimuth);
+    note($sformatf("%0d x %0d frame: CLAMP_R reads %0d, CLAMP_A reads %0d, the model gives %0d and %0d",
+                   config_samples(frame_config[0]), config_lines(frame_config[0]), range, azimuth,
+                   clamp_expected(0, 1'b0), clamp_expected(0, 1'b1)));
+  endtask
+
+  // COUNT SEQUENCES
+  // The count checks run in a process of their own, which a test calls once
+  // its own sequence is done. Verilator expands every task call in place,
+  // and these sequences inside the main process made it too large to compile
+  // in reasonable time.
+  localparam int COUNTS_LAST_FRAME = 1;
+  localparam int COUNTS_WATCH      = 2;
+  localparam int COUNTS_RECONFIG   = 3;
+  localparam int COUNTS_DRAIN      = 4;
+  localparam int COUNTS_CORE_RESET = 5;
+  localparam int COUNTS_RING_RESET = 6;
+  localparam int COUNTS_RING       = 7;
+  localparam int COUNTS_BIST       = 8;
+  localparam int COUNTS_FULL       = 9;
+
+  int count_sequence = 0;   // sequence asked for, 0 once it is done
+  int count_argument = 0;
+
+  task automatic start_counts(int which, int argument);
+    while (count_sequence != 0) @(negedge clk);
+    count_argument = argument;
+    count_sequence = which;
+  endtask
+
+  task automatic finish_counts();
+    while (count_sequence != 0) @(negedge clk);
+  endtask
+
+  task automatic run_counts(int which, int argument);
+    start_counts(which, argument);
+    finish_counts();
+  endtask
+
+  initial begin
+    forever begin
+      while (count_sequence == 0) @(negedge clk);
+      case (count_sequence)
+        COUNTS_LAST_FRAME: expect_frame_counts(count_argument, "after the last frame");
+        COUNTS_WATCH:      watch_counts(count_argument, "counts after each frame");
+        COUNTS_RECONFIG:   reconfig_counts(count_argument);
+        COUNTS_DRAIN:      drain_counts(count_argument);
+        COUNTS_CORE_RESET: core_reset_counts(count_argument);
+        COUNTS_RING_RESET: ring_reset_counts(count_argument);
+        COUNTS_RING:       ring_counts(count_argument);
+        COUNTS_BIST:       bist_counts(count_argument);
+        COUNTS_FULL:       test_clamp_full();
+        default:           fail($sformatf("unknown count sequence %0d", count_sequence));
+      endcase
+      count_sequence = 0;
+    end
+  end
+
   // WATCHDOG AND MAIN
   initial begin
     longint limit_ns = 400_000;
     void'($value$plusargs("test=%s", test_name));
-    if (test_name == "workload") limit_ns = 1_500_000;
+    if (test_name == "workload" || test_name == "clamp_full") limit_ns = 1_500_000;
     if (test_name == "both_resets") limit_ns = 2_000_000;
     #(limit_ns * 1.0);
     fail($sformatf("watchdog: no verdict after %0d ns", limit_ns));
@@ -1961,6 +2668,7 @@ module sva_tb;
       "bist":        test_bist();
       "framing":     test_plain("framing", 1'b1);
       "scan":        test_scan();
+      "clamp_full":  run_counts(COUNTS_FULL, 0);
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_test();

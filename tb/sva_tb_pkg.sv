@@ -48,6 +48,12 @@ package sva_tb_pkg;
   localparam byte unsigned REG_FAIL_MAP_0  = 8'h12;
   localparam byte unsigned REG_FAIL_MAP_1  = 8'h13;
   localparam byte unsigned REG_FAIL_MAP_2  = 8'h14;
+  localparam byte unsigned REG_CLAMP_R_LO  = 8'h15;
+  localparam byte unsigned REG_CLAMP_R_MID = 8'h16;
+  localparam byte unsigned REG_CLAMP_R_HI  = 8'h17;
+  localparam byte unsigned REG_CLAMP_A_LO  = 8'h18;
+  localparam byte unsigned REG_CLAMP_A_MID = 8'h19;
+  localparam byte unsigned REG_CLAMP_A_HI  = 8'h1A;
 
   localparam byte unsigned ID_VALUE = 8'h5A;
 

@@ -23,6 +23,7 @@ module solver_tb #(
   logic [1:0][31:0] out_y;
   logic [TAG_BITS-1:0] out_tag;
   logic [TAG_BITS-1:0] ahead_tag;
+  logic [20:0] clamp_count;             // the bench's clamp cases check the counts
 
   sva_solver_array #(.P(P), .TAG_BITS(TAG_BITS)) dut (
     .clk       (clk),
@@ -37,7 +38,10 @@ module solver_tb #(
     .in_tag    (in_tag),
     .out_y     (out_y),
     .out_tag   (out_tag),
-    .ahead_tag (ahead_tag)
+    .ahead_tag (ahead_tag),
+    .slot_config   ('0),
+    .clamp_publish (1'b0),
+    .clamp_count   (clamp_count)
   );
 
   always #1 clk = ~clk;
