@@ -238,8 +238,9 @@ design, and five cases were worked through it. The plan carries each fix.
        13-bit snapshot taken on the LO read. They hold every sample of the
        largest frame.
      - ``make clamp-full-frame`` (outside CI): a 1,024 by 1,024 bench frame
-       at a small wmax whose counts exceed 65,535, against the model,
-       recorded in runs/. To be run. The model's self-test
+       at WMAX_R 0x0400 and WMAX_A 0x0800 read 512,588 and 502,004, equal to
+       the model, at commit 7fc5665 (runs/clamp_full_frame.rst). The model's
+       self-test
        (``test_full_size_counts_need_21_bits``) counts 484,088 and 481,494
        on a 1,024 by 1,024 frame at wmax 0x1000 and P = 10.
    * - DR-12
@@ -256,20 +257,25 @@ design, and five cases were worked through it. The plan carries each fix.
        (SR-2), so no frame is discarded and a refused start changes no
        count.
      - bench ``test=drain`` (both counts read during the flush and the last
-       strip still show the previous frame) and ``test=bist`` (a start during
-       a frame and one after its last input beat leave the held counts
-       unchanged). To be run. No bench run covers a next frame of 8 lines
-       behind a held sink yet.
+       strip still show the previous frame, then frames of 8 lines each
+       held at its last output beat until the next one's passes have ended,
+       two pending counts a pass) and ``test=bist`` (a start during a frame
+       and one after its last input beat leave the held counts unchanged).
+       Both pass at commit 7fc5665 (sign-off's bench level, 16 of 16).
    * - DR-13
      - The base layout is filled, so the free sites near the lanes and the
        ring hold fillers. Placing the new cells removes them, and the frozen
        placement check counts every removed cell and fails on the first run.
      - medium
-     - Fillers are removed before the new cells are placed and inserted again
-       after routing. Their name pattern is an exception of the frozen
-       placement, with that reason.
-     - the ECO sign-off's frozen check (``signoff/sva_eco.toml``), with only
-       the fillers and the new flops excepted. To be run.
+     - Fillers are removed before the new cells are placed, the base's own
+       return wherever no new cell overlaps them, and the gaps are filled
+       before detailed routing. The frozen check leaves fill out: with the
+       fill pattern listed as an exception it failed only on that exception
+       matching no change (scratch ECO on run 13's layout), so the table
+       lists the new flops alone.
+     - the ECO sign-off's frozen check (``signoff/sva_eco.toml``): on the
+       scratch ECO, placement, pins, pin order, outline and clock tree passed
+       with 0 changes.
    * - DR-14
      - 68 of the new flops are on ring_clk. Stitched into the nearest chain
        they land between clk flops without a lockup latch, and a shift hop

@@ -833,6 +833,81 @@ addresses that read 0 in release 1.1. Release 1.2 is built as a functional
 ECO on the release 1.1 layout. The plan of the release was reviewed in the
 same way as the first plan (doc/design_review.rst, "Release 1.2").
 
+The base is release 1.1 as its own commit builds it. ``make base`` clones
+commit 06e6b82 into ``build/base/src`` and runs that commit's flow there at
+12 threads, at which every stage repeats exactly, and ``make base-check``
+holds the rebuilt views, stage reports and layout digests to those of run 13
+(``eco/base_figures.txt``). The RTL of release 1.1 and its flow scripts are
+therefore those of that commit, unchanged, while ``rtl/`` carries RTL 1.2,
+which the flow from scratch, CI and sign-off's function level use.
+
+The patch is the new logic alone, synthesized with the flow's settings
+(LVT and RVT, the flow's don't-use list, the same ABC script): the module
+``sva_solver_clamp_count`` of the RTL for each pass, inside a small wrapper
+in ``eco/`` whose ports are the base objects it reads. ``eco/patch.tcl``
+then works on the base database:
+
+- Fill and decap are removed and the incremental global route starts. The
+  base's fill cells are recorded first, and each one that no new cell
+  overlaps goes back under its own name and place once the patch is placed,
+  because decap has M1 shapes and the base's wires were routed around them.
+- Each port of the patch is tied to its object in the base, found by query
+  from ``eco/taps.tcl``. A register is read at its QN pin, so the patch takes
+  the inverted value. The clamp decision of each candidate in each lane has
+  no name after synthesis. It is found among the nets that reach all 16 D
+  pins of that candidate's register, as the nearest net that follows the
+  decision under two sets of constants on the registers of the fan-in
+  (no clamp, then an overflow), and an inverter is added where the net
+  carries the inverse.
+- The patch's flops become scan flops and keep the RTL's names, so that the
+  equivalence check matches them register by register.
+- The one edit of base logic puts the new read data ahead of the D pins of
+  ``u_ring.ring_out_data_q``.
+- New cells start at the mean of the base cells on their nets and are
+  legalized with every base cell locked.
+- Each new flop hangs on the leaf net of the nearest base flop of its own
+  branch: the lane's flags beside that lane's candidate registers, the
+  running counts beside the array's tag registers, the pending and held
+  counts and the count bus on the ungated clk tree, the ring side on the
+  ring_clk tree. A leaf takes at most four new flops.
+- New ring_clk flops join the ring_clk segment of its chain just ahead of
+  the lockup latch. New clk flops follow a base flop of the same leaf in
+  that flop's chain, and no chain takes more than 60 of them, so the chains
+  stay within 10% of each other.
+- Setup is repaired with every base cell held, and only where a path misses
+  the margin. Hold is mended on the patch's nets alone, with a delay cell at
+  each endpoint under the 10 ps margin, because ``repair_timing -hold``
+  would also act on the base's own endpoints under that margin.
+- Nets that the patch touched lose their wires, and the incremental global
+  route gives them guides.
+
+``eco/route.tcl`` fills the gaps beside the new cells and routes in
+detail. The router keeps every wire that it finds and routes the nets
+without one, and it does not move the wires of nets that it was not given.
+A base wire that passes next to a new cell's pin therefore stays as a short
+or spacing marker. The first try stops after five iterations, by which the
+markers have settled on such wires. The nets that they name lose their
+wires and the router runs again in full, and a stop on a pin without an
+access point (DRT-1231) is treated the same way. ``eco/repair.tcl`` then
+times the extracted layout and mends what the reroutes moved: slew and
+setup on the patch's cells and new buffers with every base cell held, and
+hold with a delay cell at each endpoint under 2 ps. Only the changed cells'
+nets are routed again, in the same way, and the result is extracted.
+
+Sign-off uses ``signoff/sva_eco.toml``: the same limits and modes,
+``equiv`` against the synthesis of RTL 1.2, and a ``[frozen]`` table against
+the base's final database that keeps placement, pins, pin order, outline
+and clock tree. The check leaves fill out, so only the new flops, which
+join existing clock leaves, are its exceptions. ``make signoff`` builds the
+base, the patch and the views and runs sign-off and the own checks on the
+ECO'd layout.
+
+The patch synthesizes to 1,590 cells, 298 of them flops, against the plan's
+estimate of about 650. The difference is the second pending count of each
+pass (interface, "When the counts change"), the enable and reset terms of
+the 21-bit registers, which ASAP7 builds from gates beside the flop, and
+the slot lookup of each pass's last beat.
+
 Sizing
 ======
 
@@ -865,42 +940,69 @@ The testbench (``tb/``) is self-checking against the model's vectors
    * - ``test=workload``
      - N = 2, S = L = 1,024 workload with the sink always ready, between two
        short frames of the same width; prints the frame period of the
-       full-size frame and gives the activity for power
+       full-size frame and gives the activity for power; both clamp counts of
+       every frame read while they are held, those of the full-size frame
+       above 65,535
    * - ``test=n1``
      - N = 1 at S = 32 and S = 512 against the model (bank collisions at line
-       ends)
+       ends); clamp counts of the last frame
    * - ``test=stalls``
      - random one-cycle and long ``out_ready`` stalls and random ``in_valid``
-       gaps
+       gaps; clamp counts of the last frame
    * - ``test=reconfig``
-     - back-to-back frames with different S, L, N and wmax, committed mid-frame
+     - back-to-back frames with different S, L, N and wmax, committed
+       mid-frame; then six back-to-back frames with their own WMAX_R, WMAX_A
+       and bypass bits, each frame's clamp counts read between FRAMES_LO
+       reads: many clamps, none, weights exactly equal to wmax (none
+       counted) and one step above it (every solved sample counted), a
+       bypassed pass, wmax 0 and 0xFFFF
    * - ``test=drain``
-     - one frame, then an idle source; every output beat checked; both clamp
-       counts read during the flush and the last strip still show the
-       previous frame
+     - one frame, then an idle source; every output beat checked; then three
+       frames of 1,024 by 8, with every clamp count register read during the
+       last frame's flush, its last strip and with its last beat held at the
+       port, all returning the counts of the frame before; the same frames
+       with each one's last beat held until the next one's input and flush
+       are done (two pending counts a pass), then each frame's own counts in
+       turn
    * - ``test=core_reset``
      - core reset alone mid-traffic at its minimum length, a beat offered in
-       the first cycle after it, realignment at ``in_eot``
+       the first cycle after it, realignment at ``in_eot``; a core reset
+       halfway through a frame with a CLAMP_R_LO read in the first ring cycle
+       after it (the counts from before, MID and HI from its snapshot), then
+       0 after the first status capture and the counts of the next frame
    * - ``test=ring_reset``
      - ring reset alone mid-frame and mid-ring-frame, a retried access, the
-       status bit
+       status bit; a ring reset halfway through a frame with a CLAMP_R_LO read
+       in the first cycle that the node takes (0 or the held count, MID and
+       HI from the same status), MID and HI before any LO read (0), then the
+       held counts and those of the frame; eight ring resets with clk
+       stopped, each reading 0 or the held count and at least one 0
    * - ``test=both_resets``
      - both resets together from a random state, and in each cycle of a
        transfer between clocks
    * - ``test=ring``
-     - ring reads, writes, snapshots and forwarding to other hops
+     - ring reads, writes, snapshots and forwarding to other hops; the clamp
+       count registers at rest, a frame of 1,024 by 136 at wmax 0 (counts
+       above 65,535), LO, MID and HI read in order and out of order across
+       the update to a frame with counts below 256, writes ignored, separate
+       snapshots of the two counts and FRAMES; clk stopped 0 to 99 cycles
+       after a frame's last output beat, with CLAMP_R_LO and FRAMES_LO from
+       one status word at each step
    * - ``test=bist``
      - BIST pass, a stuck bit injected through the macro model (fail map), a
        start during a frame refused, BIST after idling; a start during a
-       frame and one after its last input beat leave the held clamp counts
-       unchanged
+       frame of 1,024 by 8 and one after its last input beat, both refused,
+       leave the held clamp counts unchanged, the frame then publishes its
+       own, and a BIST run changes no count
    * - ``test=framing``
-     - short and long frames and wrong ``in_eol`` against the counts
+     - short and long frames and wrong ``in_eol`` against the counts; clamp
+       counts of the last frame
    * - ``test=scan``
      - ``test_mode`` and ``scan_en`` at RTL: shift and capture through the
        collar bypass, BIST and a frame in test mode, no memory enable or write
        while in test mode, then a functional frame and BIST again; a directed
-       lane vector that needs the range lane's rounding carry
+       lane vector that needs the range lane's rounding carry; clamp counts of
+       the functional frame
    * - ``make clamp-full-frame``
      - outside CI: a 1,024 by 1,024 frame at a small wmax whose clamp counts
        exceed 65,535, against the model; recorded in runs/

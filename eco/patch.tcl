@@ -22,9 +22,13 @@ foreach inst [$block getInsts] {
 }
 
 # FILLERS
-# Fill and decap come out where the patch lands, and go back in after routing.
-# The incremental global route starts on the base's routes, so that it
-# tracks every net that the patch touches.
+# Fill and decap come out for the patch's placement. The base's own fill
+# goes back wherever no new cell took its sites (BASE FILL below), because
+# decap has M1 shapes and the base's wires were routed around it. The
+# incremental global route starts on the base's routes, so that it tracks
+# every net that the patch touches.
+source [file join $eco_dir fill.tcl]
+set base_fill [fill_record]
 remove_fillers
 set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer $route_layer_adjustment
 global_route -start_incremental
@@ -108,150 +112,7 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# The clamp decision of one candidate (Q or Q - 1) of a lane: the net that
-# selects clamp_wmax into all 16 bits of that candidate's register. The nets
-# in the fan-in of all 16 D pins that no register drives through buffers
-# alone are tried nearest first, by constants on the registers of that
-# fan-in: all at 0 (wmax 0, quotient 0, so no clamp), then all at 1 but the
-# pass flag (an overflow, so a clamp). The first net that follows gives the
-# decision, or its inverse.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
-proc is_flop {inst} {
-  return [string match {SDFH*} [[$inst getMaster] getName]]
-}
-
-proc fanin_depths {net limit} {
-  set depths [dict create]
-  set frontier [list $net]
-  for {set depth 0} {$depth <= $limit && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach n $frontier {
-      if {[dict exists $depths [$n getName]]} continue
-      dict set depths [$n getName] $depth
-      set inst [driver_of $n]
-      if {$inst eq "" || [is_flop $inst]} continue
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next [$iterm getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $depths
-}
-
-proc fanin_flops {nets} {
-  set seen {}
-  set flops {}
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    set inst [driver_of $net]
-    if {$inst eq ""} continue
-    if {[is_flop $inst]} {
-      dict set flops [$inst getName] $inst
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  return [dict values $flops]
-}
-
-proc buffered_register {net} {
-  while {1} {
-    set inst [driver_of $net]
-    if {$inst eq ""} { return 0 }
-    if {[is_flop $inst]} { return 1 }
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return 0 }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-proc net_value {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [sta::pin_sim_logic_value [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-    }
-  }
-  error "[$net getName] has no driver"
-}
-
-proc clamp_condition {lane candidate} {
-  set block [ord::get_db_block]
-  set common ""
-  set d_nets {}
-  for {set bit 0} {$bit < 16} {incr bit} {
-    set index [expr {16 * $candidate + $bit}]
-    set net [[[register_pin "$lane.candidate_q\[$index\]"] findITerm D] getNet]
-    lappend d_nets $net
-    set depths [fanin_depths $net 4]
-    if {$common eq ""} {
-      set common $depths
-      continue
-    }
-    foreach name [dict keys $common] {
-      if {![dict exists $depths $name]} {
-        dict unset common $name
-      } else {
-        dict set common $name [expr {max([dict get $common $name], [dict get $depths $name])}]
-      }
-    }
-  }
-
-  set pass_pins {}
-  set other_pins {}
-  foreach flop [fanin_flops $d_nets] {
-    set pin [get_pins "[$flop getName]/QN"]
-    if {[string match *.pass_q* [$flop getName]]} {
-      lappend pass_pins $pin
-    } else {
-      lappend other_pins $pin
-    }
-  }
-  if {![llength $pass_pins] || ![llength $other_pins]} {
-    error "$lane candidate $candidate: the fan-in lacks the pass flag or the operands"
-  }
-
-  set tried {}
-  dict for {name depth} $common {
-    set net [$block findNet $name]
-    if {![buffered_register $net]} { lappend tried [list $net $depth] }
-  }
-  set tried [lsort -integer -index 1 $tried]
-  set_case_analysis 1 [concat $pass_pins $other_pins]
-  set low [lmap entry $tried {net_value [lindex $entry 0]}]
-  unset_case_analysis $other_pins
-  set_case_analysis 0 $other_pins
-  set high [lmap entry $tried {net_value [lindex $entry 0]}]
-  unset_case_analysis [concat $pass_pins $other_pins]
-
-  foreach entry $tried a $low b $high {
-    lassign $entry net depth
-    if {$a eq "0" && $b eq "1"} {
-      set inverted 0
-    } elseif {$a eq "1" && $b eq "0"} {
-      set inverted 1
-    } else {
-      continue
-    }
-    puts "ECO clamp decision of $lane candidate $candidate: [$net getName], depth $depth[expr {$inverted ? ", inverted" : ""}]"
-    return [list $net $inverted]
-  }
-  error "no clamp decision found for $lane candidate $candidate among [llength $tried] nets"
-}
+source [file join $eco_dir clamp_condition.tcl]
 
 source $taps_file
 
@@ -839,16 +700,10 @@ foreach inst $held {
 # margin (8.7 ps at FF on release 1.1), so hold is mended here on the
 # patch's paths alone: each endpoint under the margin whose net the patch
 # touched gets a delay cell at its pin, the smallest that meets the margin
-# and keeps setup. insert_buffer needs both the cell and the net name.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# and keeps setup.
+source [file join $eco_dir hold.tcl]
 set hold_rounds 4
-set hold_index 0
 free_hold_cells
-proc worst_slack {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1]
-  if {![llength $paths]} { return 1e9 }
-  return [get_property [lindex $paths 0] slack]
-}
 for {set round 1} {$round <= $hold_rounds} {incr round} {
   set touched [touched_nets]
   set ends {}
@@ -862,26 +717,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   if {![dict size $ends]} break
   puts "ECO hold round $round: [dict size $ends] endpoints under $hold_margin_ps ps"
   dict for {name pin} $ends {
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [[$iterm getInst] getBBox]
-    set buffer_name eco_hold_[incr hold_index]
-    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
-    set buffer [driver_of [$iterm getNet]]
-    if {$buffer eq "" || [[$buffer getMaster] getName] ne [lindex $hold_cells 0]} {
-      error "insert_buffer left no [lindex $hold_cells 0] ahead of $name"
-    }
-    dict set new_set [$buffer getName] 1
-    foreach cell $hold_cells {
-      $buffer swapMaster [$db findMaster $cell]
-      if {[worst_slack -to $pin -path_delay min] >= $hold_margin_ps} break
-      if {[worst_slack -to $pin -path_delay max] < $eco_setup_margin_ps} {
-        set index [lsearch -exact $hold_cells $cell]
-        if {$index > 0} { $buffer swapMaster [$db findMaster [lindex $hold_cells [expr {$index - 1}]]] }
-        break
-      }
-    }
+    dict set new_set [[insert_hold_cell $pin $hold_margin_ps] getName] 1
   }
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
@@ -905,6 +741,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 write_timing_report 2_repair.rpt
+
+# BASE FILL
+# The base's fill returns wherever no new cell took its sites. The gaps
+# beside the new cells are filled before detailed routing.
+set fill_restored [fill_restore $base_fill]
+puts "ECO base fill: $fill_restored of [llength $base_fill] cells back in place"
+global_connect
 write_db $eco_build/2_repair.odb
 
 # GLOBAL ROUTE
@@ -936,6 +779,7 @@ set handle [open [report_file 3_global_route.rpt] w]
 puts $handle [join $patch_report \n]
 puts $handle "cells_repair [llength $added]"
 puts $handle "cells_added [llength $added_cells]"
+puts $handle "base_fill_restored $fill_restored of [llength $base_fill]"
 puts $handle "nets_touched [dict size $touched]"
 puts $handle "nets_unwired $destroyed"
 close $handle

@@ -12,12 +12,13 @@ gds = "build/eco/final.gds"
 
 # The base is release 1.1 as its own commit rebuilds it (make base). The
 # patch may add cells and wires, but no base cell moves or goes, and the
-# pins, their order, the outline and the clock tree stay.
+# pins, their order, the outline and the clock tree stay. The check leaves
+# fill out, so fill that the patch took out and put back needs no exception.
 [frozen]
 start = "build/base/src/build/flow/final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["FILLER_*", "u_clamp_range.*", "u_clamp_azimuth.*", "u_range.g_lane*.u_lane.clamped_q*", "u_azimuth.g_lane*.u_lane.clamped_q*", "u_ring.count_*", "u_ring.clamps_q*", "u_ring.range_snapshot_q*", "u_ring.azimuth_snapshot_q*"]
-reason = "fill and decap (FILLER_*) are taken out where the patch lands and put in again after routing, so their cells differ; the new flops of the clamp counts join the clock tree on existing leaf nets, as the ECO adds them"
+except = ["u_range.u_clamp_count.*", "u_azimuth.u_clamp_count.*", "u_range.g_lane*.u_lane.clamp_*", "u_azimuth.g_lane*.u_lane.clamp_*", "u_ring.clamps_q*", "u_ring.count_*", "u_ring.range_snapshot_q*", "u_ring.azimuth_snapshot_q*"]
+reason = "the new flops of the clamp counts join the clock tree on existing leaf nets, as the ECO adds them"
 
 [[macro]]
 name = "fakeram_256x64"
