@@ -488,7 +488,17 @@ ECO=0`` takes that path at once.
 Sign-off
 --------
 
-``make signoff`` builds everything up to ``final.gds`` from the committed
+``make signoff`` signs off the released layout, which from release 1.2 is
+the ECO'd one (doc/plan.rst, "Release 1.2"). It rebuilds the base
+(``make base``, release 1.1 from its own commit in ``build/base``), runs the
+patch, route and repair steps of ``eco/`` into ``build/eco``, builds the
+views of that layout, and runs ``signoff run signoff/sva_eco.toml`` into
+``build/signoff/eco`` beside the own checks on the ECO'd files
+(``eco-own``). ``make release`` runs sign-off's release bars on the same
+layout.
+
+``make signoff-scratch`` signs off the flow from scratch on the RTL of the
+tree. It builds everything up to ``final.gds`` from the committed
 files, runs ``signoff run signoff/sva.toml`` with 8 jobs into
 ``build/signoff/full`` (with ``RECORD=1`` it passes ``--record``), and then
 the project's own checks on the routed block (``own-final``): the floorplan,
@@ -640,9 +650,18 @@ Checks
        added to a copy of the constraints, which must fail on the
        ``status_ack_q`` hop in shift
    * - ``make signoff``
-     - ``signoff run signoff/sva.toml`` on the final database and GDS, then
-       ``own-final``, the project's own checks on the routed block (see
-       "Sign-off" above)
+     - base, patch, route and repair of the ECO, its views, then
+       ``signoff run signoff/sva_eco.toml`` and ``eco-own`` on the ECO'd
+       layout (see "Sign-off" above)
+   * - ``make signoff-scratch``
+     - ``signoff run signoff/sva.toml`` on the final database and GDS of the
+       flow from scratch, then ``own-final``, the project's own checks on the
+       routed block
+   * - ``make base``, ``make base-check``
+     - release 1.1 rebuilt from commit 06e6b82 in ``build/base`` at 12
+       threads, and its views, stage reports and layout digests held to run
+       13's (``eco/base_figures.txt``); ``make base-check-negative`` shows
+       the comparison failing on one changed figure
 
 Every OpenROAD stage also fails if its log has an STA warning that a name was
 not found.

@@ -33,6 +33,8 @@ write_timing_report 5_repair_before.rpt
 # under hold_target_ps. New and changed cells are legalized with the rest
 # locked, and only their nets are routed again.
 set hold_target_ps 2
+# Delay cells of this step are numbered apart from the patch step's.
+set hold_index 10000
 set repair_passes_eco 2
 
 proc violations {} {
@@ -46,6 +48,18 @@ proc violations {} {
   incr count [sta::max_slew_violation_count]
   incr count [sta::max_capacitance_violation_count]
   return $count
+}
+
+# A repair that stops with GRT-0703 (a net edited since the incremental
+# global route began) goes once more after the route is closed and opened
+# again, as in the flow's ECO stage.
+proc guarded {args} {
+  if {![catch {uplevel #0 $args} message]} return
+  if {![string match *GRT-0703* $message]} { error $message }
+  puts "ECO [lindex $args 0] stopped: $message"
+  global_route -end_incremental
+  global_route -start_incremental
+  uplevel #0 $args
 }
 
 # Place, master and nets of a cell
@@ -70,6 +84,76 @@ proc cell_states {} {
   return $states
 }
 
+# ROUTER MARKERS
+# Markers that the route step left: each gives its box and the nets and
+# cells that it names.
+proc markers_of {report} {
+  set markers {}
+  if {![file exists $report]} { return $markers }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  foreach {all sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend markers [list $x0 $y0 $x1 $y1 $sources]
+  }
+  return $markers
+}
+
+# Signal nets with a wire shape within reach (um) of a marker's box. Clock
+# nets are left out, so that the tree keeps its wires.
+proc nets_near {markers reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1
+    lappend boxes [list [expr {round(($x0 - $reach) * $dbu)}] [expr {round(($y0 - $reach) * $dbu)}] \
+      [expr {round(($x1 + $reach) * $dbu)}] [expr {round(($y1 + $reach) * $dbu)}]]
+  }
+  set found {}
+  set walker [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set span [$net getTermBBox]
+    set near 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {[$span xMax] + 20 * $dbu > $bx0 && [$span xMin] - 20 * $dbu < $bx1 &&
+          [$span yMax] + 20 * $dbu > $by0 && [$span yMin] - 20 * $dbu < $by1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    $walker begin [$net getWire]
+    set hit 0
+    while {!$hit && [$walker getNextPath $path]} {
+      while {[$walker getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {[$shape xMax] > $bx0 && [$shape xMin] < $bx1 && [$shape yMax] > $by0 && [$shape yMin] < $by1} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} break
+      }
+    }
+    if {$hit} { lappend found [$net getName] }
+  }
+  return $found
+}
+
+set marker_reach 1.0
+# Markers that a full try leaves stay in the next one with the same wires,
+# as on the route step, so each pass routes at most twice and the next pass
+# opens the markers' neighbourhood again.
+set route_tries 2
+set marker_report [report_file 4_route_drc.rpt]
 set routed [cell_states]
 set patch_cells {}
 set handle [open $eco_build/added_cells.txt]
@@ -82,8 +166,9 @@ set hold_added 0
 set pass_lines {}
 for {set pass 1} {$pass <= $repair_passes_eco} {incr pass} {
   set left [violations]
-  puts "ECO repair pass $pass: $left violations"
-  if {!$left} break
+  set marker_list [markers_of $marker_report]
+  puts "ECO repair pass $pass: $left violations, [llength $marker_list] router markers"
+  if {!$left && ![llength $marker_list]} break
   set pass_start [clock seconds]
   set before [cell_states]
   set fill [fill_record]
@@ -91,35 +176,31 @@ for {set pass 1} {$pass <= $repair_passes_eco} {incr pass} {
   global_route -start_incremental
 
   # SLEW, CAPACITANCE AND SETUP
-  # Base cells are held, so that none is resized or moved. Repair sizes the
-  # patch's cells and adds buffers.
-  set held {}
+  # A held base cell stops repair whenever a buffer would take one of its
+  # pins (RSZ-3006, ODB-0370), so repair runs on the whole block with sizes
+  # kept to their footprint, no buffer removed, no gate cloned and no pins
+  # swapped. A base cell that still changed its width takes its master back,
+  # since legalization would move it. Base cells that changed master are
+  # listed in the report.
+  set masters {}
   foreach inst [$block getInsts] {
-    if {![dict exists $patch_cells [$inst getName]] && [dict exists $routed [$inst getName]]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
+    dict set masters [$inst getName] [$inst getMaster]
   }
-
-  # A repair that stops with GRT-0703 (a net edited since the incremental
-  # global route began) goes once more after the route is closed and opened
-  # again, as in the flow's ECO stage.
-  foreach step {
-    {repair_design}
-    {repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $repair_passes -skip_last_gasp}
-  } {
-    if {[lindex $step 0] eq "repair_timing" && [sta::worst_slack_cmd max] >= 0} continue
-    if {[catch {eval $step} message]} {
-      if {![string match *GRT-0703* $message]} { error $message }
-      puts "ECO [lindex $step 0] stopped: $message"
-      global_route -end_incremental
-      global_route -start_incremental
-      eval $step
-    }
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    guarded repair_design -match_cell_footprint
   }
-
-  foreach inst $held {
-    $inst setDoNotTouch 0
+  if {[sta::worst_slack_cmd max] < 0} {
+    guarded repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes $repair_passes -skip_last_gasp \
+      -match_cell_footprint -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict exists $patch_cells $name]} continue
+    set old [dict get $masters $name]
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} {
+      puts "ECO repair resized base cell $name to [[$inst getMaster] getName], taken back"
+      $inst swapMaster $old
+    }
   }
 
   # HOLD
@@ -139,6 +220,23 @@ for {set pass 1} {$pass <= $repair_passes_eco} {incr pass} {
     incr hold_added
   }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+
+  # MARKERS
+  # The router left these markers after its retries, so their neighbourhood
+  # is opened: a new cell that a marker names moves one row up, and every
+  # signal net with a wire within marker_reach of a marker loses its wires.
+  set marker_nets [nets_near $marker_list $marker_reach]
+  set row [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+  foreach marker $marker_list {
+    foreach {all name} [regexp -all -inline {inst:(\S+)} [lindex $marker 4]] {
+      if {![dict exists $patch_cells $name]} continue
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y + $row}]
+      puts "ECO marker: new cell $name moves one row up"
+    }
+  }
+  puts "ECO markers: [llength $marker_nets] nets within $marker_reach um of [llength $marker_list] markers"
 
   # LEGALIZATION
   set now [cell_states]
@@ -175,20 +273,38 @@ for {set pass 1} {$pass <= $repair_passes_eco} {incr pass} {
       foreach {pin net} [lindex [dict get $before $name] 3] { dict set nets $net 1 }
     }
   }
+  foreach name $marker_nets {
+    dict set nets $name 1
+  }
   set unwired 0
   foreach name [dict keys $nets] {
     incr unwired [unwire [$block findNet $name]]
   }
   puts "ECO repair pass $pass: [llength $changed] cells changed, $unwired of [dict size $nets] nets lose their wires"
   global_route -end_incremental
+  # Fill placement works on the placer's last view of the block, which the
+  # legalization above took before the fill went back. A legalization with
+  # every cell locked renews that view, so that the gaps alone are filled.
   set fill_restored [fill_restore $fill]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set fill_added [fill_gaps ECO_REPAIR${pass}_FILL_]
   global_connect
   check_supplies
   check_placement -verbose -report_file_name [report_file 5_repair_check.rpt]
 
   # ROUTE, EXTRACT, TIME
-  lassign [route_eco [report_file 5_repair_drc.rpt]] markers route_minutes route_markers
+  set marker_report [report_file 5_repair_drc.rpt]
+  lassign [route_eco $marker_report] markers route_minutes route_markers
   global_connect
   check_supplies
   write_db $eco_build/5_repair.odb
@@ -203,8 +319,8 @@ for {set pass 1} {$pass <= $repair_passes_eco} {incr pass} {
 }
 if {![file exists $eco_build/5_repair.spef]} {
   file copy -force $eco_build/4_route.spef $eco_build/5_repair.spef
-  set markers [marker_count [report_file 4_route_drc.rpt]]
 }
+set markers [marker_count $marker_report]
 
 # WRITE
 check_antennas -report_file [report_file 5_antenna.rpt]

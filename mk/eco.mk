@@ -14,7 +14,7 @@ ECO_PATCH_FILES := rtl/sva_pkg.sv rtl/sva_solver_adder.sv rtl/sva_solver_clamp_c
 ECO_SDC := constraints/sva_flow.sdc constraints/sva_common.sdc constraints/sva_budgets.sdc constraints/sva_scan.sdc
 ECO_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_SDC=$(FLOW_SDC) SCAN_SDC=$(SCAN_SDC) PYTHON=$(PYTHON)
 
-.PHONY: eco-reference eco-synth eco-run eco-gds eco-views eco-signoff eco-own eco-release
+.PHONY: eco-reference eco-synth eco-run eco-gds eco-image eco-views eco-signoff eco-own eco-release
 
 # A step reruns when the content of its inputs changes.
 define eco_stamp
@@ -88,6 +88,13 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/stream.py
 	  -rd layer_map=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt 2>&1 | tee $(ECO_DIR)/logs/final_gds.log
 
 eco-gds: $(ECO_DIR)/final.gds
+
+# The patch's cells in red over the base's cells and macros
+$(ECO_DIR)/patch.png: $(ECO_DIR)/final.odb eco/patch_image.py
+	klayout -zz -r eco/patch_image.py -rd def_file=$(ECO_DIR)/final.def -rd added=$(ECO_DIR)/added_cells.txt -rd image=$@ \
+	  -rd lef_files="$$(tclsh <<< 'source flow/common.tcl; puts $$lef_files')"
+
+eco-image: $(ECO_DIR)/patch.png
 
 # VIEWS, SIGN-OFF AND OWN CHECKS OF THE ECO'D LAYOUT
 eco-views: $(ECO_DIR)/final.gds
