@@ -286,7 +286,10 @@ design, and five cases were worked through it. The plan carries each fix.
        ahead of the existing lockup latch. The new clk flops balance the
        chains, which stay within 10% of each other.
      - the scan flush of the ECO netlist through all 16 chains, and shift
-       timing at SS, TT and FF in the ECO sign-off. To be run.
+       timing at SS, TT and FF in the ECO sign-off. The first ECO put the 68
+       ring_clk flops ahead of the latch and kept the chains at 785 to 854
+       flops (runs/eco_clamp_counts.rst); the flush and the shift timing are
+       still to be run on a final ECO database.
    * - DR-15
      - An incremental detailed route of a block of 70,000 cells runs the
        router's first passes again at about 15 minutes each, and a DRT-1231
@@ -295,4 +298,7 @@ design, and five cases were worked through it. The plan carries each fix.
      - low
      - The budget is under 2 hours from the base to the routed and extracted
        ECO, with every detailed route pass incremental.
-     - the ECO run's stage times in its run record. To be run.
+     - the ECO run's stage times in its run record. The first ECO
+       (runs/eco_clamp_counts.rst) took 946 s to patch and 7,541 s to route,
+       over the budget: four markers on new cells that no retry moved, so
+       three of its four tries (81 min) gained nothing.

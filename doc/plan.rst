@@ -891,8 +891,12 @@ wires and the router runs again in full, and a stop on a pin without an
 access point (DRT-1231) is treated the same way. ``eco/repair.tcl`` then
 times the extracted layout and mends what the reroutes moved: slew and
 setup on the patch's cells and new buffers with every base cell held, and
-hold with a delay cell at each endpoint under 2 ps. Only the changed cells'
-nets are routed again, in the same way, and the result is extracted.
+hold with a delay cell at each endpoint under 2 ps. Markers that the route
+step left are opened: a new cell that a marker names moves one row, and
+the signal nets with wires within 1 um of the marker lose them. Only those
+nets and the changed cells' nets are routed again, in the same way, and the
+result is extracted. A base cell is never resized to another width, since
+legalization would move it.
 
 Sign-off uses ``signoff/sva_eco.toml``: the same limits and modes,
 ``equiv`` against the synthesis of RTL 1.2, and a ``[frozen]`` table against

@@ -70,5 +70,5 @@ for kind, (colour, dither) in colours.items():
     properties.dither_pattern = dither
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
-view.save_image(image, 2400, 1200)
+view.save_image(image, 1600, 800)
 print(f"patch_image: {counts['patch']} patch cells of {len(patch)} listed, {counts['base']} base cells, {counts['macro']} macros")

@@ -218,6 +218,17 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,087.5 (sign-off's cell and macro area)
+   * - ``eco_clamp_counts.rst``
+     - e8cb76d (patch, route) and dc51151 (repair) in the working tree, on
+       the base that ``make base`` rebuilt from 06e6b82 (equal to run 13)
+     - ECO routed with 4 router markers; the repair step unfinished at the
+       session's end; sign-off on the routed ECO (see the record)
+     - -169.2 (flow extraction, route step)
+     - -2,208.3
+     - -18.0 (SS), -5.2 (FF), flow extraction
+     - none
+     - 4 router markers
+     - \-
    * - ``clock_tree.rst``, "Lead plans with every edit counted"
      - scratch clone of 3ebe973 (``make route THREADS=12``, route reports
        equal to run 10's) with the lead step of that section in
@@ -245,6 +256,12 @@ stages are deterministic at a fixed thread count, and the changes since run
 12 kept run 10's stages through the route stage and rebuilt only the ECO
 stage and the GDS. Release 1.0 (commit db9e72e) is run 8's build of
 commit 9f56b6a.
+
+``clamp_full_frame.rst`` records a bench run rather than a flow run: one
+1,024 by 1,024 frame whose clamp counts pass 65,535, at commit 7fc5665.
+``eco_patch.png`` shows the cells of the first ECO's patch (red) on the
+release 1.1 layout, drawn by ``eco/patch_image.py`` from the route step's
+database (``make eco-image`` draws it from a final ECO).
 
 CI
 --
@@ -283,3 +300,7 @@ run of it, and every one passed. Since commit 1f6dc5c the two groups of
    * - 06e6b82 (release 1.1)
      - clean clone with an empty ``HOME``, otherwise idle machine
      - 16 min 9 s
+   * - e8cb76d (RTL 1.2)
+     - clean clone with an empty ``HOME``, beside the ECO patch step at 12
+       threads (``.ci/run`` under ``choom``)
+     - 20 min 47 s

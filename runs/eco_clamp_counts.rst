@@ -1,0 +1,205 @@
+Clamp count ECO on the release 1.1 base
+========================================
+
+The first ECO of release 1.2 from this tree, in ``build/`` of the working
+checkout at 12 threads: ``make base`` and ``make base-check`` for the base,
+then ``make eco-run`` with the patch and route steps of commit e8cb76d and
+the repair step of commit dc51151. It is not the release run (no clean
+clone, and the base's stages ran in two sessions, the flow's ECO stage and
+the views in the second).
+
+Base
+----
+
+``make base`` cloned commit 06e6b82 into ``build/base/src`` and ran its
+``make gds THREADS=12`` and ``make views-build``. The stages through
+routing ran from 05:39 to 07:05 (86 min), and the flow's ECO stage and the
+stream took 5,066 s in the second session, the views 628 s. ``make
+base-check`` passed: the four committed views of 06e6b82 rebuilt unchanged
+(``ok views/sva.lef`` and the three Liberty files), and every line of
+``eco/base_figures.txt`` equal, including the digests of ``final.def``,
+``final.v`` and ``scan_chains.txt``. ``make base-check-negative`` failed as
+it must on one changed hold buffer count. Two copies of the base's ECO stage
+ran side by side for 24 minutes in this session, because a dry run of the
+patch named this build's base folder and started its rule; the second was
+stopped, and its log, which both wrote, was taken again from the make
+output.
+
+Patch
+-----
+
+The patch synthesizes to 1,617 cells: 298 flops, 159 buffers from ABC's
+fanout repair, 98 inverters and 1,062 other gates (207 AO21, 136 OAI21, 115
+NOR2, 85 OR2, 79 NAND2, 75 OA21, 74 OA211 and smaller groups). The patch
+step took 946 s beside a CI run.
+
+.. code-block:: text
+
+   cells_patch 1620
+   flops_added 298
+   ring_flops_added 68
+   edits 8
+   leaf_nets 88
+   legalization_move_um 26.8
+   chain_lengths 789 786 787 786 813 785 854 785 796 831 838 824 813 806 786 785
+   cells_repair 153
+   cells_added 1773
+   base_fill_restored 121737 of 124199
+   nets_touched 2211
+   nets_unwired 438
+
+The three cells beyond the synthesis are the inverters at the clamp
+decisions that carry the inverse of the flag. The 153 repair cells are hold
+delay cells on the patch's own endpoints. The chains stay within 10%
+(785 to 854). Fill comes back under its own names wherever no new cell took
+its sites, so 2,462 base fill cells are gone and 1,042 new ones fill the
+gaps.
+
+Route
+-----
+
+.. code-block:: text
+
+   route_minutes 42.4 29.0 26.3 25.6
+   route_markers 4 4 4 4
+
+The first try ran five iterations (8,075, 2,402, 2,076, 472, 39 and 4
+markers). The earlier scratch ECO, which put fill back with new names and
+shapes, stopped at 2,162 markers in the same place, most of them base wires
+against new decap. The four that are left did not move in three more tries:
+
+- a short on M2 between the base net ``_001557_`` and the new flop
+  ``u_ring.clamps_q[25]``,
+- two spacing markers on M2 and M4 between new nets (``eco__1471_``,
+  ``eco__1486_``) and the left edge of transpose macro 0, beside which the
+  ring side of the patch is packed (runs/eco_patch.png),
+- one spacing marker on M3 between the scan enable net ``net1394`` and VSS.
+
+Each try unwired the same 276 nets and ended with the same markers, so the
+last three tries (81 minutes) gained nothing. The repair step now opens a
+marker's neighbourhood instead (doc/plan.rst, "Release 1.2"). The route
+step took 7,541 s in all, against the plan's two hours for base to routed
+ECO.
+
+Timing on the route step's extraction:
+
+.. code-block:: text
+
+   setup_slow_wns_ps -169.2
+   setup_slow_tns_ps -2208.3
+   hold_slow_wns_ps -18.0
+   hold_fast_wns_ps -5.2
+   max_slew_violations 13
+
+The worst setup paths end at ``u_azimuth.u_clamp_count.running_q``. The
+running count uses the project's prefix adder, but with a two-bit addend
+ABC folds it back into OR chains (OR4, AO211, OR5, BUF, OR5, OR5 from
+``first_q``), and ``first_q`` itself takes 153 ps to drive its 21 loads. On
+placement estimates the patch step saw +16.7 ps.
+
+Repair
+------
+
+The repair step (``eco/repair.tcl``) started from the route step's
+database with 16 violated groups and the four markers. Its first pass:
+
+- slew: 3 cells resized and 1 buffer added,
+- setup: 60 patch cells resized (36 larger, 24 to LVT), leaving
+  ``u_azimuth.u_clamp_count.running_q[20]`` at -24.0 ps on the resizer's
+  estimate; 11 base cells that the resizer widened were given their masters
+  back, since legalization would have moved them,
+- hold: 7 delay cells on base scan inputs whose chain hops had moved by a
+  few ps with the rerouted clock leaves (from -18.0 ps at
+  ``u_bist.g_transpose[3].u_collar.command_we_q`` SI to -0.1 ps),
+- markers: ``u_ring.clamps_q[25]`` moved one row up, and 386 signal nets
+  with wires within 1 um of a marker lost their wires (510 nets in all).
+
+Its probe route ended with one marker, again a new net (``eco__1486_``)
+against the right edge of transpose macro 0: the net runs from a cell in
+the channel right of the macro to one below it. The full try that followed
+kept that marker through 13 iterations. The pass took 58.2 min (routes of
+28.7 and 27.1 min) and left, on its own extraction (``5_repair.odb``):
+
+.. code-block:: text
+
+   setup at SS  -64.2 ps, 43 endpoints, worst u_azimuth.u_clamp_count.running_q[20]
+   hold         no endpoint under 2 ps (the second pass found none to mend)
+   slew         1 violation
+   markers      1
+
+The second pass sized the count's cells to +5.2 ps on the resizer's
+estimate and was routing again when the session ended, so the step wrote
+no final database. A marker whose cells are new should move those cells,
+not only the ones that it names, and the running count needs a structure
+that ABC cannot fold (next steps below).
+
+Sign-off of the routed ECO
+--------------------------
+
+With no final database, sign-off ran on the route step's database and a GDS
+streamed from it (``signoff run`` on a copy of ``signoff/sva_eco.toml``
+whose files point there, with the function level, ``rebuilt``, ``record``
+and ``faults`` left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the route step's database
+   * - size, structure, placement, grid, lvs, macros, parasitics, corners
+     - pass
+   * - frozen
+     - pass: placement, pins, pin order, outline and clock tree kept, the
+       298 new flops the only clock tree changes
+   * - equiv, rtl
+     - pass against the synthesis of RTL 1.2 and RTL 1.2 (``rtl``: 30 of
+       40,716 points rest on random cycles)
+   * - crossings
+     - pass, with the count bus declared beside the status bus
+   * - power, ir
+     - pass (estimates, as for release 1.1)
+   * - slack
+     - FAIL: setup -169.2 ps at SS in func and mbist (35 endpoints, all on
+       the running counts); hold -18.0 ps at SS, -10.3 ps at TT and -5.2 ps
+       at FF on seven base scan hops between collar registers, in every mode
+   * - electrical
+     - FAIL: 13 pins over 320 ps of slew at SS (worst ``eco__2863_/A``,
+       393 ps), and ``ring_in_frame`` and ``ring_in_valid`` reach the
+       patch's gates with no buffer between, because the patch taps the port
+       nets instead of the nets behind their input buffers
+   * - routing, antenna, drc, clocks, sdc, constrained, exceptions, levels,
+       goals, gatesim
+     - not finished when the session ended
+
+The slack and slew misses are those the flow's extraction showed, and the
+repair step's first pass brought setup to -64.2 ps and hold above 2 ps on
+its own extraction. The port tap is a fault of ``eco/taps.tcl`` to mend.
+
+Not run or unchecked
+--------------------
+
+- No final ECO database exists, so ``make signoff`` (views, sign-off of
+  ``build/eco/final.*`` and the own checks on it) has not run. The scan
+  flush through all 16 chains, the four-state reset simulation, the SLVT
+  share, the SRAM path slack, the clock-path slew and the clock tree check,
+  whose two FF leads must stay at 12.9 and 11.4 ps or better, are still to
+  be run on the ECO'd layout.
+- The views of the ECO'd layout were not built, and ``rebuilt`` was left
+  out.
+- The stage times of the base are from two sessions (see Base).
+
+Next steps
+----------
+
+- Running count: keep the prefix adder's generate and propagate nets
+  through ABC, or split the count into a low part and a high part with a
+  registered carry, so that the sum cannot fold into OR chains, and give
+  ``first_q`` a copy per group of loads.
+- Markers on new nets: move the new cells on the named nets, and keep new
+  cells out of the channel beside transpose macro 0 at the patch step.
+- Route step: stop retrying when a full try leaves the same markers, and
+  hand them to the repair step.
+- Port taps: read ``ring_in_frame`` and ``ring_in_valid`` behind their
+  input buffers.
+- Budget: the patch alone is 1,617 cells against a budget of 1,028 for the
+  patch and its hold cells (``signoff/pending``).

@@ -28,8 +28,25 @@ The project's own clock tree check is open. It fails at FF on two memory
 leads (line buffer 5 at 12.9 ps, transpose 7 at 11.4 ps, against 15 ps), so
 `make signoff` exits 2, and the miss stands in `signoff/pending`. The cell
 count and the hold buffers exceed their estimates (table below). The RTL is
-frozen (doc/plan.rst, "RTL freeze"), and the runs are listed in
-runs/README.rst.
+frozen (doc/plan.rst, "RTL freeze") apart from release 1.2's change, and the
+runs are listed in runs/README.rst.
+
+Release 1.2 (clamp counts, registers 0x15 to 0x1A, added by a functional ECO
+on the release 1.1 layout) is in progress and not signed off. Its RTL passes
+sign-off's function level (lock, design, bench, coverage and mutants) and CI
+at commit 7fc5665, and one 1,024 by 1,024 frame reads counts of 512,588 and
+502,004, equal to the model (runs/clamp_full_frame.rst). The base rebuilt
+from commit 06e6b82 equals release 1.1 (`make base-check`). The first ECO
+from this tree (runs/eco_clamp_counts.rst) adds 1,773 cells at the patch
+step against a budget of 1,028, the plan's estimate of the patch having
+left out the enable and reset gates of every new register, and its routed
+layout still misses setup on the running counts (-169.2 ps at SS) and has
+four router markers. Sign-off of that routed database passes frozen, equiv,
+rtl, lvs and crossings among others, and fails slack and electrical. The
+repair step had brought setup to -64.2 ps when the session ended, so no
+final ECO database exists yet and `make signoff` has not run on the ECO'd
+layout. Those figures stand in that record and in `signoff/pending`. The
+table below is release 1.1's.
 
 ## Targets and measured results
 
