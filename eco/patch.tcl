@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 # incremental global route starts on the base's routes, so that it tracks
 # every net that the patch touches.
 source [file join $eco_dir fill.tcl]
+source [file join $eco_dir keepout.tcl]
 set base_fill [fill_record]
 remove_fillers
 set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer $route_layer_adjustment
@@ -106,10 +107,23 @@ proc register_output {pattern} {
   return $net
 }
 
+# A port is tapped behind its input buffer, as the base's own logic is, so
+# that the patch adds no load to the port and the block's input pin keeps
+# the one buffer input that its Liberty view gives.
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} { error "no port $name" }
-  return [$bterm getNet]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "port $name meets [llength $loads] cell pins, not one input buffer"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "port $name meets [$buffer getName] ([[$buffer getMaster] getName]), not an input buffer"
+  }
+  set net [[$buffer findITerm Y] getNet]
+  if {$net eq "NULL"} { error "input buffer [$buffer getName] of port $name drives no net" }
+  return $net
 }
 
 source [file join $eco_dir clamp_condition.tcl]
@@ -302,7 +316,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+legalize_kept_out
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -736,7 +750,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+legalize_kept_out
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 set eco_dir [file normalize [file dirname [info script]]]
 set eco_build $::env(ECO_BUILD)
 source [file join $eco_dir fill.tcl]
+source [file join $eco_dir keepout.tcl]
 source [file join $eco_dir hold.tcl]
 source [file join $eco_dir routing.tcl]
 
@@ -258,7 +259,7 @@ for {set pass 1} {$pass <= $repair_passes_eco} {incr pass} {
       }
     }
   }
-  detailed_placement
+  legalize_kept_out
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -36,6 +36,14 @@ proc marker_count {report} {
   return $count
 }
 
+# The markers of a report as a sorted list of their boxes and layers.
+proc marker_boxes {report} {
+  set handle [open $report]
+  set boxes [regexp -all -inline -line {bbox = .*$} [read $handle]]
+  close $handle
+  return [lsort $boxes]
+}
+
 proc unwire_markers {report} {
   set block [ord::get_db_block]
   set handle [open $report]
@@ -71,6 +79,7 @@ proc route_eco {report {resume 0}} {
   set block [ord::get_db_block]
   set minutes {}
   set tries {}
+  set previous {}
   set iterations $route_probe_iterations
   if {$resume} {
     puts "ECO resuming: [unwire_markers $report] nets of the markers lose their wires"
@@ -105,6 +114,15 @@ proc route_eco {report {resume 0}} {
     lappend tries $markers
     puts "ECO route try $try: $markers router markers"
     if {!$markers || $try == $route_tries} break
+    # A full try that ends on the markers of the try before will end on them
+    # again (the first ECO's tries 2 to 4 did, for 81 minutes): they are
+    # left to the repair step, which opens their neighbourhood.
+    set signature [marker_boxes $report]
+    if {$try > 1 && $signature eq $previous} {
+      puts "ECO route try $try: the same markers as try [expr {$try - 1}], left to the repair step"
+      break
+    }
+    set previous $signature
     puts "ECO route try $try: [unwire_markers $report] nets of its markers lose their wires"
   }
   return [list [marker_count $report] $minutes $tries]

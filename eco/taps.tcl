@@ -1,7 +1,7 @@
 # TAPS OF THE CLAMP COUNT PATCH
 # Each port bit of sva_clamp_patch and its object in the release 1.1 layout:
 #   register NAME      the register's QN net, so the inverted register value
-#   port NAME          a top-level port's net
+#   port NAME          the net behind a top-level port's input buffer
 #   condition {LANE K} the clamp decision of candidate K of a solver lane
 #   old_d NAME         the net that drives the register's D pin in the base
 #   d_pin NAME         the patch drives the register's D pin instead

@@ -9,7 +9,7 @@ ECO_VIEWS_DIR ?= build/eco-views
 ECO_THREADS := 12
 ECO_SIGNOFF_CONFIG ?= signoff/sva_eco.toml
 ECO_PATCH_TOP := sva_clamp_patch
-ECO_PATCH_FILES := rtl/sva_pkg.sv rtl/sva_solver_adder.sv rtl/sva_solver_clamp_count.sv eco/sva_clamp_patch_lane.sv eco/sva_clamp_patch_array.sv \
+ECO_PATCH_FILES := rtl/sva_pkg.sv rtl/sva_solver_clamp_count.sv eco/sva_clamp_patch_lane.sv eco/sva_clamp_patch_array.sv \
 	eco/sva_clamp_patch_ring.sv eco/sva_clamp_patch.sv
 ECO_SDC := constraints/sva_flow.sdc constraints/sva_common.sdc constraints/sva_budgets.sdc constraints/sva_scan.sdc
 ECO_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_SDC=$(FLOW_SDC) SCAN_SDC=$(SCAN_SDC) PYTHON=$(PYTHON)
@@ -48,13 +48,13 @@ eco-synth: $(ECO_DIR)/synth/1_synth.v
 # PATCH, REPAIR AND GLOBAL ROUTE, DETAILED ROUTE, REPAIR ON EXTRACTION
 # Three steps, each with its database. Detailed routing takes about 25 GB.
 $(ECO_DIR)/patch.stamp: FORCE
-	$(call eco_stamp,eco/patch.tcl eco/taps.tcl eco/clamp_condition.tcl eco/fill.tcl eco/hold.tcl eco/spef_without.py $(BACKEND_COMMON) $(ECO_SDC))
+	$(call eco_stamp,eco/patch.tcl eco/taps.tcl eco/clamp_condition.tcl eco/fill.tcl eco/keepout.tcl eco/hold.tcl eco/spef_without.py $(BACKEND_COMMON) $(ECO_SDC))
 
 $(ECO_DIR)/route.stamp: FORCE
 	$(call eco_stamp,eco/route.tcl eco/fill.tcl eco/routing.tcl $(BACKEND_COMMON) $(ECO_SDC))
 
 $(ECO_DIR)/repair.stamp: FORCE
-	$(call eco_stamp,eco/repair.tcl eco/fill.tcl eco/hold.tcl eco/routing.tcl $(BACKEND_COMMON) $(ECO_SDC))
+	$(call eco_stamp,eco/repair.tcl eco/fill.tcl eco/keepout.tcl eco/hold.tcl eco/routing.tcl $(BACKEND_COMMON) $(ECO_SDC))
 
 define eco_step
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports

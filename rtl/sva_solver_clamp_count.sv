@@ -50,21 +50,36 @@ module sva_solver_clamp_count
   end
 
   // RUNNING COUNT
-  // The sum takes the project's prefix adder, because ABC builds a plain "+"
-  // of this width as a ripple chain longer than the clock period.
+  // At most two hits come in a beat, so the sum is an increment by 0, 1 or
+  // 2. Bits 0 and 1 take the hits, and bit i above them flips when the carry
+  // out of bit 1 meets ones in bits 2 to i - 1. That run of ones comes from
+  // the register alone, through a prefix network written out like the
+  // project's adder, and the frame's first beat selects last, so neither
+  // the hits nor first_q wait on a carry chain. As a plain sum ABC folded
+  // first_q and the carry into one chain of OR gates longer than the period.
   logic [1:0]  hits;
   logic [20:0] running_q;
+  logic [20:0] running_sum;                  // running_q + hits
   logic [20:0] running_next;
+  logic        carry_low;                    // carry out of bit 1
+  logic [20:2] ones_below;                   // bits 2 to i - 1 of running_q are all ones
 
-  assign hits = {1'b0, hit[0]} + {1'b0, hit[1]};
+  assign hits = {hit[0] & hit[1], hit[0] ^ hit[1]};
 
-  sva_solver_adder #(
-    .WIDTH(21)
-  ) u_running_sum (
-    .a  (first_q ? 21'd0 : running_q),
-    .b  (21'(hits)),
-    .sum(running_next)
-  );
+  always_comb begin
+    ones_below = {running_q[19:2], 1'b1};
+    for (int distance = 1; distance < 19; distance = 2 * distance) begin
+      for (int i = 20; i >= 2 + distance; i--) begin
+        ones_below[i] = ones_below[i] & ones_below[i - distance];
+      end
+    end
+  end
+
+  assign carry_low          = running_q[1] & (hits[1] | (running_q[0] & hits[0]));
+  assign running_sum[0]     = running_q[0] ^ hits[0];
+  assign running_sum[1]     = running_q[1] ^ (hits[1] | (running_q[0] & hits[0]));
+  assign running_sum[20:2]  = running_q[20:2] ^ ({19{carry_low}} & ones_below);
+  assign running_next       = first_q ? 21'(hits) : running_sum;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
