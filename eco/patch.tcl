@@ -107,22 +107,24 @@ proc register_output {pattern} {
   return $net
 }
 
-# A port is tapped behind its input buffer, as the base's own logic is, so
-# that the patch adds no load to the port and the block's input pin keeps
-# the one buffer input that its Liberty view gives.
+# A port is tapped where the base's logic reads it, behind its input buffer
+# and any hold delay cells in line with it (ring_in_frame has one), so that
+# the patch adds no load to the port and the block's input pin keeps the one
+# buffer input that its Liberty view gives.
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} { error "no port $name" }
-  set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1} {
-    error "port $name meets [llength $loads] cell pins, not one input buffer"
+  set net [$bterm getNet]
+  set buffers 0
+  while {[llength [set loads [$net getITerms]]] == 1} {
+    set cell [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} break
+    set net [[$cell findITerm Y] getNet]
+    if {$net eq "NULL"} { error "[$cell getName] behind port $name drives no net" }
+    incr buffers
   }
-  set buffer [[lindex $loads 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    error "port $name meets [$buffer getName] ([[$buffer getMaster] getName]), not an input buffer"
-  }
-  set net [[$buffer findITerm Y] getNet]
-  if {$net eq "NULL"} { error "input buffer [$buffer getName] of port $name drives no net" }
+  if {!$buffers} { error "port $name meets [llength [[$bterm getNet] getITerms]] cell pins and no input buffer" }
+  puts "ECO tap of port $name: [$net getName], behind $buffers buffer and delay cells"
   return $net
 }
 
