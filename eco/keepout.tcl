@@ -14,12 +14,14 @@ proc legalize_kept_out {} {
   set block [ord::get_db_block]
   set reach [expr {round($macro_keepout * [$block getDbUnitsPerMicron])}]
   set blockages {}
+  set boxes {}
   foreach inst [$block getInsts] {
     if {![$inst isBlock]} continue
     set box [$inst getBBox]
-    lappend blockages [odb::dbBlockage_create $block \
-      [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    set keepout [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    lappend boxes $keepout
+    lappend blockages [odb::dbBlockage_create $block {*}$keepout]
   }
   if {![llength $blockages]} { error "no macro found for the keep-out" }
   set status [catch {detailed_placement} message]
@@ -32,11 +34,9 @@ proc legalize_kept_out {} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [$inst isBlock]} continue
     set box [$inst getBBox]
-    foreach macro [$block getInsts] {
-      if {![$macro isBlock]} continue
-      set m [$macro getBBox]
-      if {[$box xMax] > [$m xMin] - $reach && [$box xMin] < [$m xMax] + $reach
-          && [$box yMax] > [$m yMin] - $reach && [$box yMin] < [$m yMax] + $reach} {
+    foreach keepout $boxes {
+      lassign $keepout x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
         incr inside
         break
       }

@@ -107,14 +107,19 @@ proc register_output {pattern} {
   return $net
 }
 
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  return [$bterm getNet]
+}
+
 # A port is tapped where the base's logic reads it, behind its input buffer
 # and any hold delay cells in line with it (ring_in_frame has one), so that
 # the patch adds no load to the port and the block's input pin keeps the one
 # buffer input that its Liberty view gives.
-proc port_net {name} {
+proc port_read_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL"} { error "no port $name" }
-  set net [$bterm getNet]
+  set net [port_net $name]
   set buffers 0
   while {[llength [set loads [$net getITerms]]] == 1} {
     set cell [[lindex $loads 0] getInst]
@@ -159,7 +164,7 @@ dict for {bit direction} $patch_ports {
   lassign [dict get $taps $bit] kind argument
   switch $kind {
     register  { dict set net_of $bit [register_output $argument] }
-    port      { dict set net_of $bit [port_net $argument] }
+    port      { dict set net_of $bit [port_read_net $argument] }
     condition {
       lassign [clamp_condition {*}$argument] net inverted
       if {$inverted} {
