@@ -853,7 +853,9 @@ then works on the base database:
   because decap has M1 shapes and the base's wires were routed around them.
 - Each port of the patch is tied to its object in the base, found by query
   from ``eco/taps.tcl``. A register is read at its QN pin, so the patch takes
-  the inverted value. The clamp decision of each candidate in each lane has
+  the inverted value. A port is read where the base's logic reads it, behind
+  its input buffer and any hold delay cell in line with it, so that the
+  block's input pins keep the loads of release 1.1. The clamp decision of each candidate in each lane has
   no name after synthesis. It is found among the nets that reach all 16 D
   pins of that candidate's register, as the nearest net that follows the
   decision under two sets of constants on the registers of the fan-in
@@ -864,7 +866,16 @@ then works on the base database:
 - The one edit of base logic puts the new read data ahead of the D pins of
   ``u_ring.ring_out_data_q``.
 - New cells start at the mean of the base cells on their nets and are
-  legalized with every base cell locked.
+  legalized with every base cell locked, at least 5 um clear of the pin
+  edge of every macro, over its height and 5 um above and below it
+  (``eco/keepout.tcl``). The channels between the SRAMs carry the wires of
+  their pins, and the first ECO, legalized without this, packed new cells
+  into the channel at the pin edge of transpose macro 0, where its last
+  router markers stayed through every retry (runs/eco_clamp_counts.rst). A
+  keep-out on all four sides of every macro was tried first: it pushed 501
+  new cells into the logic below the macros, and the detailed route stalled
+  there at 2,477 markers. The repair step legalizes its cells in the same
+  way.
 - Each new flop hangs on the leaf net of the nearest base flop of its own
   branch: the lane's flags beside that lane's candidate registers, the
   running counts beside the array's tag registers, the pending and held
@@ -888,7 +899,9 @@ A base wire that passes next to a new cell's pin therefore stays as a short
 or spacing marker. The first try stops after five iterations, by which the
 markers have settled on such wires. The nets that they name lose their
 wires and the router runs again in full, and a stop on a pin without an
-access point (DRT-1231) is treated the same way. ``eco/repair.tcl`` then
+access point (DRT-1231) is treated the same way. A full try that ends on the
+same markers as the try before ends the step, because the first ECO's later
+tries ended on them too, and the repair step opens their neighbourhood. ``eco/repair.tcl`` then
 times the extracted layout and mends what the reroutes moved: slew and
 setup on the patch's cells and new buffers with every base cell held, and
 hold with a delay cell at each endpoint under 2 ps. Markers that the route
@@ -906,11 +919,22 @@ join existing clock leaves, are its exceptions. ``make signoff`` builds the
 base, the patch and the views and runs sign-off and the own checks on the
 ECO'd layout.
 
-The patch synthesizes to 1,590 cells, 298 of them flops, against the plan's
-estimate of about 650. The difference is the second pending count of each
-pass (interface, "When the counts change"), the enable and reset terms of
-the 21-bit registers, which ASAP7 builds from gates beside the flop, and
-the slot lookup of each pass's last beat.
+The patch synthesizes to 1,553 cells, 298 of them flops (commit c945244),
+against the plan's estimate of about 650. The difference is the second
+pending count of each pass (interface, "When the counts change"), the
+enable and reset terms of the 21-bit registers, which ASAP7 builds from
+gates beside the flop, and the slot lookup of each pass's last beat.
+
+The running count adds at most two hits a beat, so it is written as an
+increment by 0, 1 or 2: bits 0 and 1 take the hits, each bit above flips
+when the carry out of bit 1 meets a run of ones below it, that run comes
+from the register alone through a prefix network, and the frame's first
+beat selects last. Written as a sum on the project's adder, ABC folded the
+adder with its two-bit addend and ``first_q`` into one chain of OR gates,
+which missed setup by 169.2 ps at SS after the first ECO's route. A Yosys
+``equiv_induct`` proof of the new module against the former one found them
+equal; it was run once for the change and is not kept as a test, since the
+bench and sign-off's ``equiv`` and ``rtl`` checks cover the module.
 
 Sizing
 ======
