@@ -874,8 +874,9 @@ then works on the base database:
   router markers stayed through every retry (runs/eco_clamp_counts.rst). A
   keep-out on all four sides of every macro was tried first: it pushed 501
   new cells into the logic below the macros, and the detailed route stalled
-  there at 2,477 markers. The repair step legalizes its cells in the same
-  way.
+  there at 2,477 markers. Hold delay cells, which stand at their endpoints
+  and some of them at base flops in a pin channel, are legalized without
+  the keep-out.
 - Each new flop hangs on the leaf net of the nearest base flop of its own
   branch: the lane's flags beside that lane's candidate registers, the
   running counts beside the array's tag registers, the pending and held

@@ -1,6 +1,6 @@
 # MACRO KEEP-OUT
 # The channels between the SRAMs carry the wires of their pins, which the
-# base routed before the patch existed. New and changed cells are legalized
+# base routed before the patch existed. The patch's cells are legalized
 # at least macro_keepout um away from the pin edge of every macro, over the
 # macro's height and as far again above and below it, so that none lands in
 # a pin channel. In the first ECO, without this, legalization packed the

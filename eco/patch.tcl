@@ -757,7 +757,10 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-legalize_kept_out
+# Hold cells stand at their endpoints, some of which are base flops in a
+# pin channel: the keep-out would leave them no site (DPL-0036 on two hold
+# cells in the first try), so they are legalized without it.
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] .. flow backend.tcl]
 set eco_dir [file normalize [file dirname [info script]]]
 set eco_build $::env(ECO_BUILD)
 source [file join $eco_dir fill.tcl]
-source [file join $eco_dir keepout.tcl]
 source [file join $eco_dir hold.tcl]
 source [file join $eco_dir routing.tcl]
 
@@ -259,7 +258,9 @@ for {set pass 1} {$pass <= $repair_passes_eco} {incr pass} {
       }
     }
   }
-  legalize_kept_out
+  # Hold cells stand at their endpoints, some of them in a pin channel, so
+  # the repair step legalizes without the patch step's keep-out.
+  detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

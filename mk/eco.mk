@@ -54,7 +54,7 @@ $(ECO_DIR)/route.stamp: FORCE
 	$(call eco_stamp,eco/route.tcl eco/fill.tcl eco/routing.tcl $(BACKEND_COMMON) $(ECO_SDC))
 
 $(ECO_DIR)/repair.stamp: FORCE
-	$(call eco_stamp,eco/repair.tcl eco/fill.tcl eco/keepout.tcl eco/hold.tcl eco/routing.tcl $(BACKEND_COMMON) $(ECO_SDC))
+	$(call eco_stamp,eco/repair.tcl eco/fill.tcl eco/hold.tcl eco/routing.tcl $(BACKEND_COMMON) $(ECO_SDC))
 
 define eco_step
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
