@@ -188,18 +188,67 @@ Not run or unchecked
   out.
 - The stage times of the base are from two sessions (see Base).
 
+Second ECO (in progress)
+------------------------
+
+The next steps that the first ECO named went into commits c945244 to
+87a1865, and the ECO ran again on the same base (``build/base``, equal to
+release 1.1), from a clone of the working tree at each commit into
+``build/eco`` at 12 threads:
+
+- RTL (c945244): the running count became an increment by 0, 1 or 2 whose
+  run of ones comes from the register through a written-out prefix network,
+  with ``first_q`` selecting last (doc/plan.rst, "Release 1.2"). A Yosys
+  ``equiv_induct`` proof against the former module found the two equal
+  (run once, not kept as a test), and sign-off's function level passed on
+  it (lock, design, bench 16 of 16, coverage, mutants; mutants 277 s). The
+  patch now synthesizes to 1,553 cells, 298 of them flops, for 1,617.
+- Port taps (d32ec68, a20f650): ``ring_in_valid`` and ``ring_in_frame``
+  are read where the base's logic reads them. Each has one cell in line:
+  ``ring_in_frame`` meets the hold delay cell ``hold10867`` first, which
+  stopped the first version of the tap (it wanted a buffer), and the
+  second version, which also served the clock branches, stopped on the
+  clock port ``clk``; the clock branches now read the port's own net.
+- Route step: a full try that ends on the markers of the try before ends
+  the step, and the repair step opens them.
+- Macro keep-out (eco/keepout.tcl). A keep-out of 5 um on all four sides of
+  every macro came first. The patch step (633 s) placed the patch 33.5 um
+  at most from its start, left setup at +16.7 ps on placement estimates,
+  added 169 hold cells and touched 2,176 nets. Its first detailed route
+  try stopped after two iterations (8,158 and 2,600 violations) with
+  DRT-1231 on the SE pin of the base flop
+  ``u_azimuth.u_wmax_delay.stage_q[50]``, which no new cell stands beside;
+  79 nets around it lost their wires, and the second try ran 60 iterations
+  from 10,815 violations to 2,477, unchanged from the fifth iteration on,
+  2,064 of them between x = 120 and 180 um and y = 50 and 100 um, in the
+  logic below and left of transpose macro 0, into which the keep-out had pushed the cells that the first ECO
+  had put beside transpose macro 0 (1,209 shorts, 669 end-of-line
+  keep-outs and 414 spacing markers, 2,008 of them on M2). The run was
+  stopped there, after about 55 minutes of routing.
+- The keep-out now covers only the pin edge of each macro, 5 um into its
+  channel and 5 um above and below the macro (fd297e8). With it the patch
+  step placed the patch, added 158 hold cells (hold at SS -20.2 ps and at
+  FF -19.8 ps before them, setup +16.7 ps), and then stopped with DPL-0036:
+  two hold cells at base endpoints in a pin channel found no site. Hold
+  cells are now legalized without the keep-out (87a1865), and the patch
+  and route steps were started again at that commit.
+
+No route of the second ECO finished, so the first ECO's figures above
+(and in ``signoff/pending``) are still the last measured ones: the new
+running count's setup after routing, the router markers with the pin-edge
+keep-out, and everything after them are open.
+
 Next steps
 ----------
 
-- Running count: keep the prefix adder's generate and propagate nets
-  through ABC, or split the count into a low part and a high part with a
-  registered carry, so that the sum cannot fold into OR chains, and give
-  ``first_q`` a copy per group of loads.
-- Markers on new nets: move the new cells on the named nets, and keep new
-  cells out of the channel beside transpose macro 0 at the patch step.
-- Route step: stop retrying when a full try leaves the same markers, and
-  hand them to the repair step.
-- Port taps: read ``ring_in_frame`` and ``ring_in_valid`` behind their
-  input buffers.
-- Budget: the patch alone is 1,617 cells against a budget of 1,028 for the
+- Finish the second ECO: route, repair, ``make signoff`` on
+  ``build/eco/final.*``, the own checks, and the views of the ECO'd layout
+  (the Liberty files change, the LEF must not).
+- If the pin-edge keep-out again moves the congestion below the macros,
+  place the patch with a density limit instead of the nearest free site.
+- Budget: the patch alone is 1,553 cells against a budget of 1,028 for the
   patch and its hold cells (``signoff/pending``).
+- The release run (part 6 of the release) needs about five and a half
+  hours end to end on this machine (base 2 h 30 min with its own ECO stage,
+  patch 11 min, route and repair 1 to 2 h, views and sign-off 40 min), so
+  it must start at the beginning of a session.

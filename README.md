@@ -45,8 +45,12 @@ four router markers. Sign-off of that routed database passes frozen, equiv,
 rtl, lvs and crossings among others, and fails slack and electrical. The
 repair step had brought setup to -64.2 ps when the session ended, so no
 final ECO database exists yet and `make signoff` has not run on the ECO'd
-layout. Those figures stand in that record and in `signoff/pending`. The
-table below is release 1.1's.
+layout. Those figures stand in that record and in `signoff/pending`. A
+second ECO with the running count rewritten (commit c945244, function level
+passed), the ports tapped behind their input buffers and a keep-out at the
+macros' pin edges is under way in the same record ("Second ECO"); none of
+its routes has finished, so it has no figures yet. The table below is
+release 1.1's.
 
 ## Targets and measured results
 
