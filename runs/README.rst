@@ -304,3 +304,8 @@ run of it, and every one passed. Since commit 1f6dc5c the two groups of
      - clean clone with an empty ``HOME``, beside the ECO patch step at 12
        threads (``.ci/run`` under ``choom``)
      - 20 min 47 s
+   * - 87a1865 (running count as an increment)
+     - clean clone with an empty ``HOME``, beside the second ECO's patch
+       step at 12 threads (``.ci/run`` under ``choom``); exit status not
+       kept, the log ends on the last own check with no make error
+     - 13 min 34 s
