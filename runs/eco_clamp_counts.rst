@@ -232,6 +232,20 @@ release 1.1), from a clone of the working tree at each commit into
   two hold cells at base endpoints in a pin channel found no site. Hold
   cells are now legalized without the keep-out (87a1865), and the patch
   and route steps were started again at that commit.
+- At 87a1865 the patch step took 586 s: 1,553 cells and 3 inverters, 298
+  flops on 84 leaf nets, chains of 785 to 854 flops, hold at SS +5.8 ps and
+  at FF +0.4 ps after its hold cells, setup +16.7 ps on placement
+  estimates, 121,819 of 124,199 base fill cells back in place, 2,134 nets
+  touched and 420 of them unwired. The first detailed route try ended its
+  first two iterations at 6,918 and 2,049 violations (the first ECO: 8,075
+  and 2,402; the four-sided keep-out: 8,158 and 2,600), and then stopped
+  again with DRT-1231 on the SE pin of
+  ``u_azimuth.u_wmax_delay.stage_q[50]``. 79 nets around it lost their
+  wires and the second try was running when the session's work was
+  landed; its result is not known. The same stop on the same pin in both
+  runs with the new taps points at the scan enable net that the new flops
+  join, whose rerouted wire reaches a pin that the router found no access
+  to; in the four-sided run the second try did not stop there again.
 
 No route of the second ECO finished, so the first ECO's figures above
 (and in ``signoff/pending``) are still the last measured ones: the new
@@ -244,6 +258,10 @@ Next steps
 - Finish the second ECO: route, repair, ``make signoff`` on
   ``build/eco/final.*``, the own checks, and the views of the ECO'd layout
   (the Liberty files change, the LEF must not).
+- DRT-1231 on ``u_azimuth.u_wmax_delay.stage_q[50]/SE``: find which new
+  flop joined that scan enable net and hang it on another, or run the
+  router's pin access on that instance before the first try, so that the
+  first try is not spent.
 - If the pin-edge keep-out again moves the congestion below the macros,
   place the patch with a density limit instead of the nearest free site.
 - Budget: the patch alone is 1,553 cells against a budget of 1,028 for the
