@@ -1,5 +1,6 @@
 set clk_period 10000
 set ring_clk_period 10000
+set crossings_asynchronous 0
 source [file join [file dirname [info script]] sva_common.sdc]
 
 # Stuck-at scan capture: the tester drives clk and ring_clk at 100 MHz, as in

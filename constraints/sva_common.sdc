@@ -20,10 +20,14 @@ set_load 4 [all_outputs]
 set_load 4 [all_inputs]
 
 # CLOCK-DOMAIN CROSSINGS
-# clk and ring_clk are asynchronous. Every path between them is one of the
-# handshake signals below, each bounded rather than cut, and none is checked
-# for hold because the receiving side samples it through a synchronizer or
-# only after a synchronized qualifier.
+# In func and mbist, clk and ring_clk are asynchronous. Every path between
+# them is one of the handshake signals below, each bounded rather than cut,
+# and none is checked for hold there because the receiving side samples it
+# through a synchronizer or only after a synchronized qualifier. In shift and
+# capture the tester drives both clocks with one waveform, so these are
+# ordinary same-edge paths and keep their hold check. The flow SDC keeps it
+# too, so that hold repair meets capture hold on them. A mode SDC sets
+# crossings_asynchronous before it sources this file.
 #
 # Each exception runs from the source register to the functional data pin
 # (D) of the one register that takes it in the other clock, and to no other
@@ -50,7 +54,9 @@ foreach {source sync} {
   # Cross-clock level into its synchronizer: bounded to one clk period
   set_max_delay -ignore_clock_latency 889 -from $sync_source -to $sync_first
   # Cross-clock level into its synchronizer: no hold check
-  set_false_path -hold -from $sync_source -to $sync_first
+  if {$crossings_asynchronous} {
+    set_false_path -hold -from $sync_source -to $sync_first
+  }
 }
 
 # Configuration bus, ring_clk to clk. The ring loads it a whole ring_clk
@@ -62,7 +68,9 @@ set config_held [get_pins {u_ring.held_config_q*/D}]
 # Cross-clock bus held under the handshake: bounded to half a ring_clk period
 set_max_delay -ignore_clock_latency 5000 -from $config_bus -to $config_held
 # Cross-clock bus taken on a synchronized qualifier (see above): no hold check
-set_false_path -hold -from $config_bus -to $config_held
+if {$crossings_asynchronous} {
+  set_false_path -hold -from $config_bus -to $config_held
+}
 
 # Status bus, clk to ring_clk. The core loads it one clk cycle before it
 # raises the request, and the ring takes it only after two ring_clk edges
@@ -73,7 +81,9 @@ set status_capture [get_pins {u_ring.status_capture_q*/D}]
 # Cross-clock bus held under the handshake: bounded to half a ring_clk period
 set_max_delay -ignore_clock_latency 5000 -from $status_bus -to $status_capture
 # Cross-clock bus taken on a synchronized qualifier (see above): no hold check
-set_false_path -hold -from $status_bus -to $status_capture
+if {$crossings_asynchronous} {
+  set_false_path -hold -from $status_bus -to $status_capture
+}
 
 # Clamp counts, clk to ring_clk, loaded and captured with the status bus
 # under the same handshake (release 1.2).
@@ -82,4 +92,6 @@ set count_capture [get_pins {u_ring.count_capture_q*/D}]
 # Cross-clock bus held under the handshake: bounded to half a ring_clk period
 set_max_delay -ignore_clock_latency 5000 -from $count_bus -to $count_capture
 # Cross-clock bus taken on a synchronized qualifier (see above): no hold check
-set_false_path -hold -from $count_bus -to $count_capture
+if {$crossings_asynchronous} {
+  set_false_path -hold -from $count_bus -to $count_capture
+}

@@ -1,10 +1,11 @@
 set clk_period 889
 set ring_clk_period 10000
+set crossings_asynchronous 0
 source [file join [file dirname [info script]] sva_common.sdc]
 
 # No case analysis here. With scan_en, test_mode and the BIST select left
 # free, repair sees the scan enable tree, the shift paths and both collar
-# paths, which the mode SDCs each hold constant.
+# paths. The mode SDCs hold test_mode and scan_en constant.
 
 source [file join [file dirname [info script]] sva_budgets.sdc]
 

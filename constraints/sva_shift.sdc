@@ -1,5 +1,6 @@
 set clk_period 10000
 set ring_clk_period 10000
+set crossings_asynchronous 0
 source [file join [file dirname [info script]] sva_common.sdc]
 
 # CASE ANALYSIS

@@ -105,8 +105,9 @@ module sva_bist (
   end
 
   assign bist_running = select_q;
-  assign bist_done    = done_q;
-  assign bist_fail    = fail_q;
+  // Masked by the reset, since the flops clear one edge after it
+  assign bist_done    = done_q & ~rst;
+  assign bist_fail    = fail_q & ~rst;
 
   // COLLARS
   for (genvar i = 0; i < 10; i++) begin : g_linebuf

@@ -132,7 +132,7 @@ module sva_framer
   logic        open_next;
 
   assign incoming = {in_eot, in_eol, in_data};
-  assign push     = in_valid & in_ready_q;
+  assign push     = in_valid & in_ready;
   assign drop_pop = dropping & head_valid;
   assign pop      = take_input | drop_pop;
 
@@ -160,7 +160,9 @@ module sva_framer
     end
   end
 
-  assign in_ready = in_ready_q;
+  // The port is masked by the reset itself, because in_ready_q clears only
+  // at the edge after the reset is asserted.
+  assign in_ready = in_ready_q & ~rst;
 
   // DROPPING AND ERRORS
   always_ff @(posedge clk) begin

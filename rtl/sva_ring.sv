@@ -213,7 +213,8 @@ module sva_ring
     end
   end
 
-  assign ring_out_valid = ring_out_valid_q;
+  // Masked by the ring reset, since the flop clears one edge after it
+  assign ring_out_valid = ring_out_valid_q & ~ring_rst;
   assign ring_out_frame = ring_out_frame_q;
   assign ring_out_data  = ring_out_data_q;
 
@@ -244,6 +245,7 @@ module sva_ring
   // COMMIT
   logic          samples_legal;
   logic          lines_legal;
+  logic          bus_busy;
   logic          copying;
   logic          commit_request;
   logic          commit_accept;
@@ -256,8 +258,11 @@ module sva_ring
   assign lines_legal   = (stage_lines_q[1:0] == 2'd0) & (stage_lines_q >= 16'd8)
                        & (stage_lines_q <= 16'd1024);
 
-  // A copy runs from the load of the bus until the acknowledge falls.
-  assign copying        = config_loaded_q | config_ack_q;
+  // A copy runs from the accepted commit or BIST start, through the wait for
+  // the core's request, until the acknowledge falls. The bus itself is busy
+  // only from its load.
+  assign bus_busy       = config_loaded_q | config_ack_q;
+  assign copying        = update_pending_q | bus_busy;
   assign commit_request = commit_pending_q
                         | (execute_write & (address == ADDR_COMMIT) & ring_in_data[0]);
   assign commit_accept  = commit_request & ~copying & samples_legal & lines_legal;
@@ -304,7 +309,7 @@ module sva_ring
     .q     (config_request_seen)
   );
 
-  assign config_load = config_request_seen & ~copying;
+  assign config_load = config_request_seen & ~bus_busy;
 
   // A flag set in the cycle of a load stays set for the next copy.
   always_ff @(posedge ring_clk) begin
@@ -381,7 +386,7 @@ module sva_ring
       ADDR_WMAX_R_HI:   read_data = stage_wmax_range_q[15:8];
       ADDR_WMAX_A_LO:   read_data = stage_wmax_azimuth_q[7:0];
       ADDR_WMAX_A_HI:   read_data = stage_wmax_azimuth_q[15:8];
-      ADDR_COMMIT:      read_data = {6'd0, copying, commit_pending_q};
+      ADDR_COMMIT:      read_data = {6'd0, copying | commit_pending_q, commit_pending_q};
       ADDR_STATUS:      read_data = {3'd0, status.enabled, status.idle, rejected_q,
                                      ring_reset_seen_q, status.configured};
       ADDR_ERRORS:      read_data = {4'd0, status.errors};

@@ -351,7 +351,8 @@ module sva_transpose (
     skid_done_q <= beat_done;
   end
 
-  assign out_valid  = out_valid_q;
+  // Masked by the reset, since out_valid_q clears one edge after it
+  assign out_valid  = out_valid_q & ~rst;
   assign out_data   = out_data_q;
   assign out_eol    = out_eol_q;
   assign out_eot    = out_eot_q;
