@@ -34,7 +34,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place stitch cts global-route route gds eco image routed-image check-place \
 	check-place-negative check-stitch check-stitch-negative check-sdc check-sdc-file check-sdc-negative early \
-	signoff release signoff-scratch release-scratch own-final eco-run clean-flow FORCE
+	signoff release own-final eco-run clean-flow FORCE
 
 all: place
 
@@ -220,12 +220,10 @@ early: $(B)/5_place.odb
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) does not exist yet"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/5_place.odb --out $(B)/early
 
-# SIGN-OFF OF THE FLOW FROM SCRATCH
-# The released layout is signed off by make signoff (mk/eco.mk). Here the
-# flow's own final files are: the hand-off views, then the whole sign-off on
-# the routed block and, side by side with it, the project's own checks on
-# the same database (their output goes to $(B)/logs/own_final.log and is
-# shown when both are done).
+# SIGN-OFF
+# The hand-off views, then the whole sign-off on the routed block and, side
+# by side with it, the project's own checks on the same database (their
+# output goes to $(B)/logs/own_final.log and is shown when both are done).
 # The views come first because signoff/sva.toml holds the LEF and Liberty
 # committed under views/ to the ones built here ([[rebuilt]]). Every part
 # runs, and the target fails if any failed. RECORD=1 writes the run's
@@ -233,7 +231,7 @@ early: $(B)/5_place.odb
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FULL_JOBS ?= 8
 
-signoff-scratch: $(B)/final.gds
+signoff: $(B)/final.gds
 	@mkdir -p $(B)/logs
 	@status=0; \
 	$(MAKE) --no-print-directory views-build || status=1; \
@@ -252,7 +250,7 @@ signoff-scratch: $(B)/final.gds
 # holds committed LEF and Liberty, finds the ones built from this database.
 RELEASE_OUT ?= build/signoff/release
 
-release-scratch: $(B)/final.gds
+release: $(B)/final.gds
 	$(MAKE) --no-print-directory views-build
 	@mkdir -p $(B)/logs
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_FULL_JOBS) --out $(RELEASE_OUT) 2>&1 | tee $(B)/logs/release.log
@@ -326,5 +324,3 @@ own-placed: $(B)/5_place.odb
 include mk/own_checks.mk
 include mk/views.mk
 include mk/reports.mk
-include mk/base.mk
-include mk/eco.mk

@@ -1,3 +1,4 @@
+# Not included by the Makefile. These targets run at commit 270ef78 (see the README).
 # RELEASE 1.1 BASE
 # The ECO starts from release 1.1 as its own commit builds it: a clone of
 # that commit in build/base/src, with its flow run there at 12 threads, at

@@ -1,3 +1,4 @@
+# Not included by the Makefile. These targets run at commit 270ef78 (see the README).
 # RELEASE 1.2 ECO
 # The clamp counts go into the release 1.1 layout that make base rebuilds:
 # the new logic is synthesized on its own with the flow's settings, and
