@@ -173,7 +173,8 @@ Each was settled in the specification before the RTL was written.
      - high
      - A start is accepted only when the engine is idle (no frame open or in
        flight); otherwise it is refused with ERRORS.BIST_REFUSED. The host
-       clears ENABLE and waits for STATUS.IDLE first.
+       clears ENABLE and reads STATUS until one read shows ENABLED 0 and
+       IDLE 1, and starts again from there if the start is refused.
      - bench ``test=bist``. Passes at 50d35e3 and in the
        sign-off of the second routed run (runs/backend_signoff.rst) and of both
        clean-checkout runs (runs/backend_eco.rst).

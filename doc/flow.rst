@@ -488,26 +488,19 @@ ECO=0`` takes that path at once.
 Sign-off
 --------
 
-``make signoff`` signs off the released layout, which from release 1.2 is
-the ECO'd one (doc/plan.rst, "Release 1.2"). It rebuilds the base
-(``make base``, release 1.1 from its own commit in ``build/base``), runs the
-patch, route and repair steps of ``eco/`` into ``build/eco``, builds the
-views of that layout, and runs ``signoff run signoff/sva_eco.toml`` into
-``build/signoff/eco`` beside the own checks on the ECO'd files
-(``eco-own``). ``make release`` runs sign-off's release bars on the same
-layout.
-
-``make signoff-scratch`` signs off the flow from scratch on the RTL of the
-tree. It builds everything up to ``final.gds`` from the committed
-files, runs ``signoff run signoff/sva.toml`` with 8 jobs into
-``build/signoff/full`` (with ``RECORD=1`` it passes ``--record``), and then
-the project's own checks on the routed block (``own-final``): the floorplan,
-pin order and chain check on ``final.odb``, the negative cases of the pin
-and chain checks, the scan shift simulation through all 16 chains of
+``make signoff`` signs off the flow on the RTL of the tree. It builds
+everything up to ``final.gds`` from the committed files, builds the views,
+runs ``signoff run signoff/sva.toml`` with 8 jobs into
+``build/signoff/full`` (with ``RECORD=1`` it passes ``--record``), and beside
+it the project's own checks on the routed block (``own-final``): the
+floorplan, pin order and chain check on ``final.odb``, the negative cases of
+the pin and chain checks, the scan shift simulation through all 16 chains of
 ``final.v``, the four-state reset simulation of ``final.v``, the SLVT share,
-the SRAM path slack at the slow corner on ``final.spef``, and the
-clock-path slew check. Every part runs, and the target fails if any of them
-failed.
+the SRAM path slack at the slow corner on ``final.spef``, the clock-path slew
+check and the clock tree check. Every part runs, and the target fails if any
+of them failed. ``make release`` runs sign-off's release bars on the same
+layout. The ECO targets of ``mk/base.mk`` and ``mk/eco.mk`` are not part of
+the build and run at commit 270ef78 (doc/plan.rst, "Release 1.2").
 
 Constraints
 -----------
@@ -526,11 +519,11 @@ There is one SDC per mode, and ``sva_flow.sdc`` for the flow itself.
    * - func
      - 889
      - 10,000
-     - test_mode 0, scan_en 0, ``u_bist.select_q`` 0
+     - test_mode 0, scan_en 0
    * - mbist
      - 889
      - 10,000
-     - test_mode 0, scan_en 0, ``u_bist.select_q`` 1
+     - test_mode 0, scan_en 0
    * - shift
      - 10,000
      - 10,000
@@ -569,8 +562,10 @@ Cells and nets are derated by 5% early and late, and the two memories by 10%
 because they have a typical view only. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and every port carries 4 fF.
 
-The select register has only QN, so the case analysis is placed on its QN pin
-with the opposite value.
+The BIST select register (``u_bist.select_q``) is held by no mode. It changes
+at speed, at an accepted start and at ``bist_done``, so func and mbist time
+its own paths and both collar paths of every memory at 889 ps, and the two
+modes read the same constraints.
 
 From the clock tree on, the flow also reads ``sva_scan.sdc``, which holds what
 the stitched chains need. ``scan_in`` reaches only SI pins, so it is bounded to
@@ -597,9 +592,14 @@ are timed. ``make capture-report`` shows it on the routed database.
 
 The crossings between ``ring_clk`` and ``clk`` (level handshakes through
 ``sva_sync``, buses held stable under a four-phase handshake) carry
-``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` in
-``sva_common.sdc``. Each exception runs from a source register to the D pins
-of its own destination register in the other clock, one pair at a time. The
+``set_max_delay -ignore_clock_latency`` in ``sva_common.sdc``, and in func
+and mbist, where the clocks are asynchronous, ``set_false_path -hold``. In
+shift and capture the tester drives both clocks in phase, so those mode SDCs
+and the flow SDC keep the hold check, and hold repair meets it on the
+configuration bus and the synchronizers' first stages (``ring_clk`` is
+launched earlier in its shallower tree than ``clk`` captures). Each exception
+runs from a source register to the D pins of its own destination register in
+the other clock, one pair at a time. The
 SI pins stay out, because a chain can step from a crossing source into a
 destination register of the same clock (chain 6 steps from
 ``u_ring.status_ack_q`` into ``u_ring.u_sync_status_request.first_q``), and
@@ -650,18 +650,9 @@ Checks
        added to a copy of the constraints, which must fail on the
        ``status_ack_q`` hop in shift
    * - ``make signoff``
-     - base, patch, route and repair of the ECO, its views, then
-       ``signoff run signoff/sva_eco.toml`` and ``eco-own`` on the ECO'd
-       layout (see "Sign-off" above)
-   * - ``make signoff-scratch``
      - ``signoff run signoff/sva.toml`` on the final database and GDS of the
-       flow from scratch, then ``own-final``, the project's own checks on the
-       routed block
-   * - ``make base``, ``make base-check``
-     - release 1.1 rebuilt from commit 06e6b82 in ``build/base`` at 12
-       threads, and its views, stage reports and layout digests held to run
-       13's (``eco/base_figures.txt``); ``make base-check-negative`` shows
-       the comparison failing on one changed figure
+       flow, then ``own-final``, the project's own checks on the routed block
+       (see "Sign-off" above)
 
 Every OpenROAD stage also fails if its log has an STA warning that a name was
 not found.

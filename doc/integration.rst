@@ -89,9 +89,11 @@ The two clocks are asynchronous to each other in ``func`` and ``mbist``.
 Every crossing between them is a two-flop synchronizer or a bus held still
 under a four-phase handshake, so the chip needs no relation between them. In
 ``shift`` and ``capture`` the tester drives both pins with one 10 ns
-waveform, and the two must rise together, because ``sva_shift.sdc`` times the scan path from the
-``ring_clk`` flops into the ``clk`` flops with the two clocks in phase.
-``sva_capture.sdc`` gives both clocks the same edges.
+waveform, and the two must rise together. ``sva_shift.sdc`` times the scan
+path from the ``ring_clk`` flops into the ``clk`` flops with the two clocks in
+phase, and ``sva_capture.sdc`` gives both clocks the same edges, so the
+crossing registers (the configuration bus into ``held_config_q`` and the
+synchronizers' first stages) are timed for hold in both test modes.
 
 The block has its own clock trees (``BUFx12`` under a ``BUFx16f`` root).
 The port flops of ``clk`` see their clock 418.5 to 453.9 ps after the
@@ -122,9 +124,9 @@ Modes
      - 0
      - 0
      - as ``func``
-     - CTRL.ENABLE cleared with a commit, STATUS.IDLE read back as 1, then a
-       write of 1 to BIST_CTRL. The block returns to ``func`` by itself when
-       ``bist_done`` rises
+     - CTRL.ENABLE cleared with a commit, STATUS read until one read shows
+       ENABLED 0 and IDLE 1, then a write of 1 to BIST_CTRL. The block
+       returns to ``func`` by itself when ``bist_done`` rises
    * - ``shift``
      - 1
      - 1
@@ -141,7 +143,9 @@ In ``func`` the engine takes beats once it holds a configuration with ENABLE
 set. STATUS.CONFIGURED and STATUS.ENABLED show that, and ``in_ready`` rises.
 ``mbist`` differs from ``func`` only in the BIST select register
 (``u_bist.select_q``), which a BIST start sets and which clears as
-``bist_done`` rises.
+``bist_done`` rises. The register changes at speed, so neither mode holds it
+constant, and both SDCs time both collar paths of every memory and the
+register's own paths.
 Streams stay idle in ``mbist``, with ``in_ready`` low. ``test_mode`` and
 ``scan_en`` must be held at 0 outside scan test. In ``capture`` the
 memories are disabled and each collar's bypass register drives the read
@@ -163,9 +167,8 @@ Resets
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles, with ``clk`` running
-     - ``in_ready`` low for about 85 ``clk`` cycles (up to about 140 while a
-       ring reset is still in progress) until the core holds a copy of the
-       committed configuration
+     - ``in_ready`` low until the core holds a copy of the committed
+       configuration (doc/plan.rst, "Core reset")
    * - ``ring_rst_n``
      - ``ring_clk``
      - 4 ``ring_clk`` cycles (40 ns), with ``ring_clk`` running
@@ -174,7 +177,11 @@ Resets
 
 Both pins are active low and asynchronous at the pin. Each is taken through
 a two-flop synchronizer in its own domain, and every flop has a synchronous
-reset or none, so the clock must run during reset. At power-up both resets
+reset or none, so the clock must run during reset. ``in_ready``,
+``out_valid``, ``bist_done``, ``bist_fail`` and ``ring_out_valid`` are low
+from the cycle in which their domain's synchronized reset is asserted, two
+edges after the pin falls, so no handshake completes on a port whose logic is
+in reset. At power-up both resets
 are asserted together, and the order of release is free. The core then holds
 the default set, with ENABLE clear, so ``in_ready`` stays low until a commit
 with ENABLE set. A core reset loses the output of any frame in flight, so the
@@ -366,9 +373,11 @@ March C- runs on all 18 macros at once and takes 2,613 ``clk`` cycles from
 the ring's data beat of the BIST_CTRL write to the rise of ``bist_done``
 (sign-off's bench, run 2). The host runs it in five steps:
 
-1. Clear CTRL.ENABLE, write COMMIT, and read STATUS until IDLE is 1.
+1. Clear CTRL.ENABLE, write COMMIT, and read STATUS until one read shows
+   ENABLED 0 and IDLE 1.
 2. Write 1 to BIST_CTRL.
-3. Wait for ``bist_done``, or for BIST_STATUS.DONE on the ring.
+3. Wait for ``bist_done`` or BIST_STATUS.DONE. If ERRORS.BIST_REFUSED is set
+   instead, the start was refused. Go back to step 1.
 4. Read ``bist_fail`` or BIST_STATUS.FAIL, and then FAIL_MAP_0, FAIL_MAP_1
    and FAIL_MAP_2 in that order.
 5. Set CTRL.ENABLE again with a commit.

@@ -282,8 +282,10 @@ do the read-only registers. Reserved bits read 0.
      - COMMIT
      - RW
      - 0x00
-     - write: bit 0 COMMIT; read: bit 0 PENDING (commit waits for a copy in
-       progress), bit 1 COPYING (a configuration copy is in progress)
+     - write: bit 0 COMMIT; read: bit 0 PENDING (a held commit waits for the
+       copy in progress, never set without COPYING), bit 1 COPYING (a
+       configuration transfer, after a commit, a BIST start or a core reset,
+       is in progress)
    * - 0x0B
      - STATUS
      - R
@@ -340,15 +342,23 @@ must be a multiple of 32 from 32 to 1,024 and L a multiple of 4 from 8 to
 set is loaded into the committed set, STATUS.REJECTED and STATUS.RING_RESET
 are cleared and a copy to the core starts. If a copy is in progress, the
 commit is held (COMMIT.PENDING) and is carried out, from the staging registers
-as they are then, when the copy ends. An illegal S or L sets STATUS.REJECTED
-and changes nothing else.
+as they are then, when the copy ends. A held commit checks S and L when it is
+carried out. An illegal S or L sets STATUS.REJECTED and changes nothing else.
+
+A copy is in progress from the ring cycle after the accepted commit (or BIST
+start) until the core has taken it and the handshake has ended, so COPYING
+reads 1 over that whole interval, including the ring cycle in which a held
+commit is carried out. The core holds the copy within 5 ring cycles of the
+commit's data beat, and the copy ends within 8, with the core out of reset
+and past its 48-cycle hold. A host that reads COPYING as 0 after a commit can
+rely on the core holding the new set.
 
 The core takes a copy at its next frame start; the frame in progress keeps
 its own values. A copy that comes from a commit clears the core's sticky
 errors. After every core reset the core is sent the committed set.
 
-Status values come from the core by the status handshake, at most about 9
-ring cycles old. A read of FRAMES_LO takes a snapshot of the 16-bit count and
+Status values come from the core by the status handshake, at most 9 ring
+cycles (90 ns) old at the rated clocks. A read of FRAMES_LO takes a snapshot of the 16-bit count and
 FRAMES_HI returns the snapshot; a read of FAIL_MAP_0 likewise takes a snapshot
 of the 18-bit map for FAIL_MAP_1 and FAIL_MAP_2. BIST_STATUS and the fail map
 are the core's, valid once DONE is set. The clamp counts are read the same
@@ -438,8 +448,8 @@ output since the core reset, and do not pair the range count of one frame with
 the azimuth count of another. FRAMES and both held counts are loaded and
 captured together in one status transfer, so every status capture brings the
 frame count and the two counts of the same frame. A read returns the new
-counts once a status transfer has run after that edge, at most about 9 ring
-cycles later, as for the other core values. Until then, and through the whole
+counts once a status transfer has run after that edge, within the status
+age given under "Staging and commit", as for the other core values. Until then, and through the whole
 of a frame including its flush and its last strip, reads return the counts of
 the frame before it, or 0 when no frame has completed since the core reset.
 
@@ -520,9 +530,14 @@ Requests that meet
      - ignored
    * - commit while BIST runs
      - the copy is taken; it applies from the next frame after BIST
+   * - commit and BIST start carried by one transfer
+     - ERRORS is cleared first, so a refused start leaves BIST_REFUSED set
+   * - core or ring reset during a BIST start's transfer
+     - the start runs once after the reset or is lost; which is free
    * - core reset during a ring frame
-     - the ring frame is executed as usual; a status read returns values at
-       most about 9 ring cycles old
+     - the ring frame is executed as usual. A status read returns the values
+       captured before the reset until the first status capture after it,
+       within 9 ring cycles of the end of the 48-cycle hold
    * - core reset during a configuration or status handshake
      - the ring completes its side; the core starts again only after it has
        seen the acknowledge low, and is then sent the committed set

@@ -236,7 +236,7 @@ the counts:
 - If the frame's last beat by the counts arrives without ``in_eot``, the
   framer sets LONG_FRAME and drops every following beat up to and including
   the next beat with ``in_eot``. Dropped beats are accepted on the port and
-  discarded.
+  discarded, and their ``in_eol`` is not checked.
 
 A frame therefore always has exactly L lines of S samples at the solvers, and
 the engine comes back into step with the source at the next ``in_eot``.
@@ -443,6 +443,11 @@ While the core is in reset:
 - the core's side of both handshakes is idle (requests low), and its copies of
   the ring's acknowledges read high.
 
+The four port outputs are gated by the synchronized reset itself, because
+their registers clear only at the edge after it is asserted. They are low
+from the clk cycle in which the synchronized reset is asserted, so no
+handshake completes at that edge.
+
 After the core leaves reset it keeps both requests low for 48 clk cycles
 (43 ns, more than four ring_clk cycles), so that the ring has seen each
 request low, and then starts no handshake before it has seen the
@@ -451,9 +456,10 @@ completes or ends on the ring side first, and the ring never captures a bus
 that the core is loading again. The acknowledge rule alone is not enough: the
 ring's request synchronizer can hold a request from before a short reset and
 act on it after the core has seen the acknowledge low and reloaded its bus.
-The core then asks for a copy of the committed configuration, and
-``in_ready`` stays low until it holds that copy, about 85 clk cycles after the
-reset ends (up to about 140 while a ring reset is still in progress). The first beat that it accepts
+The core then asks for a copy of the committed configuration. ``in_ready``
+rises 88 to 100 clk cycles after ``rst_n`` rises, once the core holds the
+committed set. A core that leaves reset during a ring reset is served the
+default set and keeps ``in_ready`` low until a commit with ENABLE. The first beat that it accepts
 starts a new frame. If the source was not reset with the core, its partial
 frame is realigned at its next ``in_eot`` as described for the framer. The
 output of a frame that was in flight is lost, and the next output beat is the
@@ -470,7 +476,9 @@ Ring reset
 ----------
 
 While the ring is in reset, ``ring_out_valid`` is low, the ring input is
-ignored and nothing is forwarded. The staging registers and the committed set
+ignored and nothing is forwarded. Like the core's ports, ``ring_out_valid``
+is gated by the synchronized reset, so it is low from the ring cycle in which
+that reset is asserted. The staging registers and the committed set
 return to their defaults and the ring's side of both handshakes is idle
 (acknowledges low). A ring frame cut short by the reset is discarded, and
 after the reset the node ignores beats until the next ``ring_in_frame``. The
@@ -544,8 +552,8 @@ Status transfer. The core loads the status bus and raises its request one
 cycle later, whenever it sees the acknowledge low. The ring captures the bus
 on the first cycle it sees the request high and raises the acknowledge. The
 core drops the request on seeing the acknowledge, and the ring drops the
-acknowledge on seeing the request low. The status in the ring is at most
-about 9 ring cycles (90 ns) old.
+acknowledge on seeing the request low. The status age that this gives is
+stated in doc/interface.rst, "Staging and commit".
 
 The bus registers on the sending side have no reset, so a reset of either
 side never changes a bus while the other side may capture it.
@@ -617,7 +625,11 @@ no open frame in the framer, no frame in flight in the pipelines, both strips
 empty and the output skid buffer empty. Otherwise the start is refused, the
 sticky error BIST_REFUSED is set and nothing else changes, so neither stream
 goes out of step. To run BIST during traffic, the host clears CTRL.ENABLE
-(with a commit), waits for STATUS.IDLE, and then writes the start.
+(with a commit), reads STATUS until one read shows ENABLED 0 and IDLE 1, and
+then writes the start. One status transfer carries both values, and a core
+that holds ENABLE clear starts no frame, so the start then meets an idle
+engine. If ERRORS.BIST_REFUSED is set instead of ``bist_done`` rising, the
+host goes back to the first step.
 
 While BIST runs, ``in_ready`` is low and no frame starts. ``bist_cycles``
 counts core cycles from the cycle the core captures the start to the rise of
@@ -826,116 +838,28 @@ reason from a report, a review or a failing test, named in its commit.
 Release 1.2
 -----------
 
-Release 1.2 adds the two clamp counts ("Register ring", "Clamp counts"). It
-is the only change to the function since release 1.1. The ports, the other
-registers and the data path stay as they are, and the six new registers take
-addresses that read 0 in release 1.1. Release 1.2 is built as a functional
-ECO on the release 1.1 layout. The plan of the release was reviewed in the
-same way as the first plan (doc/design_review.rst, "Release 1.2").
+Release 1.2 adds the two clamp counts ("Register ring", "Clamp counts") and
+repairs the COMMIT read and the port outputs at a reset (doc/interface.rst,
+"Staging and commit"; "Core reset" and "Ring reset" above). The ports, the
+other registers and the data path stay as they are, and the six new
+registers take addresses that read 0 in release 1.1. The plan of the release
+was reviewed in the same way as the first plan (doc/design_review.rst,
+"Release 1.2").
 
-The base is release 1.1 as its own commit builds it. ``make base`` clones
-commit 06e6b82 into ``build/base/src`` and runs that commit's flow there at
-12 threads, at which every stage repeats exactly, and ``make base-check``
-holds the rebuilt views, stage reports and layout digests to those of run 13
-(``eco/base_figures.txt``). The RTL of release 1.1 and its flow scripts are
-therefore those of that commit, unchanged, while ``rtl/`` carries RTL 1.2,
-which the flow from scratch, CI and sign-off's function level use.
-
-The patch is the new logic alone, synthesized with the flow's settings
-(LVT and RVT, the flow's don't-use list, the same ABC script): the module
-``sva_solver_clamp_count`` of the RTL for each pass, inside a small wrapper
-in ``eco/`` whose ports are the base objects it reads. ``eco/patch.tcl``
-then works on the base database:
-
-- Fill and decap are removed and the incremental global route starts. The
-  base's fill cells are recorded first, and each one that no new cell
-  overlaps goes back under its own name and place once the patch is placed,
-  because decap has M1 shapes and the base's wires were routed around them.
-- Each port of the patch is tied to its object in the base, found by query
-  from ``eco/taps.tcl``. A register is read at its QN pin, so the patch takes
-  the inverted value. A port is read where the base's logic reads it, behind
-  its input buffer and any hold delay cell in line with it, so that the
-  block's input pins keep the loads of release 1.1. The clamp decision of each candidate in each lane has
-  no name after synthesis. It is found among the nets that reach all 16 D
-  pins of that candidate's register, as the nearest net that follows the
-  decision under two sets of constants on the registers of the fan-in
-  (no clamp, then an overflow), and an inverter is added where the net
-  carries the inverse.
-- The patch's flops become scan flops and keep the RTL's names, so that the
-  equivalence check matches them register by register.
-- The one edit of base logic puts the new read data ahead of the D pins of
-  ``u_ring.ring_out_data_q``.
-- New cells start at the mean of the base cells on their nets and are
-  legalized with every base cell locked, at least 5 um clear of the pin
-  edge of every macro, over its height and 5 um above and below it
-  (``eco/keepout.tcl``). The channels between the SRAMs carry the wires of
-  their pins, and the first ECO, legalized without this, packed new cells
-  into the channel at the pin edge of transpose macro 0, where its last
-  router markers stayed through every retry (runs/eco_clamp_counts.rst). A
-  keep-out on all four sides of every macro was tried first: it pushed 501
-  new cells into the logic below the macros, and the detailed route stalled
-  there at 2,477 markers. Hold delay cells, which stand at their endpoints
-  and some of them at base flops in a pin channel, are legalized without
-  the keep-out.
-- Each new flop hangs on the leaf net of the nearest base flop of its own
-  branch: the lane's flags beside that lane's candidate registers, the
-  running counts beside the array's tag registers, the pending and held
-  counts and the count bus on the ungated clk tree, the ring side on the
-  ring_clk tree. A leaf takes at most four new flops.
-- New ring_clk flops join the ring_clk segment of its chain just ahead of
-  the lockup latch. New clk flops follow a base flop of the same leaf in
-  that flop's chain, and no chain takes more than 60 of them, so the chains
-  stay within 10% of each other.
-- Setup is repaired with every base cell held, and only where a path misses
-  the margin. Hold is mended on the patch's nets alone, with a delay cell at
-  each endpoint under the 10 ps margin, because ``repair_timing -hold``
-  would also act on the base's own endpoints under that margin.
-- Nets that the patch touched lose their wires, and the incremental global
-  route gives them guides.
-
-``eco/route.tcl`` fills the gaps beside the new cells and routes in
-detail. The router keeps every wire that it finds and routes the nets
-without one, and it does not move the wires of nets that it was not given.
-A base wire that passes next to a new cell's pin therefore stays as a short
-or spacing marker. The first try stops after five iterations, by which the
-markers have settled on such wires. The nets that they name lose their
-wires and the router runs again in full, and a stop on a pin without an
-access point (DRT-1231) is treated the same way. A full try that ends on the
-same markers as the try before ends the step, because the first ECO's later
-tries ended on them too, and the repair step opens their neighbourhood. ``eco/repair.tcl`` then
-times the extracted layout and mends what the reroutes moved: slew and
-setup on the patch's cells and new buffers with every base cell held, and
-hold with a delay cell at each endpoint under 2 ps. Markers that the route
-step left are opened: a new cell that a marker names moves one row, and
-the signal nets with wires within 1 um of the marker lose them. Only those
-nets and the changed cells' nets are routed again, in the same way, and the
-result is extracted. A base cell is never resized to another width, since
-legalization would move it.
-
-Sign-off uses ``signoff/sva_eco.toml``: the same limits and modes,
-``equiv`` against the synthesis of RTL 1.2, and a ``[frozen]`` table against
-the base's final database that keeps placement, pins, pin order, outline
-and clock tree. The check leaves fill out, so only the new flops, which
-join existing clock leaves, are its exceptions. ``make signoff`` builds the
-base, the patch and the views and runs sign-off and the own checks on the
-ECO'd layout.
-
-The patch synthesizes to 1,553 cells, 298 of them flops (commit c945244),
-against the plan's estimate of about 650. The difference is the second
-pending count of each pass (interface, "When the counts change"), the
-enable and reset terms of the 21-bit registers, which ASAP7 builds from
-gates beside the flop, and the slot lookup of each pass's last beat.
+The layout of release 1.2 is built by the flow from synthesis, like every
+release before it, and ``make signoff`` signs it off with
+``signoff/sva.toml``. The clamp counts were first added as a functional ECO
+on the release 1.1 layout. That patch and its scripts (``eco/``,
+``mk/base.mk``, ``mk/eco.mk`` and ``signoff/sva_eco.toml``) are kept in the
+tree but are outside the build and CI, and they run at commit 270ef78
+(runs/eco_clamp_counts.rst).
 
 The running count adds at most two hits a beat, so it is written as an
 increment by 0, 1 or 2: bits 0 and 1 take the hits, each bit above flips
 when the carry out of bit 1 meets a run of ones below it, that run comes
 from the register alone through a prefix network, and the frame's first
-beat selects last. Written as a sum on the project's adder, ABC folded the
-adder with its two-bit addend and ``first_q`` into one chain of OR gates,
-which missed setup by 169.2 ps at SS after the first ECO's route. A Yosys
-``equiv_induct`` proof of the new module against the former one found them
-equal; it was run once for the change and is not kept as a test, since the
-bench and sign-off's ``equiv`` and ``rtl`` checks cover the module.
+beat selects last. A sum on the project's adder maps, with its two-bit
+addend and ``first_q``, to one long chain of OR gates.
 
 Sizing
 ======
@@ -1071,6 +995,11 @@ Top-level instances of ``sva``: ``u_sync_rst``, ``u_sync_ring_rst``,
      - ``advance`` (registered)
    * - ``u_transpose`` to ``u_framer``
      - ``frame_done`` (pulse on the last output beat of a frame)
+   * - ``u_transpose`` to ``u_range``, ``u_azimuth``
+     - ``clamp_publish`` (``frame_done``)
+   * - ``u_range``, ``u_azimuth`` to ``u_ring``
+     - ``clamp_count`` (21), the oldest pending count, free after ``rst``
+       until a frame's pass ends
    * - ``u_framer`` to ``u_bist``
      - ``engine_idle``: no open frame in the framer and no frame in flight
    * - ``u_framer`` to ``u_ring``

@@ -245,12 +245,14 @@ that the core runs with are not readable, apart from STATUS.ENABLED.
      - 0
      - PENDING
      - 0
-     - a commit waits for the copy in progress
+     - a held commit waits for the copy in progress, never set without
+       COPYING
    * - COMMIT, read
      - 1
      - COPYING
      - 0
-     - a configuration copy to the core is in progress
+     - a configuration transfer (after a commit, a BIST start or a core
+       reset) is in progress
    * - STATUS
      - 0
      - CONFIGURED
@@ -325,7 +327,8 @@ registers as they are when the copy ends. A read of FRAMES_LO, FAIL_MAP_0,
 CLAMP_R_LO or CLAMP_A_LO returns the low byte of the status value and freezes
 the rest of that same value for the following reads of the higher bytes, so
 multi-byte values are read low byte first. Each of the four values has its
-own snapshot. Core values are at most about 9 ring cycles old.
+own snapshot. The age of core values is given in doc/interface.rst,
+"Staging and commit".
 
 Clamp counts
 ------------

@@ -155,27 +155,25 @@ the two groups run side by side (each line of the log tagged `[tests]` or
 placed database pass in CI. The times of past CI runs are listed in
 runs/README.rst, "CI".
 
-`make signoff` signs off the released layout, which from release 1.2 is
-the release 1.1 layout with the clamp counts added by a functional ECO
-(doc/plan.rst, "Release 1.2"). It runs, in turn, `make base` (release 1.1
-rebuilt from its commit 06e6b82 in `build/base` at 12 threads, about 2 h 30
-min), the ECO steps of `eco/` into `build/eco` (`eco-synth`, then the patch,
-route and repair steps at 12 threads), the views of the ECO'd layout, and
-`signoff run signoff/sva_eco.toml` beside the own checks on the ECO'd files
-(`eco-own`). `RECORD=1` adds `--record`, and `make release` runs the release
-bars on the same layout. `make base-check` holds the rebuilt base to release
-1.1 (its committed views, run 13's stage reports and layout digests in
-`eco/base_figures.txt`), and `make clamp-full-frame` runs one 1,024 by 1,024
-frame whose clamp counts pass 65,535 (runs/clamp_full_frame.rst).
+`make signoff` builds the block from the committed files through the flow
+(synthesis to `final.gds` in `build/flow/`), builds the views and runs
+`signoff run signoff/sva.toml` on them, with the project's own checks
+(`own-final`) beside it. `RECORD=1` adds `--record`, which writes
+`runs/signoff.csv`, and `make release` runs the release bars on the same
+layout. `make clamp-full-frame` runs one 1,024 by 1,024 frame whose clamp
+counts pass 65,535 (runs/clamp_full_frame.rst).
+
+The clamp counts were first added as a functional ECO on the release 1.1
+layout. Its patch and scripts (`eco/`, `mk/base.mk`, `mk/eco.mk`,
+`signoff/sva_eco.toml`) stay in the tree, outside the build and CI, and
+run at commit 270ef78, where `make base` rebuilds release 1.1 from commit
+06e6b82 and `make signoff` ran the ECO (runs/eco_clamp_counts.rst).
 
 Other targets: `make cases` regenerates `tests/cases/` from the model, and
 `make synth floorplan scan pdn place stitch cts global-route route eco gds`
-run the flow from scratch into `build/flow/` (`THREADS` pins the thread
-count, 8 by default). `make signoff-scratch` builds that flow up to
-`final.gds` from the committed files, builds the views and runs `signoff run
-signoff/sva.toml` on them (`RECORD=1` adds `--record`, which writes
-`runs/signoff.csv`), and `make release-scratch` runs the release bars on it.
-Beside it, `own-final` runs the project's own checks on the routed block, each script
+run the flow stage by stage into `build/flow/` (`THREADS` pins the thread
+count, 8 by default; the releases are built at 12). `own-final`, which
+`make signoff` runs, holds the project's own checks on the routed block, each script
 with its negative case: the floorplan, pin order and chain check on
 `final.odb`, the scan shift simulation through all 16 chains of `final.v`, the
 four-state reset simulation of `final.v`, the SLVT share, the SRAM path slack
