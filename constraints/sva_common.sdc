@@ -53,8 +53,8 @@ foreach {source sync} {
   set sync_first [get_pins u_ring.${sync}.first_q*/D]
   # Cross-clock level into its synchronizer: bounded to one clk period
   set_max_delay -ignore_clock_latency 889 -from $sync_source -to $sync_first
-  # Cross-clock level into its synchronizer: no hold check
   if {$crossings_asynchronous} {
+    # Cross-clock level into its synchronizer: no hold check
     set_false_path -hold -from $sync_source -to $sync_first
   }
 }
@@ -67,8 +67,8 @@ set config_bus [get_cells {u_ring.config_bus_q*}]
 set config_held [get_pins {u_ring.held_config_q*/D}]
 # Cross-clock bus held under the handshake: bounded to half a ring_clk period
 set_max_delay -ignore_clock_latency 5000 -from $config_bus -to $config_held
-# Cross-clock bus taken on a synchronized qualifier (see above): no hold check
 if {$crossings_asynchronous} {
+  # Cross-clock bus taken on a synchronized qualifier (see above): no hold check
   set_false_path -hold -from $config_bus -to $config_held
 }
 
@@ -80,8 +80,8 @@ set status_bus [get_cells {u_ring.status_bus_q*}]
 set status_capture [get_pins {u_ring.status_capture_q*/D}]
 # Cross-clock bus held under the handshake: bounded to half a ring_clk period
 set_max_delay -ignore_clock_latency 5000 -from $status_bus -to $status_capture
-# Cross-clock bus taken on a synchronized qualifier (see above): no hold check
 if {$crossings_asynchronous} {
+  # Cross-clock bus taken on a synchronized qualifier (see above): no hold check
   set_false_path -hold -from $status_bus -to $status_capture
 }
 
@@ -91,7 +91,7 @@ set count_bus [get_cells {u_ring.count_bus_q*}]
 set count_capture [get_pins {u_ring.count_capture_q*/D}]
 # Cross-clock bus held under the handshake: bounded to half a ring_clk period
 set_max_delay -ignore_clock_latency 5000 -from $count_bus -to $count_capture
-# Cross-clock bus taken on a synchronized qualifier (see above): no hold check
 if {$crossings_asynchronous} {
+  # Cross-clock bus taken on a synchronized qualifier (see above): no hold check
   set_false_path -hold -from $count_bus -to $count_capture
 }
