@@ -64,10 +64,10 @@
       "+test=stalls +seed=3",
       "+test=reconfig",
       "+test=drain",
-      "+test=core_reset",
+      "+test=core_reset,reset_edge",
       "+test=ring_reset",
       "+test=both_resets +seed=5",
-      "+test=ring",
+      "+test=ring,commit_copying",
       "+test=bist",
       "+test=framing",
       "+test=scan"

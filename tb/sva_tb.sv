@@ -2171,11 +2171,6 @@ module sva_tb;
     ring_expect(REG_COMMIT, 8'h03, 8'h03, {what, ", COMMIT before clk restarts"});
     clk_stop = 1'b0;
     wait_copy_done({what, ", held commit"});
-
-    // COMMIT reads 0 for a few ring cycles between the held copy's end and
-    // the bus load of the next one, so look again once that gap is over.
-    ring_settle(10);
-    wait_copy_done({what, ", copy of the held commit"});
     committed_config  = word_legal(final_staging) ? final_staging : first;
     committed_in_core = 1'b1;
   endtask
@@ -2572,6 +2567,351 @@ module sva_tb;
     check_march_contents("after March C- after test mode");
   endtask
 
+  // COMMIT STATE ACROSS A COPY
+  localparam int COPY_READS  = 40;   // COMMIT reads within which a copy must end
+  localparam int QUIET_READS = 6;    // further reads after COPYING reads 0
+
+  // One ring frame for hop 0 with its three beats in consecutive ring cycles.
+  // It starts on a falling ring edge and ends on the falling edge after its
+  // data beat, so frames sent in a row have no idle cycle between them. The
+  // result is the forwarded data beat, with in_ready and bist_done as they
+  // stood at the ring edge that took that beat.
+  task automatic ring_frame_tight(logic [7:0] command, logic [7:0] data, output logic [7:0] result,
+                                  output logic ready, output logic done);
+    #1;
+    ring_in_valid = 1'b1;
+    ring_in_frame = 1'b1;
+    ring_in_data  = 8'd0;
+    @(negedge ring_clk);
+    #1;
+    ring_in_frame = 1'b0;
+    ring_in_data  = command;
+    @(negedge ring_clk);
+    #1;
+    ring_in_data = data;
+    @(posedge ring_clk);
+    ready = in_ready;
+    done  = bist_done;
+    @(negedge ring_clk);
+    result = ring_out_data;
+  endtask
+
+  // Writes 1 to COMMIT or BIST_CTRL, then COMMIT again if two writes are
+  // asked for, then reads COMMIT right behind the last write until COPYING
+  // has read 0 for QUIET_READS more reads. A commit stages a set with ENABLE
+  // over one without, so in_ready shows when the core holds it. A BIST start
+  // follows a finished run, so bist_done falls when the core takes it.
+  task automatic poll_copy(logic [7:0] address, int writes, string what);
+    logic [7:0] values  [0:COPY_READS-1];
+    logic       readies [0:COPY_READS-1];
+    logic       dones   [0:COPY_READS-1];
+    logic [7:0] value;
+    logic       ready;
+    logic       done;
+    bit         bist       = address == REG_BIST_CTRL;
+    int         reads      = 0;
+    int         first_zero = -1;
+    int         returns    = ring_returns;
+    string      trace      = "";
+
+    ring_acquire();
+    @(negedge ring_clk);
+    ring_frame_tight(8'h80 | address, 8'h01, value, ready, done);
+    repeat (writes - 1) ring_frame_tight(8'h80 | REG_COMMIT, 8'h01, value, ready, done);
+    while (reads < COPY_READS && (first_zero < 0 || reads <= first_zero + QUIET_READS)) begin
+      ring_frame_tight(REG_COMMIT, 8'h00, value, ready, done);
+      values[reads]  = value;
+      readies[reads] = ready;
+      dones[reads]   = done;
+      if (first_zero < 0 && !value[1]) first_zero = reads;
+      reads++;
+    end
+    #1;
+    ring_in_valid = 1'b0;
+    ring_in_frame = 1'b0;
+    ring_in_data  = 8'h00;
+    @(negedge ring_clk);
+    ring_busy = 1'b0;
+    if (ring_returns != returns + writes + reads)
+      fail($sformatf("%s: %0d of %0d ring frames came back", what, ring_returns - returns, writes + reads));
+
+    for (int index = 0; index < reads; index++) trace = {trace, $sformatf(" %h", values[index])};
+    note($sformatf("%s: COMMIT reads%s", what, trace));
+
+    // Read k has its data beat 3 (k + 1) ring cycles after the last write's
+    for (int index = 0; index < reads; index++) begin
+      int distance = 3 * (index + 1);
+      if (values[index][7:2] != 6'd0)
+        fail($sformatf("%s: COMMIT read %0d cycles after the last write returns %h, reserved bits set",
+                       what, distance, values[index]));
+      if (values[index][1:0] == 2'b01)
+        fail($sformatf("%s: COMMIT read %0d cycles after the last write returns %h, PENDING without COPYING",
+                       what, distance, values[index]));
+      if (first_zero >= 0 && index > first_zero && values[index][1])
+        fail($sformatf("%s: COMMIT read %0d cycles after the last write returns %h after COPYING had read 0",
+                       what, distance, values[index]));
+      if (writes == 1 && values[index][0])
+        fail($sformatf("%s: COMMIT read %0d cycles after the last write returns %h, PENDING with no commit waiting",
+                       what, distance, values[index]));
+      if (index > 0 && values[index][0] && !values[index - 1][0])
+        fail($sformatf("%s: COMMIT read %0d cycles after the last write returns %h, PENDING set again",
+                       what, distance, values[index]));
+    end
+
+    if (!values[0][1])
+      fail($sformatf("%s: COMMIT read 3 ring cycles after the last write returns %h, COPYING clear",
+                     what, values[0]));
+    if (writes == 2 && values[0] != 8'h03)
+      fail($sformatf("%s: COMMIT read 3 ring cycles after the second write returns %h, expected 03 (commit held)",
+                     what, values[0]));
+
+    if (first_zero < 0) begin
+      fail($sformatf("%s: COPYING still set %0d ring cycles after the last write", what, 3 * reads));
+    end else begin
+      if (!bist && !readies[first_zero])
+        fail($sformatf("%s: COPYING reads 0 %0d ring cycles after the last write, before the core holds the new set (in_ready low)",
+                       what, 3 * (first_zero + 1)));
+      if (bist && (readies[first_zero] || dones[first_zero]))
+        fail($sformatf("%s: COPYING reads 0 %0d ring cycles after the last write, before the core has taken the BIST start (in_ready %b bist_done %b)",
+                       what, 3 * (first_zero + 1), readies[first_zero], dones[first_zero]));
+      if (writes == 2 && first_zero > 0 && values[first_zero - 1] != 8'h02)
+        fail($sformatf("%s: COMMIT went from %h to %h, so the held commit started no copy of its own",
+                       what, values[first_zero - 1], values[first_zero]));
+    end
+  endtask
+
+  // These tests can follow others in one run
+  function automatic void plain_traffic();
+    sink_ignore    = 1'b0;
+    sink_hold_last = 1'b0;
+    sink_hold_at   = -1;
+    sink_tail      = 400;
+    stall_mode     = 0;
+    gap_percent    = 0;
+    long_gaps      = 1'b0;
+    clk_stop       = 1'b0;
+    stuck_enable   = 1'b0;
+  endfunction
+
+  task automatic wait_bist_done(string what);
+    for (int count = 0; count < 20_000 && !bist_done; count++) @(negedge clk);
+    if (!bist_done) fail($sformatf("%s: no bist_done within 20000 cycles", what));
+  endtask
+
+  task automatic test_commit_copying();
+    logic [79:0] enabled_set;
+    logic [79:0] disabled_set;
+    longint      start;
+
+    load_case("ring");
+    plain_traffic();
+    init_engine();
+    enabled_set      = frame_config[0];
+    disabled_set     = enabled_set;
+    disabled_set[72] = 1'b0;
+
+    // One commit over the default set
+    stage(enabled_set, 1'b0);
+    ring_expect(REG_COMMIT, 8'hFF, 8'h00, "COMMIT before the first commit");
+    if (in_ready) fail("in_ready high with the default set, whose ENABLE is clear");
+    poll_copy(REG_COMMIT, 1, "one commit");
+    committed_config  = enabled_set;
+    committed_in_core = 1'b1;
+    ring_one_frame("frame after the one commit");
+
+    // Back to a set without ENABLE
+    commit_config(disabled_set);
+    for (int count = 0; count < 1000 && in_ready; count++) @(negedge clk);
+    if (in_ready) fail("in_ready still high after a commit that clears ENABLE");
+    ring_settle(10);
+    ring_expect(REG_COMMIT, 8'hFF, 8'h00, "COMMIT before the two commits");
+
+    // Two commits in a row, the second held
+    stage(enabled_set, 1'b0);
+    poll_copy(REG_COMMIT, 2, "two commits in a row");
+    committed_config = enabled_set;
+    ring_settle(10);
+    ring_expect(REG_STATUS, STATUS_CONFIGURED | STATUS_RING_RESET | STATUS_REJECTED | STATUS_ENABLED,
+                STATUS_CONFIGURED | STATUS_ENABLED, "STATUS after the two commits");
+    ring_one_frame("frame after the two commits");
+
+    // BIST starts, alone and with a commit right behind
+    bist_run('0, "BIST before the polled starts", 1'b0, start);
+    ring_expect(REG_COMMIT, 8'hFF, 8'h00, "COMMIT before the BIST start");
+    poll_copy(REG_BIST_CTRL, 1, "BIST start");
+    wait_bist_done("BIST start");
+    ring_settle(10);
+    ring_expect(REG_COMMIT, 8'hFF, 8'h00, "COMMIT before the BIST start and commit");
+    poll_copy(REG_BIST_CTRL, 2, "BIST start and a commit in a row");
+    wait_bist_done("BIST start and a commit in a row");
+    ring_settle(10);
+    ring_expect(REG_BIST_STATUS, 8'hFF, BIST_DONE, "BIST_STATUS after the polled starts");
+    ring_one_frame("frame after the polled BIST starts");
+  endtask
+
+  // RESET EDGES
+  // Each reset pin falls between two rising edges of its clock. Edge 1 is
+  // the next rising edge, and the synchronized reset is asserted from edge
+  // 2, so the outputs are checked just after edge 2, on the falling edge
+  // and just before edge 3.
+  localparam real EDGE_MARGIN_NS = 0.010;
+  localparam real RING_PERIOD_NS = 10.0;
+
+  function automatic void check_core_outputs(string when, string what);
+    if (in_ready || out_valid || bist_done || bist_fail)
+      fail($sformatf("%s: %s, in_ready %b out_valid %b bist_done %b bist_fail %b with the synchronized reset asserted",
+                     what, when, in_ready, out_valid, bist_done, bist_fail));
+  endfunction
+
+  // Called on a falling clk edge. With streams set, the source and sink
+  // must both hold their handshakes open when the reset takes hold.
+  task automatic core_reset_edges(bit streams, string what);
+    real second;
+    int  accepted;
+
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge clk);
+        @(negedge clk);
+        if (streams && !(in_valid && in_ready && out_valid && out_ready))
+          fail($sformatf("%s: between edges 1 and 2 in_valid %b in_ready %b out_valid %b out_ready %b, expected all high",
+                         what, in_valid, in_ready, out_valid, out_ready));
+        if (!streams && !(bist_done && bist_fail))
+          fail($sformatf("%s: between edges 1 and 2 bist_done %b bist_fail %b, expected both high",
+                         what, bist_done, bist_fail));
+        @(posedge clk);
+        second = $realtime;
+        #(EDGE_MARGIN_NS);
+        accepted = beats_accepted;
+        check_core_outputs("10 ps after edge 2", what);
+        @(negedge clk);
+        check_core_outputs("on the falling edge after edge 2", what);
+        #(second + period_ns - EDGE_MARGIN_NS - $realtime);
+        check_core_outputs("10 ps before edge 3", what);
+        if (streams && !in_valid) fail($sformatf("%s: the source no longer offers its beat before edge 3", what));
+        if (beats_accepted != accepted)
+          fail($sformatf("%s: the source counted a beat as taken at edge 3", what));
+      end
+    join
+  endtask
+
+  // Frames for the next node, one beat in every ring cycle
+  function automatic void ring_feed(int index);
+    ring_in_valid = 1'b1;
+    ring_in_frame = index % 3 == 0;
+    ring_in_data  = (index % 3 == 0) ? 8'd1 : (index % 3 == 1) ? (8'h80 | REG_CTRL) : 8'h0E;
+  endfunction
+
+  task automatic ring_reset_edges(string what);
+    real second;
+    int  index = 0;
+
+    ring_acquire();
+    ring_check_on = 1'b0;
+    @(negedge ring_clk);
+    repeat (4) begin
+      #1;
+      ring_feed(index++);
+      @(negedge ring_clk);
+    end
+    #1;
+    ring_feed(index++);
+    #2;
+    ring_rst_n = 1'b0;
+
+    @(posedge ring_clk);
+    #1;
+    if (!ring_out_valid) fail($sformatf("%s: ring_out_valid low after edge 1, with beats arriving", what));
+    @(negedge ring_clk);
+    #1;
+    ring_feed(index++);
+
+    @(posedge ring_clk);
+    second = $realtime;
+    #1;
+    if (ring_out_valid) fail($sformatf("%s: ring_out_valid high 1 ns after edge 2 (data %h)", what, ring_out_data));
+    @(negedge ring_clk);
+    if (ring_out_valid)
+      fail($sformatf("%s: ring_out_valid high on the falling edge after edge 2 (data %h)", what, ring_out_data));
+    #1;
+    ring_feed(index++);
+    #(second + RING_PERIOD_NS - EDGE_MARGIN_NS - $realtime);
+    if (ring_out_valid)
+      fail($sformatf("%s: ring_out_valid high 10 ps before edge 3 (data %h)", what, ring_out_data));
+
+    // Five rising edges in reset, beats arriving throughout
+    repeat (2) begin
+      @(negedge ring_clk);
+      #1;
+      ring_feed(index++);
+    end
+    @(negedge ring_clk);
+    #1;
+    ring_rst_n    = 1'b1;
+    ring_in_valid = 1'b0;
+    ring_in_frame = 1'b0;
+    ring_in_data  = 8'h00;
+    reset_staging();
+    repeat (4) @(negedge ring_clk);
+    ring_position = 3;
+    ring_dropping = 1'b1;
+    ring_check_on = 1'b1;
+    ring_busy     = 1'b0;
+    ring_expect(REG_ID, 8'hFF, ID_VALUE, {what, ", ID after the reset"});
+  endtask
+
+  task automatic test_reset_edge();
+    longint start;
+    int     total;
+
+    load_case("ring");
+    plain_traffic();
+    init_engine();
+    commit_config(frame_config[0]);
+    for (int count = 0; count < 1000 && !in_ready; count++) @(negedge clk);
+    if (!in_ready) fail("in_ready low with an enabled set held");
+
+    // Core reset with both streams moving, in the middle of an input frame
+    // and of an output tile
+    total = 1000 * frame_beats(0);
+    reset_stream();
+    sink_arm(1'b0, total, total, expected_count, 0, 1, 1'b0);
+    config_ready = ALL_FRAMES;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_INPUT, input_count, 0, 1000);
+      begin
+        start = cycle;
+        while (!(in_valid && in_ready && out_valid && out_ready && frames_started >= 3
+                 && frame_accepted >= 8 && frame_accepted <= 96
+                 && sink_position % 64 >= 8 && sink_position % 64 <= 48)
+               && cycle - start < 20_000)
+          @(negedge clk);
+        note($sformatf("core reset at input beat %0d of frame %0d, output beat %0d", frame_accepted,
+                       frames_started - 1, sink_position));
+        sink_ignore = 1'b1;
+        core_reset_edges(1'b1, "core reset with both streams open");
+        source_stop = 1'b1;
+      end
+    join
+    for (int count = 0; count < 1000 && !in_ready; count++) @(negedge clk);
+    if (!in_ready) fail("in_ready low 1000 cycles after the core reset");
+
+    // Core reset after a BIST run with a stuck bit
+    bist_run_stuck("g_linebuf[3].", 17, 1'b1, 18'h00008, "BIST before the core reset");
+    @(negedge clk);
+    core_reset_edges(1'b0, "core reset after BIST");
+    for (int count = 0; count < 1000 && !in_ready; count++) @(negedge clk);
+    if (!in_ready) fail("in_ready low 1000 cycles after the core reset that followed BIST");
+
+    ring_reset_edges("ring reset with beats arriving");
+  endtask
+
   // FULL-SIZE CLAMP COUNTS
   // Not in the CI runs. The case is written by make_cases.py --full-frame,
   // and +cases names the folder that holds it.
@@ -2645,32 +2985,49 @@ module sva_tb;
   // WATCHDOG AND MAIN
   initial begin
     longint limit_ns = 400_000;
-    void'($value$plusargs("test=%s", test_name));
-    if (test_name == "workload" || test_name == "clamp_full") limit_ns = 1_500_000;
-    if (test_name == "both_resets") limit_ns = 2_000_000;
+    string  names    = "";
+    void'($value$plusargs("test=%s", names));
+    if (names == "workload" || names == "clamp_full") limit_ns = 1_500_000;
+    if (names == "both_resets") limit_ns = 2_000_000;
     #(limit_ns * 1.0);
     fail($sformatf("watchdog: no verdict after %0d ns", limit_ns));
     finish_test();
   end
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "workload":    test_workload();
-      "n1":          test_plain("n1", 1'b0);
-      "stalls":      test_stalls();
-      "reconfig":    test_reconfig();
-      "drain":       test_drain();
-      "core_reset":  test_core_reset();
-      "ring_reset":  test_ring_reset();
-      "both_resets": test_both_resets();
-      "ring":        test_ring();
-      "bist":        test_bist();
-      "framing":     test_plain("framing", 1'b1);
-      "scan":        test_scan();
-      "clamp_full":  run_counts(COUNTS_FULL, 0);
-      default:       fail($sformatf("unknown test '%s'", test_name));
+  task automatic run_test(string name);
+    test_name = name;
+    case (name)
+      "workload":       test_workload();
+      "n1":             test_plain("n1", 1'b0);
+      "stalls":         test_stalls();
+      "reconfig":       test_reconfig();
+      "drain":          test_drain();
+      "core_reset":     test_core_reset();
+      "ring_reset":     test_ring_reset();
+      "both_resets":    test_both_resets();
+      "ring":           test_ring();
+      "bist":           test_bist();
+      "framing":        test_plain("framing", 1'b1);
+      "scan":           test_scan();
+      "clamp_full":     run_counts(COUNTS_FULL, 0);
+      "commit_copying": test_commit_copying();
+      "reset_edge":     test_reset_edge();
+      default:          fail($sformatf("unknown test '%s'", name));
     endcase
+  endtask
+
+  // Tests named with commas between them run in turn in one run
+  initial begin
+    string names = "";
+    int    first = 0;
+    void'($value$plusargs("test=%s", names));
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        run_test(names.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    test_name = names;
     finish_test();
   end
 
