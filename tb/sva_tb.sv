@@ -2570,6 +2570,7 @@ module sva_tb;
   // COMMIT STATE ACROSS A COPY
   localparam int COPY_READS  = 40;   // COMMIT reads within which a copy must end
   localparam int QUIET_READS = 6;    // further reads after COPYING reads 0
+  localparam int COPY_END_LIMIT = 9; // ring cycles to the first read that must show the copy ended
 
   // One ring frame for hop 0 with its three beats in consecutive ring cycles.
   // It starts on a falling ring edge and ends on the falling edge after its
@@ -2674,6 +2675,12 @@ module sva_tb;
       if (bist && (readies[first_zero] || dones[first_zero]))
         fail($sformatf("%s: COPYING reads 0 %0d ring cycles after the last write, before the core has taken the BIST start (in_ready %b bist_done %b)",
                        what, 3 * (first_zero + 1), readies[first_zero], dones[first_zero]));
+      // The core holds a commit's copy within 5 ring cycles, and the copy ends within 8
+      if (!bist && writes == 1 && 3 * (first_zero + 1) > COPY_END_LIMIT)
+        fail($sformatf("%s: COPYING still set %0d ring cycles after the commit, later than %0d",
+                       what, 3 * first_zero, COPY_END_LIMIT - 1));
+      if (!bist && writes == 1 && first_zero > 1 && !readies[1])
+        fail($sformatf("%s: in_ready low 6 ring cycles after the commit", what));
       if (writes == 2 && first_zero > 0 && values[first_zero - 1] != 8'h02)
         fail($sformatf("%s: COMMIT went from %h to %h, so the held commit started no copy of its own",
                        what, values[first_zero - 1], values[first_zero]));
