@@ -883,7 +883,9 @@ Verification plan
 =================
 
 The testbench (``tb/``) is self-checking against the model's vectors
-(``tests/cases/``) and runs at the full size. Its runs:
+(``tests/cases/``) and runs at the full size. Sign-off takes at most 12
+runs, so a run may name two tests (``+test=ring,commit_copying``). The
+tests:
 
 .. list-table::
    :header-rows: 1
@@ -923,6 +925,12 @@ The testbench (``tb/``) is self-checking against the model's vectors
        halfway through a frame with a CLAMP_R_LO read in the first ring cycle
        after it (the counts from before, MID and HI from its snapshot), then
        0 after the first status capture and the counts of the next frame
+   * - ``test=reset_edge`` (run after ``test=core_reset``)
+     - ``in_ready``, ``out_valid``, ``bist_done`` and ``bist_fail`` low from
+       just after the second clk edge of a core reset with both streams open
+       and after a finished BIST, so no handshake completes at the third edge;
+       ``ring_out_valid`` low from just after the second ring_clk edge of a
+       ring reset with a beat in every cycle
    * - ``test=ring_reset``
      - ring reset alone mid-frame and mid-ring-frame, a retried access, the
        status bit; a ring reset halfway through a frame with a CLAMP_R_LO read
@@ -941,6 +949,11 @@ The testbench (``tb/``) is self-checking against the model's vectors
        snapshots of the two counts and FRAMES; clk stopped 0 to 99 cycles
        after a frame's last output beat, with CLAMP_R_LO and FRAMES_LO from
        one status word at each step
+   * - ``test=commit_copying`` (run after ``test=ring``)
+     - COMMIT read back to back after one commit, two commits three ring
+       cycles apart and a BIST start: COPYING set from the first read until
+       the core holds the set, the copy ended within 8 ring cycles, the held
+       commit read as 03 then 02, never PENDING without COPYING
    * - ``test=bist``
      - BIST pass, a stuck bit injected through the macro model (fail map), a
        start during a frame refused, BIST after idling; a start during a
