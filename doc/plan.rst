@@ -948,7 +948,9 @@ tests:
        the update to a frame with counts below 256, writes ignored, separate
        snapshots of the two counts and FRAMES; clk stopped 0 to 99 cycles
        after a frame's last output beat, with CLAMP_R_LO and FRAMES_LO from
-       one status word at each step
+       one status word at each step; after two more frames, clk stepped one
+       edge at a time until FRAMES_LO turns over, with FRAMES_LO and the six
+       count registers from one status word at each edge
    * - ``test=commit_copying`` (run after ``test=ring``)
      - COMMIT read back to back after one commit, two commits three ring
        cycles apart and a BIST start: COPYING set from the first read until

@@ -2036,7 +2036,9 @@ module sva_tb;
     run_counts(COUNTS_RING, 258);
   endtask
 
-  localparam int STOP_STEPS = 100;   // clk cycles, more than one status handshake after the update
+  localparam int STOP_STEPS  = 100;   // clk cycles, more than one status handshake after the update
+  localparam int STEP_FRAMES = 2;     // one update each way between the ring and drain counts
+  localparam int STEP_LIMIT  = 40;    // clk edges, several handshakes when clk stops after each
 
   // A frame of 136 lines at wmax 0 gives counts above 65,535, then the ring
   // case's frame gives counts below 256, so every byte changes at the update.
@@ -2047,8 +2049,15 @@ module sva_tb;
     logic [20:0] range;
     logic [20:0] azimuth;
     logic [20:0] range_counts [0:1];
+    logic [20:0] azimuth_counts [0:1];
     logic [20:0] held;
+    logic [20:0] held_azimuth;
     logic [7:0]  frames;
+    logic [7:0]  frames_read;
+    logic [20:0] range_read;
+    logic [20:0] azimuth_read;
+    bit          agreed;
+    string       stepped = "";
     int          newer = 0;
     int          total;
     bit          committed;
@@ -2103,9 +2112,11 @@ module sva_tb;
     // counts of one frame. The ring and drain cases have the same set and
     // different counts, and alternate.
     load_short(0, "ring");
-    range_counts[0] = clamp_expected(0, 1'b0);
+    range_counts[0]   = clamp_expected(0, 1'b0);
+    azimuth_counts[0] = clamp_expected(0, 1'b1);
     load_short(1, "drain");
-    range_counts[1] = clamp_expected(0, 1'b0);
+    range_counts[1]   = clamp_expected(0, 1'b0);
+    azimuth_counts[1] = clamp_expected(0, 1'b1);
     if (range_counts[0][7:0] == range_counts[1][7:0])
       fail("the ring and drain frames share the low byte of their range count");
     held   = small_range;
@@ -2148,8 +2159,69 @@ module sva_tb;
       held   = range_counts[index];
       frames = frames + 8'd1;
     end
-    sink_tail = 400;
     note($sformatf("clk stopped after a frame: FRAMES and the counts new at %0d of %0d steps", newer, STOP_STEPS));
+
+    // clk stepped one edge at a time after a frame. During each stop of the
+    // sweep above the ring finishes its side of the handshake, which fixes
+    // the phase of the next frame's status transfer, and no stop lands in
+    // the one cycle between the status load and the request. Stopping clk
+    // after every edge from the last output beat until FRAMES_LO turns over
+    // always catches that cycle, with the new values on the bus and not yet
+    // captured, and then FRAMES and all six count registers must still agree.
+    held_azimuth = azimuth_counts[0];
+    for (int walk = 0; walk < STEP_FRAMES; walk++) begin
+      int index = (walk + 1) % 2;
+      int edges = 0;
+      use_short(index);
+      reset_stream();
+      sink_arm(1'b0, SHORT_BEATS, SHORT_BEATS, SHORT_BEATS, 0, 1, 1'b1);
+      config_ready = 1;
+      @(negedge clk);
+      fork
+        source_run(SOURCE_INPUT, SHORT_BEATS, 0, 1);
+        begin
+          while (sink_frames_done < 1) @(negedge clk);
+          clk_stop = 1'b1;
+        end
+      join
+      forever begin
+        ring_settle(5);
+        read_counts_framed(frames_read, range_read, azimuth_read, agreed);
+        if (!agreed) begin
+          fail($sformatf("clk stepped %0d edges after a frame: FRAMES_LO moved while clk was stopped", edges));
+        end else if (frames_read == frames) begin
+          if (range_read != held || azimuth_read != held_azimuth)
+            fail($sformatf("clk stepped %0d edges after a frame: FRAMES_LO %0d is old, counts %0d and %0d, expected %0d and %0d",
+                           edges, frames_read, range_read, azimuth_read, held, held_azimuth));
+        end else if (frames_read == frames + 8'd1) begin
+          if (range_read != range_counts[index] || azimuth_read != azimuth_counts[index])
+            fail($sformatf("clk stepped %0d edges after a frame: FRAMES_LO %0d is new, counts %0d and %0d, expected %0d and %0d",
+                           edges, frames_read, range_read, azimuth_read, range_counts[index], azimuth_counts[index]));
+          break;
+        end else begin
+          fail($sformatf("clk stepped %0d edges after a frame: FRAMES_LO %0d, expected %0d or %0d",
+                         edges, frames_read, frames, frames + 8'd1));
+          break;
+        end
+        if (edges == STEP_LIMIT) begin
+          fail($sformatf("clk stepped %0d edges after a frame: FRAMES_LO still %0d", edges, frames_read));
+          break;
+        end
+        clk_stop = 1'b0;
+        @(posedge clk);
+        @(negedge clk);
+        clk_stop = 1'b1;
+        edges++;
+      end
+      clk_stop = 1'b0;
+      sink_wait(20_000, $sformatf("frame with clk stepped after it (%0d)", walk));
+      stepped      = $sformatf("%s %0d", stepped, edges);
+      held         = range_counts[index];
+      held_azimuth = azimuth_counts[index];
+      frames       = frames + 8'd1;
+    end
+    sink_tail = 400;
+    note($sformatf("clk stepped after a frame: FRAMES and the counts new after%s edges", stepped));
   endtask
 
   // Stopping clk keeps the core from capturing the bus, so the copy stays in
