@@ -24,10 +24,10 @@ capture-report:
 	  $(REPORT_OPENROAD) scripts/report_capture.tcl 2>&1 | tee $(CAPTURE_OUT)/report_capture.log
 
 # The earlier crossing exception ended at the whole first stage of every
-# synchronizer, SI included. Added to a copy of the constraints, it must cut
-# the hold check of the scan hop from status_ack_q in shift.
-SYNC_SOURCES := u_ring.config_request_q* u_ring.status_request_q* u_ring.config_ack_q* u_ring.status_ack_q* u_ring.update_pending_q*
-WHOLE_CELL_EXCEPTION := set_false_path -hold -from [get_cells {$(SYNC_SOURCES)}] -to [get_cells {u_ring.u_sync_*.first_q*}]
+# synchronizer, SI included. Added to a copy of the constraints in its
+# widest form, from any register, it must cut the hold check of the scan
+# hops into those first stages in shift.
+WHOLE_CELL_EXCEPTION := set_false_path -hold -to [get_cells {u_ring.u_sync_*.first_q*}]
 
 capture-report-negative:
 	@mkdir -p $(CAPTURE_NEGATIVE_OUT)/constraints
@@ -36,5 +36,5 @@ capture-report-negative:
 	! CAPTURE_DESIGN=$(CAPTURE_DESIGN) CAPTURE_SPEF=$(CAPTURE_SPEF) CAPTURE_OUT=$(CAPTURE_NEGATIVE_OUT) \
 	  CAPTURE_CONSTRAINTS=$(CAPTURE_NEGATIVE_OUT)/constraints \
 	  $(REPORT_OPENROAD) scripts/report_capture.tcl 2>&1 | tee $(CAPTURE_NEGATIVE_OUT)/report_capture.log
-	grep -qE '^FAIL shift: hop from u_ring\.status_ack_q into u_ring\.u_sync_status_request\.first_q' \
+	grep -qE '^FAIL shift (SS|FF): u_ring\.u_sync_[a-z_]+\.first_q[^ ]*/SI \(from [^)]*\) has no hold check' \
 	  $(CAPTURE_NEGATIVE_OUT)/report_capture.log

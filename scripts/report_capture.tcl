@@ -215,7 +215,7 @@ set found 0
 set no_hold {}
 set no_setup {}
 set gated_hops {}
-set hop_cell ""
+set wrong_start {}
 if {[llength $modes]} {
   set hops [dict get $results [lindex $modes 0] hops]
   say [format "%-58s %-8s %17s %17s %17s %17s  %s" "SI pin (slack/required ps)" mode "SS setup" "SS hold" "FF setup" "FF hold" "start point"]
@@ -230,7 +230,6 @@ if {[llength $modes]} {
       continue
     }
     incr found
-    if {[string match u_ring.u_sync_status_request.first_q* $cell]} { set hop_cell $cell }
     set pin [dict get $hop pin]
     foreach mode $modes {
       set mode_hop [dict get $results $mode hops $cell]
@@ -255,49 +254,22 @@ if {[llength $modes]} {
           lassign $path slack required start
           lappend fields [format %.1f/%.1f $slack $required]
           lappend starts $start
+          # The check must be the scan hop's own: its path starts at the
+          # register that drives the SI pin through the chain.
+          set start_cell [file dirname $start]
+          if {![llength [lsearch -all -exact [lmap source [dict get $mode_hop sources] {file dirname $source}] $start_cell]]} {
+            fail "$mode $corner: the $check check of $pin starts at $start, not at its chain driver ([join [dict get $mode_hop sources] {, }])"
+            dict set wrong_start $pin 1
+          }
         }
       }
       say [format "%-58s %-8s %17s %17s %17s %17s  %s" $pin $mode {*}$fields [join [lsort -unique $starts] {, }]]
     }
   }
-
-  # The hop from the ring's status acknowledge into the first stage of the
-  # status request synchronizer joins two ring_clk registers.
-  if {$hop_cell eq ""} {
-    fail "scan hops: no driven SI pin on u_ring.u_sync_status_request.first_q*"
-  } else {
-    set sources [dict get $hops $hop_cell sources]
-    set pin [dict get $hops $hop_cell pin]
-    if {![llength [lsearch -all -glob $sources u_ring.status_ack_q*]]} {
-      fail "scan hops: $pin is fed from [join $sources {, }], not from u_ring.status_ack_q"
-    }
-    set texts {}
-    foreach mode $modes {
-      set missing {}
-      set slacks {}
-      foreach {scene corner} $corners {
-        set path [dict get $results $mode hops $hop_cell $scene min]
-        if {$path eq ""} {
-          lappend missing $corner
-          lappend slacks "$corner none"
-        } elseif {![string match u_ring.status_ack_q* [lindex $path 2]]} {
-          lappend missing $corner
-          lappend slacks [format "%s %.1f ps from %s" $corner {*}[lrange $path 0 0] [lindex $path 2]]
-        } else {
-          lappend slacks [format "%s %.1f ps" $corner [lindex $path 0]]
-        }
-      }
-      if {[llength $missing] && $mode in {shift capture}} {
-        fail "$mode: hop from u_ring.status_ack_q into $pin has no hold check at [join $missing { and }]"
-      }
-      lappend texts "$mode hold [join $slacks {, }]"
-    }
-    say "hop u_ring.status_ack_q -> $pin: [join $texts {; }]"
-  }
 }
 if {!$found} { fail "scan hops: no SI pin with a driver on the crossing destinations" }
-say [format "summary scan hops: %d SI pins with a driver, %d of them without a hold check in some mode, %d without a setup check in some mode, %d fed only from behind gates that a mode holds open (modes %s, SS and FF)" \
-  $found [dict size $no_hold] [dict size $no_setup] [dict size $gated_hops] [join $modes {, }]]
+say [format "summary scan hops: %d SI pins with a driver, %d of them without a hold check in some mode, %d without a setup check in some mode, %d with a check that starts elsewhere than at the chain driver, %d fed only from behind gates that a mode holds open (modes %s, SS and FF)" \
+  $found [dict size $no_hold] [dict size $no_setup] [dict size $wrong_start] [dict size $gated_hops] [join $modes {, }]]
 
 # VERDICT
 say ""
