@@ -601,8 +601,8 @@ launched earlier in its shallower tree than ``clk`` captures). Each exception
 runs from a source register to the D pins of its own destination register in
 the other clock, one pair at a time. The
 SI pins stay out, because a chain can step from a crossing source into a
-destination register of the same clock (chain 6 steps from
-``u_ring.status_ack_q`` into ``u_ring.u_sync_status_request.first_q``), and
+destination register of the same clock (on run 14's chains, from
+``u_ring.count_bus_q[24]`` into ``u_ring.u_sync_status_ack.first_q``), and
 that hop must keep its setup and hold checks.
 
 Checks
@@ -643,12 +643,14 @@ Checks
        its hold slack under the flow SDC, the worst capture paths, and every
        scan hop into a crossing destination in shift, capture and the flow
        SDC. It fails where the flow SDC leaves a capture hold endpoint
-       untimed, where a hop into a crossing destination has no check, and on
+       untimed, where a hop into a crossing destination has no check or a
+       check that starts elsewhere than at its chain driver, and on
        a register with no clock edge that no held clock gate explains
    * - ``make capture-report-negative``
-     - the same report with the earlier cell-wide crossing hold exception
-       added to a copy of the constraints, which must fail on the
-       ``status_ack_q`` hop in shift
+     - the same report with a hold exception into the whole cell of each
+       synchronizer's first stage, SI included, added to a copy of the
+       constraints, which must fail on the scan hops into those first stages
+       in shift
    * - ``make signoff``
      - ``signoff run signoff/sva.toml`` on the final database and GDS of the
        flow, then ``own-final``, the project's own checks on the routed block

@@ -413,10 +413,8 @@ to the D pin of the register that takes it in the other clock: the first
 stage of its own synchronizer, or the bus hold and capture registers. A scan
 hop from a crossing source into one of those registers reaches the SI pin,
 joins two registers of one clock, and keeps its setup and hold checks in
-every mode and in the flow's repair. The build of commit 3ebe973 had such a
-hop in chain 6, from ``u_ring.status_ack_q`` into
-``u_ring.u_sync_status_request.first_q`` (both on ring_clk), which the
-earlier cell-wide exceptions left without a hold check.
+every mode and in the flow's repair (``make capture-report`` lists every
+such hop).
 Uncertainty is 27 ps for setup and 8 ps for hold. Setup is checked at the slow
 corner (SS, 0.63 V, 100 C) with 5% on-chip variation and 10% on the macros,
 whose Liberty view is typical only; hold at the slow and fast corners.
