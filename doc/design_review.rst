@@ -219,7 +219,10 @@ Release 1.2
 The release 1.2 plan (the clamp counts, built as a functional ECO on the
 release 1.1 layout) was read against the requirements and the released
 design, and five cases were worked through it. The plan carries each fix.
-"To be run" marks a covering test or run that has not run yet.
+"To be run" marks a covering test or run that has not run yet. The layout
+that holds the clamp counts is now built from synthesis (run 14,
+runs/backend_run14.rst); the ECO runs at commit 270ef78 (README, "Using
+it"), and DR-13 and DR-15 concern it alone.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +277,10 @@ design, and five cases were worked through it. The plan carries each fix.
        fill pattern listed as an exception it failed only on that exception
        matching no change (scratch ECO on run 13's layout), so the table
        lists the new flops alone.
-     - the ECO sign-off's frozen check (``signoff/sva_eco.toml``): on the
-       scratch ECO, placement, pins, pin order, outline and clock tree passed
-       with 0 changes.
+     - the ECO sign-off's frozen check (``signoff/sva_eco.toml``, at commit
+       270ef78): on the scratch ECO, placement, pins, pin order, outline and
+       clock tree passed with 0 changes. Run 14, built from synthesis, has no
+       frozen placement to check.
    * - DR-14
      - 68 of the new flops are on ring_clk. Stitched into the nearest chain
        they land between clk flops without a lockup latch, and a shift hop
@@ -286,11 +290,13 @@ design, and five cases were worked through it. The plan carries each fix.
      - New ring_clk flops join the ring_clk segment at the head of its chain,
        ahead of the existing lockup latch. The new clk flops balance the
        chains, which stay within 10% of each other.
-     - the scan flush of the ECO netlist through all 16 chains, and shift
-       timing at SS, TT and FF in the ECO sign-off. The first ECO put the 68
-       ring_clk flops ahead of the latch and kept the chains at 785 to 854
-       flops (runs/eco_clamp_counts.rst); the flush and the shift timing are
-       still to be run on a final ECO database.
+     - run 14 (runs/backend_run14.rst): the flow's stitch puts all 350
+       ring_clk flops ahead of the lockup latch in chain 6, the 16 chains
+       hold 804 flops each, ``scan_flush.py`` flushed all 16 on
+       ``final.v``, and sign-off timed shift at SS, TT and FF (hold +7.5 ps
+       at SS, +3.2 ps at FF). The first ECO (runs/eco_clamp_counts.rst, at
+       commit 270ef78) put the 68 ring_clk flops ahead of the latch and kept
+       its chains at 785 to 854 flops; no final ECO database was flushed.
    * - DR-15
      - An incremental detailed route of a block of 70,000 cells runs the
        router's first passes again at about 15 minutes each, and a DRT-1231
@@ -302,4 +308,5 @@ design, and five cases were worked through it. The plan carries each fix.
      - the ECO run's stage times in its run record. The first ECO
        (runs/eco_clamp_counts.rst) took 946 s to patch and 7,541 s to route,
        over the budget: four markers on new cells that no retry moved, so
-       three of its four tries (81 min) gained nothing.
+       three of its four tries (81 min) gained nothing. Unmet; the layout
+       built from synthesis took 3 h 5 min to the GDS (run 14).

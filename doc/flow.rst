@@ -163,7 +163,7 @@ every flop, and 3,414 scan-in pins needed a hold buffer at the tree stage
 (1,405 with the branch order). The flops are found by tracing each clock pin
 back through the clock gates to its port:
 
-- The 282 ``ring_clk`` flops head the chain whose stripe holds their centroid
+- The ``ring_clk`` flops (350 in run 14) head the chain whose stripe holds their centroid
   (chain 6). A lockup latch (``scan_lockup_latch``, DLLx1, transparent low on
   ``ring_clk``) follows the last of them, and the chain goes on into ``clk``
   flops.

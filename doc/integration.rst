@@ -9,11 +9,13 @@ it is configured as one node of the payload's register ring. Everything else
 enters on the north edge. The block uses M1 to M7 for signals and carries
 its supply on an M8 and M9 mesh with pins on M9.
 
-The block is not signed off yet (see "Limits and open items"). Figures below
-come from run 2 of ``runs/backend_eco.rst``, the flow of commit b97aa8f built
-from a clean checkout and recorded in ``runs/signoff.csv``, unless another
-run is named. Figures through the memories rest on their typical-only
-Liberty view and are estimates.
+The layout described here is run 14 (``runs/backend_run14.rst``): commit
+a35e258 built from synthesis in a clean checkout, SIGNOFF PASS in func,
+mbist, shift and capture, with one own check open (see "Limits and open
+items"). The committed views under ``views/`` are that build's, and its
+sign-off figures are in ``runs/signoff.csv``. Figures below are run 14's
+unless another source is named. Figures through the memories rest on their
+typical-only Liberty view and are estimates.
 
 Pins
 ====
@@ -78,11 +80,11 @@ Clocks
    * - ``clk``
      - 889 ps (1.125 GHz)
      - the payload's core clock, which also clocks the fabric port
-     - 12,284 flops, 18 memories
+     - 12,514 flops, 18 memories
    * - ``ring_clk``
      - 10 ns (100 MHz)
      - the payload's register ring clock, shared with the other ring nodes
-     - 282 flops (the ring node and the synchronizers on its side), the scan
+     - 350 flops (the ring node and the synchronizers on its side), the scan
        lockup latch
 
 The two clocks are asynchronous to each other in ``func`` and ``mbist``.
@@ -96,12 +98,11 @@ crossing registers (the configuration bus into ``held_config_q`` and the
 synchronizers' first stages) are timed for hold in both test modes.
 
 The block has its own clock trees (``BUFx12`` under a ``BUFx16f`` root).
-The port flops of ``clk`` see their clock 418.5 to 453.9 ps after the
-``clk`` pin at SS (mean 431.8 ps, the flow's extraction in run 2), and
-sign-off holds them within 5% of the period of their mean (38.9 ps at SS in
-run 2). The flop counts are those of ``scripts/check_floorplan.tcl`` and
-``flow/stitch.tcl`` on the second routed run (``runs/backend_signoff.rst``),
-whose databases run 2 reuses up to the route.
+The 239 port flops of ``clk`` see their clock 316.1 to 363.4 ps after the
+``clk`` pin at SS (mean 345.2 ps, the ECO stage's report on the flow's
+extraction), and sign-off holds them within 5% of the period of their mean
+(38.9 ps at worst). The flop counts are those of
+``scripts/check_floorplan.tcl`` and ``flow/stitch.tcl``.
 
 Modes
 =====
@@ -232,15 +233,16 @@ with a pitch of 10 um on M8 and 20 um on M9. Under the mesh, M7 straps (0.544
 um every 10.8 um) join the M6 straps to M8, and M5 and M6 straps (5.4 um
 pitch) feed the M1 and M2 rails and the memories' M4 supply bars.
 
-Sign-off's ``power`` check gives 167.79 mW at TT in run 2 (estimate). It
-times ``func`` mode on the extracted parasitics with ``clk`` at 889 ps and
-takes its activity from the bench's ``test=workload`` run (N = 2, a 1,024 x
-1,024 frame between two short frames, the sink always ready). The memories'
-share rests on the typical-only fakeram model. In the sign-off report of
-the second routed run (``runs/backend_signoff.rst``, 167.61 mW in all) the
-memories took 101.4 mW, the clock network 21.5 mW and leakage 2.4 mW. The
-static drop is 0.94% of the supply (estimate, run 2), computed with 2.0 mW
-added on each 256x64 and 3.0 mW on each 256x128 macro.
+Sign-off's ``power`` check gives 167.6 mW at TT (estimate). It times
+``func`` mode on the extracted parasitics with ``clk`` at 889 ps and takes
+its activity from the bench's ``test=workload`` run (N = 2, a 1,024 x 1,024
+frame between two short frames, the sink always ready), and it adds 2.0 mW
+on each 256x64 and 3.0 mW on each 256x128 macro (44.0 mW). The memories take
+101.4 mW of the total (57.4 mW from their typical-only fakeram model), the
+standard cells 66.3 mW, of which the clock network's buffers, inverters and
+gates about 21.4 mW; leakage is 2.4 mW. The static drop is 0.89% of the
+supply (6.3 mV, estimate), with the same memory power. The split comes from
+sign-off's per-instance power table of run 14.
 
 Views
 =====
@@ -248,10 +250,9 @@ Views
 ``make views`` builds the hand-off views into ``build/views/`` from the
 flow's final database. The LEF and the three Liberty files are also
 committed under ``views/``, and sign-off's ``rebuilt`` check holds them to
-the build. The committed ones come from run 11 (runs/backend_run11.rst,
-commit 6096a96), and run 13, the build of release 1.1
-(runs/backend_run13.rst), rebuilt them unchanged; release 1.0
-(doc/release.rst, commit db9e72e) holds run 8's, with the same LEF.
+the build. The committed ones come from run 14 (commit a37d61c). Release
+1.1 (doc/release.rst, commit 06e6b82) holds run 11's, and release 1.0
+(commit db9e72e) run 8's; the LEF is the same in all three.
 
 .. list-table::
    :header-rows: 1
@@ -343,35 +344,24 @@ Every flop is an ``SDFH`` scan flop, and the 16 chains each run from
 mode the memories are disabled and the logic reads a bypass register in each
 collar in their place, so the memory contents are left to MBIST.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Flops
-     - ``scan_out``
-   * - 1, 3, 6, 9, 11, 14
-     - 786
-     - equal to ``scan_in`` (even count)
-   * - 0, 2, 4, 5, 7, 8, 10, 12, 13, 15
-     - 785
-     - ``scan_in`` inverted (odd count)
+All 16 chains hold 804 flops, an even count, so each ``scan_out`` shows
+the bit that entered its ``scan_in`` 804 shifts earlier, not inverted.
 
 Each flop stores its SI value and passes it on inverted from QN, so the flop
 in position k of a chain (counting flops only) holds ``scan_in`` XOR (k mod
-2). Chain 6 begins with the 282 ``ring_clk`` flops, then passes through the
+2). Chain 6 begins with the 350 ``ring_clk`` flops, then passes through the
 lockup latch ``scan_lockup_latch`` (``DLLx1``, transparent while ``ring_clk``
-is low, not inverting) into its ``clk`` flops. A full load takes 786 shifts,
-7.86 us at 10 ns. The lengths are those of the second routed run, which run
-2 reuses, and the ``sva_scan_chains`` description is the reference for the
-order. Our shift simulation (``scripts/scan_flush.py``) passed through all
-16 chains of run 2's ``final.v``.
+is low, not inverting) into its ``clk`` flops. A full load takes 804 shifts,
+8.04 us at 10 ns. ``sva_scan_chains.txt`` among the views is the reference
+for the order. The project's shift simulation (``scripts/scan_flush.py``)
+passed through all 16 chains of ``final.v``.
 
 MBIST
 =====
 
 March C- runs on all 18 macros at once and takes 2,613 ``clk`` cycles from
 the ring's data beat of the BIST_CTRL write to the rise of ``bist_done``
-(sign-off's bench, run 2). The host runs it in five steps:
+(sign-off's bench). The host runs it in five steps:
 
 1. Clear CTRL.ENABLE, write COMMIT, and read STATUS until one read shows
    ENABLED 0 and IDLE 1.
@@ -390,29 +380,25 @@ listed in ``doc/ring_map.rst``.
 Limits and open items
 =====================
 
-The items below stand as of run 13, the build of release 1.1 (commit
-3c8e436 from a clean checkout; runs/backend_run13.rst), whose layout and
-views equal run 11's, and of ``signoff/pending`` and the README's "Known
-weaknesses". Release 1.0 (doc/release.rst) is run 8's build; its figures are
-given where they differ.
+The items below stand as of run 14 and of ``signoff/pending`` and the
+README's "Known weaknesses".
 
-- Sign-off: SIGNOFF PASS on run 13's build in func, mbist, shift and
-  capture (29 checks, ``rebuilt`` among them). Setup +19.1 ps at SS and
-  hold +8.7 ps at FF at worst, capture included; every port
-  register within 5% of the period of the mean clock latency (33.9 ps at
-  SS, 26.7 ps at TT, 22.3 ps at FF, against 44.45 ps). The integration
-  check on the committed views passed at SS (setup 49.4 ps, hold 30.7 ps
-  at worst) and at FF (setup 218.2 ps, hold 14.0 ps). Release 1.0: setup
-  +6.3 ps, hold +8.8 ps; its views 27.5 / 34.6 ps at SS and 201.4 / 20.0 ps
-  at FF.
+- Sign-off: SIGNOFF PASS in func, mbist, shift and capture (29 checks,
+  ``rebuilt`` among them). Setup +12.2 ps at SS and hold +3.2 ps at FF at
+  worst, capture included. In shift and capture the ``ring_clk`` to ``clk``
+  crossing registers are timed for hold with both clocks in phase, and in
+  func and mbist the BIST select register ``u_bist.select_q`` is timed at
+  889 ps. Every port register stands within 5% of the period of the mean
+  clock latency (38.9 ps at worst, against 44.45 ps). The integration check
+  on the committed views passed at SS (setup 53.0 ps, hold 37.0 ps at
+  worst) and at FF (setup 212.3 ps, hold 0.1 ps at ``scan_out[14]``).
 - The project's own clock tree check misses its limits (doc/plan.rst,
-  "Clock tree") at FF on two memory leads: line buffer 5 at 12.9 ps and
-  transpose 7 at 11.4 ps, under 15 ps. Insertion and spread meet their
-  limits at both corners (latest register 438.2 ps, spread 89.9 ps at SS),
-  and every lead is inside at SS (release 1.0: 462.0 ps, 134.4 ps, one
-  lead outside at SS and five at FF). A lead under the window costs hold
-  margin at the memory's inputs; sign-off's hold at FF, which times them,
-  passed (+8.7 ps at worst). A top that times the ports against the views sees the
+  "Clock tree") at SS on one memory lead: transpose 6 at 65.1 ps, above 65
+  ps. Insertion and spread meet their limits at both corners (latest
+  register 423.6 ps, spread 81.3 ps at SS), and every lead is inside at FF.
+  A lead above the window costs setup margin at the memory's inputs;
+  sign-off's setup at SS, which times them, passed (+12.2 ps at worst in
+  the block). A top that times the ports against the views sees the
   registers' real latencies, which the views carry.
 - The memories have a typical Liberty view only. Every timing, power and
   drop figure through them is an estimate, and the block's Liberty inherits
@@ -421,15 +407,15 @@ given where they differ.
   pins only, because ASAP7 has no device deck. ASAP7 has no antenna rules
   either.
 - Scan capture (``test_mode`` 1, ``scan_en`` 0) is timed by sign-off in
-  the ``capture`` mode at SS, TT and FF (hold +11.4 ps at SS and +8.7 ps at
+  the ``capture`` mode at SS, TT and FF (hold +7.5 ps at SS and +3.2 ps at
   FF). Its SDC is ``sva_capture.sdc`` among the views. The Liberty views
   model ``func`` only.
 - One mutant of the sign-off draw survives the bench (an inverted test
   enable of one collar's bypass gate); a formal run proves that it changes
   no memory output while ``test_mode`` is static (``tests/formal/``).
-- Clock insertion is about 400 ps at SS (tree stage); on run 13 the mean
-  register latency was 369.5 ps at SS, the latest 438.2 ps, on the final
-  layout (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
-- The views are built by ``make views`` from the final database of that
-  run. Shift and capture are not timed at the top by the integration check, and no
+- Clock insertion is about 400 ps at SS (tree stage); on the final layout
+  the mean register latency is 365.0 ps at SS and the latest 423.6 ps
+  (doc/plan.rst, "Clock tree"; runs/clock_tree.rst).
+- The views are built by ``make views`` from the final database of run 14.
+  Shift and capture are not timed at the top by the integration check, and no
   top-level router has read the LEF.

@@ -702,13 +702,13 @@ each 256x128 macro added to the workload's power.
 Clock tree
 ----------
 
-The clock enters at the middle of the north edge. ``clk`` drives 12,284
-flops, 11,659 of them behind 29 clock gates: the two solver arrays (about
+The clock enters at the middle of the north edge. ``clk`` drives 12,514
+flops (run 14), 11,715 of them behind 29 clock gates: the two solver arrays (about
 4,000 flops each behind one gate), the framer, the line buffer, the
 transpose units and the 18 collar bypass registers. The tree stage
 (``flow/cts.tcl``) builds it as follows.
 
-- The tree builder makes an H-tree for the gates and one for the 625
+- The tree builder makes an H-tree for the gates and one for the 799
   ungated flops, and a tree below each gate. Its own latency balancing
   pads the trunk with chains of delay buffers up to its estimate of the
   latest branch. Those chains are taken out.

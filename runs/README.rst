@@ -218,6 +218,20 @@ that stage.
      - none
      - 0 router markers, 0 deck markers judged
      - 29,087.5 (sign-off's cell and macro area)
+   * - ``backend_run14.rst``
+     - a35e258 from a clean checkout, ``make gds THREADS=12``; views
+       committed (a37d61c) and ``make signoff RECORD=1 THREADS=12`` at
+       a37d61c on the same build
+     - ECO loop PASS after one pass with a full route; SIGNOFF PASS (29
+       checks, four modes, crossing hold timed in shift and capture, BIST
+       select free in func and mbist); own clock tree check FAIL at SS on
+       one memory lead (transpose 6, 65.1 ps)
+     - +12.2 (SS, sign-off)
+     - 0
+     - +7.5 (SS), +3.2 (FF), sign-off
+     - none
+     - 0 router markers, 0 deck markers judged
+     - 29,355.6 (sign-off's cell and macro area)
    * - ``eco_clamp_counts.rst``
      - e8cb76d (patch, route) and dc51151 (repair) in the working tree, on
        the base that ``make base`` rebuilt from 06e6b82 (equal to run 13)
@@ -248,9 +262,11 @@ an error of the flow's extraction that the second routed run
 (``backend_signoff.rst``, signed off without the ECO stage) found and fixed
 (doc/flow.rst, "Routing").
 
-Run 13 is the last run from a clean checkout end to end (``make gds
-THREADS=12`` from synthesis to the GDS), and the build of release 1.1
-(doc/release.rst, commit 06e6b82). Its layout equals run 11's: the
+Run 14 is the last run from a clean checkout end to end (``make gds
+THREADS=12`` from synthesis to the GDS): the RTL and constraints as they
+stand, clamp counts included, and the layout that the README describes. It
+is not a release. Run 13 is the build of release 1.1 (doc/release.rst,
+commit 06e6b82). Its layout equals run 11's: the
 stages are deterministic at a fixed thread count, and the changes since run
 11 (the crossing exceptions, the capture mode) changed no repair. Runs 11 and
 12 kept run 10's stages through the route stage and rebuilt only the ECO

@@ -13,48 +13,32 @@ the project's own Yosys and OpenROAD scripts.
 
 ![Routed design](runs/routed.png)
 
-The picture is the routed block of run 13, the release 1.1 build, drawn by
-`make routed-image` (the floorplan is described in doc/flow.rst,
-"Floorplan").
+The picture is the routed block of run 14, drawn by `make routed-image`
+(the floorplan is described in doc/flow.rst, "Floorplan").
 
 ## Status
 
-The figures in this README come from run 13 (runs/backend_run13.rst), the
-build of release 1.1: commit 3c8e436 from a clean checkout, signed off at
-commit 9b94be8. Sign-off gave SIGNOFF PASS with 29 checks in all four modes
-(func, mbist, shift and capture), `lock` and `rebuilt` among them, and
-`make release` gave SIGNOFF PASS with its release bars (doc/release.rst).
-The project's own clock tree check is open. It fails at FF on two memory
-leads (line buffer 5 at 12.9 ps, transpose 7 at 11.4 ps, against 15 ps), so
-`make signoff` exits 2, and the miss stands in `signoff/pending`. The cell
-count and the hold buffers exceed their estimates (table below). The RTL is
-frozen (doc/plan.rst, "RTL freeze") apart from release 1.2's change, and the
-runs are listed in runs/README.rst.
+The figures in this README come from run 14 (runs/backend_run14.rst): commit
+a35e258 built from synthesis to the GDS in a clean checkout, and signed off
+at commit a37d61c, whose changes against a35e258 are the bench, documents and
+the committed views. The layout holds the RTL as it stands: the clamp counts
+(registers 0x15 to 0x1A), the port handshakes masked by the synchronized
+resets, and COMMIT.COPYING counted from the accepted commit. Sign-off gave
+SIGNOFF PASS with 29 checks in all four modes (func, mbist, shift and
+capture), `lock` and `rebuilt` among them; the crossing hold checks stand in
+shift, capture and the flow, and `u_bist.select_q` is timed at 889 ps in
+func and mbist. The project's own clock tree check is open: at SS the clock
+lead of transpose memory 6 is 65.1 ps, 0.1 ps above its window of 15 to 65
+ps, so `make signoff` exits with an error, and the miss stands in
+`signoff/pending`. The cell count and the hold buffers exceed their
+estimates (table below). The runs are listed in runs/README.rst.
 
-Release 1.2 (clamp counts, registers 0x15 to 0x1A, added by a functional ECO
-on the release 1.1 layout) is in progress and not signed off. Its RTL passes
-sign-off's function level (lock, design, bench, coverage and mutants) and CI
-at commit 7fc5665, and one 1,024 by 1,024 frame reads counts of 512,588 and
-502,004, equal to the model (runs/clamp_full_frame.rst). The base rebuilt
-from commit 06e6b82 equals release 1.1 (`make base-check`). The first ECO
-from this tree (runs/eco_clamp_counts.rst) adds 1,773 cells at the patch
-step against a budget of 1,028, the plan's estimate of the patch having
-left out the enable and reset gates of every new register, and its routed
-layout still misses setup on the running counts (-169.2 ps at SS) and has
-four router markers. Sign-off of that routed database passes frozen, equiv,
-rtl, lvs and crossings among others, and fails slack and electrical. The
-repair step had brought setup to -64.2 ps when the session ended, so no
-final ECO database exists yet and `make signoff` has not run on the ECO'd
-layout. Those figures stand in that record and in `signoff/pending`. A
-second ECO with the running count rewritten (commit c945244, function level
-passed), the ports tapped behind their input buffers and a keep-out at the
-macros' pin edges is under way in the same record ("Second ECO"); none of
-its routes has finished, so it has no figures yet. The table below is
-release 1.1's.
+The last release is 1.1 (doc/release.rst, run 13's build). Run 14 is not a
+release: `make release` on its build is recorded in runs/backend_run14.rst.
 
 ## Targets and measured results
 
-Every figure is run 13's unless its cell names another source, and sign-off's
+Every figure is run 14's unless its cell names another source, and sign-off's
 figures are in `runs/signoff.csv`. Timing is sign-off's, on extracted
 parasitics, at SS (0.63 V, 100 C), TT and FF, with 5% derates, 10% on the
 memories and 27 ps / 8 ps uncertainty. The memories have a typical Liberty
@@ -62,29 +46,29 @@ view only, so every figure through them is an estimate.
 
 | Target | Required | Measured | Check | State |
 |---|---|---|---|---|
-| Core clock | 889 ps at SS with OCV | setup +19.1 ps at SS (func and mbist), +667.4 ps (shift and capture) | sign-off | met |
-| Hold at SS, TT and FF | 8 ps uncertainty, every mode | +11.4 ps (SS), +13.6 ps (TT), +8.7 ps (FF), capture included | sign-off | met |
-| Scan capture | timed at SS, TT and FF (`test_mode` 1, `scan_en` 0, 10 ns) | setup +667.4 ps, hold +11.4 ps at SS and +8.7 ps at FF; every capture hold endpoint under 30 ps seen by the flow's repair with the same slack | sign-off, own `report_capture.tcl` | met |
+| Core clock | 889 ps at SS with OCV | setup +12.2 ps at SS (func and mbist, `u_bist.select_q` free), +305.6 ps (shift and capture) | sign-off | met |
+| Hold at SS, TT and FF | 8 ps uncertainty, every mode | +7.5 ps (SS), +7.1 ps (TT), +3.2 ps (FF), in every mode | sign-off | met |
+| Scan capture | timed at SS, TT and FF (`test_mode` 1, `scan_en` 0, 10 ns) | setup +305.6 ps, hold +7.5 ps at SS and +3.2 ps at FF; the 63 `ring_clk` to `clk` crossing endpoints timed for hold (+118.6 ps at SS, +29.4 ps at FF); every capture hold endpoint under 30 ps seen by the flow's repair with the same slack | sign-off, own `report_capture.tcl` | met |
 | Ring clock | 10 ns, asynchronous | met in every mode and corner | sign-off | met |
-| Port flops | within 5% of the period (44.45 ps) of the mean clock latency, each corner | 33.9 ps at SS (0 of 219 over), 26.7 ps at TT, 22.3 ps at FF | sign-off `clocks` | met |
-| Clock-pin slew | 60 ps at TT | 49.3 ps, no pin over | sign-off `clocks` | met |
+| Port flops | within 5% of the period (44.45 ps) of the mean clock latency, each corner | 38.9 ps at worst | sign-off `clocks` | met |
+| Clock-pin slew | 60 ps at TT | 47.8 ps | sign-off `clocks` | met |
 | Signal slew and load | 320 ps, Liberty loads | no pin over | sign-off `electrical` | met |
 | Throughput | 2 samples a cycle, frame period (L + N) S / 2 | 525,312 cycles for 1,024 x 1,024, N = 2 (overhead 0) | sign-off `bench`, `goals` | met |
 | MBIST | March C- on 18 macros within 6,000 cycles | 2,613 cycles from ring write to `bist_done`, and March C- passes on the final netlist | sign-off `bench`, `gatesim` | met |
 | Lane latency | at most 18 cycles | 15 at P = 10 (16 at P = 12), from the RTL, not from a run | `rtl/sva_solver_array.sv` | met |
-| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.08% at floorplan, die 328.32 x 164.16 um | sign-off `goals`, own `check_floorplan` | met |
+| Utilization and outline | 54% at floorplan, 328.32 x 164.16 um | 54.49% at floorplan, die 328.32 x 164.16 um | sign-off `goals`, own `check_floorplan` | met |
 | South edge | fabric port order, pin for pin | 136 pins on M5 at 0.960 um, order checked on `final.odb` | own `check_floorplan` | met |
-| SLVT share | at most 25% of cells | 0 of 68,535 cells (LVT and RVT only) | own `check_slvt` | met |
-| Scan | 16 chains within 10% | 16 chains of 785 or 786 flops, with 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py` | met |
-| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 164.7 ps, write 177.7 ps (estimate) | own `check_sram_paths.tcl` | met |
-| Clock tree | limits of doc/plan.rst, "Clock tree" | At SS latest register 438.2 ps (460), spread 89.9 ps (110), memory leads 23.7 to 54.2 ps (all inside 15 to 65). At FF 256.0 ps (290), 51.6 ps (80), leads 11.4 to 28.2 ps, with line buffer 5 (12.9 ps) and transpose 7 (11.4 ps) under 15 | own `check_clock_tree.tcl` | open at FF on 2 leads |
-| Static IR drop | 3% per rail | 0.97% (estimate, memory power from the limits) | sign-off `ir` | met |
+| SLVT share | at most 25% of cells | 0 of 70,424 cells (LVT and RVT only) | own `check_slvt` | met |
+| Scan | 16 chains within 10% | 16 chains of 804 flops, with 256 alternating and 256 random bits flushed through all 16 on `final.v` | own `check_floorplan`, `scan_flush.py` | met |
+| Functional SRAM paths | at least 45 ps slack with collars, SS, extracted | read 156.8 ps, write 205.2 ps (estimate) | own `check_sram_paths.tcl` | met |
+| Clock tree | limits of doc/plan.rst, "Clock tree" | At SS latest register 423.6 ps (460), spread 81.3 ps (110), memory leads 23.6 to 65.1 ps, transpose 6 at 65.1 ps above 65. At FF 243.2 ps (290), 51.6 ps (80), leads 21.1 to 36.1 ps | own `check_clock_tree.tcl` | open at SS on 1 lead |
+| Static IR drop | 3% per rail | 0.89% (estimate, memory power from the limits) | sign-off `ir` | met |
 | Routing and DRC | no marker | 0 router markers, 0 deck markers judged | sign-off `routing`, `drc` | met |
 | LVS and equivalence | layout against netlist, netlist against RTL | met (metal traced to cell pins, because ASAP7 has no device deck) | sign-off `lvs`, `equiv` | met |
-| Cells | about 48,000 placed (requirements' estimate) | 61,122 synthesized, 68,535 placed with the macros | sign-off `size`, `placement` | over (P = 10, doc/plan.rst, "Sizing") |
-| Hold buffers | under about 3,000 (plan) | 3,043 in all (2,147 at the tree stage, 412 at global route and 484 in the two ECO passes) | flow logs, runs/backend_run13.rst | over by 43 |
-| Power | (estimate) | 167.3 mW at TT on the workload | sign-off `power` | \- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the recorded `make signoff`; SIGNOFF PASS with the release bars in `make release` | `signoff` | met |
+| Cells | about 48,000 placed (requirements' estimate) | 62,657 synthesized, 70,424 placed with the macros | sign-off `size`, `placement` | over (P = 10, doc/plan.rst, "Sizing") |
+| Hold buffers | under about 3,000 (plan) | 3,358 in all (2,647 at the tree stage, 387 at global route and 324 in the one ECO pass) | flow logs, runs/backend_run14.rst | over by 358 |
+| Power | (estimate) | 167.6 mW at TT on the workload | sign-off `power` | \- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the recorded `make signoff` | `signoff` | met |
 
 ## Known weaknesses
 
@@ -100,14 +84,16 @@ view only, so every figure through them is an estimate.
 - OpenSTA passes no clock edge through a clock gate that case analysis
   holds open, so the project's own capture report cannot time the 1,664
   collar bypass registers in capture (sign-off times them, and the flow's
-  SDC, which leaves `test_mode` free, repairs them; runs/backend_run13.rst).
+  SDC, which leaves `test_mode` free, repairs them; runs/backend_run14.rst).
 - Clock insertion is about 400 ps at SS at the tree stage, against the 300 ps
   that a `BUFx12` tree on M5 gives a block of this size, because each solver
   array hangs about 4,000 flops on one clock gate, five buffer levels deep,
   and every other branch is padded to it (runs/clock_tree.rst).
-- The memory clock leads move between the tree stage and the ECO's routes.
-  Two leads ended about 14 ps at SS and 8 to 10 ps at FF below the plans
-  (runs/clock_tree.rst, "What the lead plans missed on runs 11 and 12").
+- The memory clock leads move between the tree stage and the ECO's routes,
+  and the flow does not plan them again after the route. On run 14 one lead
+  ended 0.1 ps above its window at SS; on runs 11 and 13 two ended below it
+  at FF (runs/clock_tree.rst, "What the lead plans missed on runs 11 and
+  12").
   A step that reads every lead and counts every edit stopped the ECO stage
   with EST-0104 in a scratch run and is not in the flow (runs/clock_tree.rst,
   "Lead plans with every edit counted").
@@ -117,13 +103,17 @@ view only, so every figure through them is an estimate.
   again, on run 10 onto lower layers and 26 ps later at SS, so the ECO stage
   tries sizes last (runs/clock_tree.rst, "Why the ECO route moved the line
   buffers' leads").
-- The ECO stage routes the whole block again in each pass (41.4 and 35.6
-  minutes at 12 threads on run 13). Its incremental detailed route took as long and
+- The ECO stage routes the whole block again when its incremental route
+  gives up (67.2 minutes at 12 threads on run 14's one pass; 41.4 and 35.6
+  on run 13's two). Its incremental detailed route took as long and
   stopped twice with DRT-1231 in an earlier run, for a cause not found
   (runs/backend_tree.rst, runs/eco_loop.rst).
 - The ungated registers end behind the gated ones, and the farthest port
-  flop stands 33.9 ps after the mean at SS against 44.45 ps
-  (runs/backend_run11.rst, "Clock tree on the final layout").
+  flop stands 38.9 ps from the mean against 44.45 ps (sign-off, run 14;
+  runs/backend_run11.rst, "Clock tree on the final layout").
+- Hold margins are thin: +3.2 ps at FF in the block, and +0.1 ps at
+  `scan_out[14]` at FF when the integration check times the committed views
+  in a minimal top (runs/backend_run14.rst, "Views and integration").
 - P = 10 is the smallest value the plan allows, and the block is larger than
   the requirements' estimate of about 48,000 placed cells (doc/plan.rst,
   "Sizing").
@@ -191,9 +181,9 @@ shows it failing).
 ## Hand-off
 
 `views/` holds the LEF abstract `sva.lef` and the timing views `sva_ss.lib`,
-`sva_tt.lib` and `sva_ff.lib`, committed at 6096a96 from run 11's final
-database and rebuilt unchanged from run 13's, the release 1.1 build (the LEF
-is release 1.0's, the Liberty files differ from release 1.0's).
+`sva_tt.lib` and `sva_ff.lib`, committed at a37d61c from run 14's final
+database (the LEF is unchanged since release 1.0; release 1.1 holds run 11's
+Liberty files, equal to run 13's).
 `views/README.md` says what the timing views assume.
 `make views` writes the full set into `build/views/` from the flow's final
 files (run `make gds` or `make signoff` first): these four, `sva.gds`, the
@@ -206,7 +196,7 @@ them. `make views-check` and sign-off's `rebuilt` check (`[[rebuilt]]` in
 `make views-integration` times the committed views in a minimal top against
 the fabric's budgets and checks the LEF's south pins against the fabric order
 (`make views-integration-negative` shows it failing). It passed on these
-views (runs/backend_run13.rst, "Release").
+views (runs/backend_run14.rst, "Views and integration").
 
 The views, modes, pins and budgets are described in doc/integration.rst, the
 ports in doc/interface.rst, the ring registers and the BIST fail map in
