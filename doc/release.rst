@@ -10,6 +10,148 @@ of that build (``make views``) and its LEF and Liberty committed under
 ``signoff/sva.toml``. The project's own checks run on the same build; a
 miss among them stands in ``signoff/pending`` and in the open list below.
 
+Release 1.2
+===========
+
+Commit
+------
+
+Release 1.2 is the commit that adds this section (named in the next commit,
+which changes this file alone). Its flow, RTL and constraints are those of
+commit a35e258. The commits after a35e258 up to the release change the
+bench (tests that the RTL passes), the capture report's scan hop check
+(``scripts/report_capture.tcl``, ``mk/reports.mk``), the committed views
+(a37d61c, this build's), records, ``signoff/pending`` and documents, and no
+input of a flow stage.
+
+The build: clean-checkout run 14 (runs/backend_run14.rst), commit a35e258
+cloned afresh, with the locked files beside it, and run with ``make gds
+THREADS=12`` from synthesis to the GDS without interruption on 2026-12-29
+from 08:09 to 11:14 UTC.
+
+What changed since 1.1
+----------------------
+
+- Two clamp counts, registers 0x15 to 0x1A (doc/interface.rst, register
+  map; doc/plan.rst, "Clamp counts"), laid out from synthesis.
+- COMMIT.COPYING reads 1 from the ring cycle after an accepted commit or
+  BIST start until the copy has ended, and a commit is held while a
+  transfer waits for its load (doc/interface.rst, "Staging and commit").
+- ``in_ready``, ``out_valid``, ``bist_done``, ``bist_fail`` and
+  ``ring_out_valid`` are low from the cycle in which their domain's
+  synchronized reset is asserted (doc/plan.rst, "Resets").
+- The crossing hold exceptions apply in func and mbist only, so shift,
+  capture and the flow's repair time the 63 ``ring_clk`` to ``clk``
+  crossing endpoints for hold with the clocks in phase.
+- No case analysis on the BIST select register ``u_bist.select_q``: its
+  paths are timed at 889 ps in func and mbist.
+- The MBIST host procedure waits for one STATUS read with ENABLED 0 and
+  IDLE 1, and starts again on BIST_REFUSED (doc/integration.rst, "MBIST").
+
+Verdict
+-------
+
+- ``make signoff RECORD=1 THREADS=12`` on that build at commit a37d61c:
+  SIGNOFF PASS, 29 checks, ``lock`` and ``rebuilt`` among them, in func,
+  mbist, shift and capture. The target exited with an error because the
+  own clock tree check failed at SS (open list).
+- ``make release`` on the same build at commit fe0dd9d: SIGNOFF PASS with
+  the release bars, 30 checks passing, ``lock``, ``rebuilt`` and ``record``
+  (21 items) among them; frozen, antenna, levels and faults not applicable.
+  It ran from 16:25 to 17:12 UTC.
+
+Figures (run 14; sign-off's, on extracted parasitics)
+-----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, func / mbist / shift / capture
+     - +12.2 / +12.2 / +305.6 / +305.6 ps
+     - +159.3 / +159.3 / +506.5 / +506.5 ps
+     - +212.3 / +212.3 / +614.7 / +614.7 ps
+   * - hold slack, every mode
+     - +7.5 ps
+     - +7.1 ps
+     - +3.2 ps
+
+Port flops within 38.9 ps of the mean clock latency at worst (limit 44.45
+ps); clock pin slew 47.8 ps at TT (limit 60). Cells: 62,657 synthesized,
+70,424 placed with the 18 macros; utilisation 59.44% of the core; die
+328.32 x 164.16 um. Power 167.6 mW at TT on the workload and static drop
+0.89% (both estimates, since the memories have a typical view only). 0
+router markers and 0 judged deck markers; LVS traces metal to cell pins
+(ASAP7 has no device deck). Hold buffers over the flow: 3,358.
+
+What was run
+------------
+
+- Sign-off, whole, on the build: the recorded run and the release run
+  (above). ``gatesim`` ran the bench's runs on the synthesized and on the
+  final netlist.
+- The own checks of ``make own-final``, each with its negative case: the
+  floorplan, pin and chain check, the scan flush of all 16 chains (PASS),
+  the four-state reset simulation (PASS), the SLVT share (0 of 70,424), the
+  SRAM path slack at SS (read 156.8 ps, write 205.2 ps; estimates), the
+  clock-path slew check (N/A: no SDC sets a clock-path transition) and the
+  clock tree check (FAIL at SS, open list).
+- ``make capture-report`` and ``make capture-report-negative`` on the final
+  database: PASS, and FAIL on the bad input as it should.
+- ``make views-build``, ``make views-integration`` and ``make
+  views-integration-negative`` on the committed views: passed at SS with
+  setup 53.0 ps and hold 37.0 ps at worst, at FF with 212.3 ps and 0.1 ps;
+  the negative cases failed as they should.
+- Scratch OpenSTA sessions, not part of ``make``, on the crossing
+  endpoints and on the BIST select's paths (runs/backend_run14.rst, "The
+  repaired exceptions on this layout").
+
+What was not run
+----------------
+
+- No top-level router has read the LEF, and the integration check times
+  func only at the top, not shift or capture.
+- The memories have no layout in the GDS and a typical timing view only;
+  every figure through them is an estimate.
+- No lead repair ran after the route on this layout.
+
+Open list
+---------
+
+- The project's clock tree check misses the memory lead window at SS on
+  transpose 6 (65.1 ps, above 65 ps). Insertion and spread meet their
+  limits at both corners, and every lead is inside at FF.
+  ``signoff/pending`` lists the item.
+- Hold margins are thin: +3.2 ps at FF in the block, and +0.1 ps at
+  ``scan_out[14]`` at FF in the integration check's minimal top.
+- Hold buffers: 3,358 over the flow, against the plan's expectation of
+  about 3,000.
+- Size: 62,657 cells synthesized and 70,424 placed, against the
+  requirements' estimate of about 48,000 placed cells (doc/plan.rst,
+  "Sizing").
+- The surviving mutant and the limits of ``test=scan`` stand as in release
+  1.0 (its open list below).
+- OpenSTA passes no clock edge through a clock gate that case analysis
+  holds open, so ``make capture-report`` cannot time the 1,664 collar
+  bypass registers in capture. Sign-off times them, and the flow's SDC
+  repairs them.
+- The ECO stage routes the whole block again when its incremental route
+  gives up (67.2 minutes in run 14).
+
+Contents
+--------
+
+- The commit, the run record (runs/backend_run14.rst), ``runs/signoff.csv``
+  and ``runs/paths.rst`` from that run.
+- The views of ``make views`` (``build/views/``): GDS, netlist, scan chain
+  description, LEF, Liberty at SS, TT and FF, SPEF, and the SDC of each of
+  the four modes. The LEF and Liberty are committed under ``views/``; GDS,
+  netlist and SPEF are rebuilt by ``make signoff`` or ``make views`` from
+  the commit and are not committed.
+
 Release 1.1
 ===========
 

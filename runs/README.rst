@@ -221,11 +221,12 @@ that stage.
    * - ``backend_run14.rst``
      - a35e258 from a clean checkout, ``make gds THREADS=12``; views
        committed (a37d61c) and ``make signoff RECORD=1 THREADS=12`` at
-       a37d61c on the same build
+       a37d61c on the same build, ``make release`` at fe0dd9d (release 1.2)
      - ECO loop PASS after one pass with a full route; SIGNOFF PASS (29
        checks, four modes, crossing hold timed in shift and capture, BIST
-       select free in func and mbist); own clock tree check FAIL at SS on
-       one memory lead (transpose 6, 65.1 ps)
+       select free in func and mbist); release run SIGNOFF PASS (30
+       checks); own clock tree check FAIL at SS on one memory lead
+       (transpose 6, 65.1 ps)
      - +12.2 (SS, sign-off)
      - 0
      - +7.5 (SS), +3.2 (FF), sign-off
@@ -264,9 +265,9 @@ an error of the flow's extraction that the second routed run
 
 Run 14 is the last run from a clean checkout end to end (``make gds
 THREADS=12`` from synthesis to the GDS): the RTL and constraints as they
-stand, clamp counts included, and the layout that the README describes. It
-is not a release. Run 13 is the build of release 1.1 (doc/release.rst,
-commit 06e6b82). Its layout equals run 11's: the
+stand, clamp counts included, the layout that the README describes and
+the build of release 1.2 (doc/release.rst). Run 13 is the build of release
+1.1 (commit 06e6b82). Its layout equals run 11's: the
 stages are deterministic at a fixed thread count, and the changes since run
 11 (the crossing exceptions, the capture mode) changed no repair. Runs 11 and
 12 kept run 10's stages through the route stage and rebuilt only the ECO
@@ -325,3 +326,7 @@ run of it, and every one passed. Since commit 1f6dc5c the two groups of
        step at 12 threads (``.ci/run`` under ``choom``); exit status not
        kept, the log ends on the last own check with no make error
      - 13 min 34 s
+   * - fe0dd9d (run 14's records)
+     - clean clone with an empty ``HOME``, beside ``make release`` on run
+       14's build (``.ci/run`` under ``nice``)
+     - 24 min 9 s

@@ -212,6 +212,16 @@ hold 0.1 ps at worst (``scan_out[14]``), fabric hold 10.0 ps
 (``out_data[6]``); 136 south pins in fabric order.
 ``make views-integration-negative`` failed on both bad inputs as it should.
 
+Release
+-------
+
+``make release`` in the clone at commit fe0dd9d (16:25 to 17:12 UTC, 47
+minutes, beside a CI run): SIGNOFF PASS with the release bars, 30 checks
+passing, ``lock``, ``rebuilt`` (the committed LEF and Liberty equal the
+rebuilt ones) and ``record`` (21 items, the figures against
+``runs/signoff.csv``) among them; frozen, antenna, levels and faults not
+applicable. This build is release 1.2 (doc/release.rst).
+
 What was not run
 ----------------
 
