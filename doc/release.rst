@@ -16,8 +16,7 @@ Release 1.2
 Commit
 ------
 
-Release 1.2 is the commit that adds this section (named in the next commit,
-which changes this file alone). Its flow, RTL and constraints are those of
+Release 1.2 is commit 093e360, the commit that adds this section. Its flow, RTL and constraints are those of
 commit a35e258. The commits after a35e258 up to the release change the
 bench (tests that the RTL passes), the capture report's scan hop check
 (``scripts/report_capture.tcl``, ``mk/reports.mk``), the committed views
