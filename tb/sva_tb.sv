@@ -2036,6 +2036,24 @@ module sva_tb;
     run_counts(COUNTS_RING, 258);
   endtask
 
+  // One short frame of the ring (0) or drain (1) case, with clk stopped
+  // `after` cycles after its last output beat.
+  task automatic short_frame_stop(input int index, input int after);
+    use_short(index);
+    reset_stream();
+    sink_arm(1'b0, SHORT_BEATS, SHORT_BEATS, SHORT_BEATS, 0, 1, 1'b1);
+    config_ready = 1;
+    @(negedge clk);
+    fork
+      source_run(SOURCE_INPUT, SHORT_BEATS, 0, 1);
+      begin
+        while (sink_frames_done < 1) @(negedge clk);
+        repeat (after) @(negedge clk);
+        clk_stop = 1'b1;
+      end
+    join
+  endtask
+
   localparam int STOP_STEPS  = 100;   // clk cycles, more than one status handshake after the update
   localparam int STEP_FRAMES = 2;     // one update each way between the ring and drain counts
   localparam int STEP_LIMIT  = 40;    // clk edges, several handshakes when clk stops after each
@@ -2124,19 +2142,7 @@ module sva_tb;
     sink_tail = 20;
     for (int step = 0; step < STOP_STEPS; step++) begin
       int index = (step + 1) % 2;
-      use_short(index);
-      reset_stream();
-      sink_arm(1'b0, SHORT_BEATS, SHORT_BEATS, SHORT_BEATS, 0, 1, 1'b1);
-      config_ready = 1;
-      @(negedge clk);
-      fork
-        source_run(SOURCE_INPUT, SHORT_BEATS, 0, 1);
-        begin
-          while (sink_frames_done < 1) @(negedge clk);
-          repeat (step) @(negedge clk);
-          clk_stop = 1'b1;
-        end
-      join
+      short_frame_stop(index, step);
       ring_settle(15);
       read_list[0] = REG_CLAMP_R_LO;
       read_list[1] = REG_FRAMES_LO;
@@ -2172,18 +2178,7 @@ module sva_tb;
     for (int walk = 0; walk < STEP_FRAMES; walk++) begin
       int index = (walk + 1) % 2;
       int edges = 0;
-      use_short(index);
-      reset_stream();
-      sink_arm(1'b0, SHORT_BEATS, SHORT_BEATS, SHORT_BEATS, 0, 1, 1'b1);
-      config_ready = 1;
-      @(negedge clk);
-      fork
-        source_run(SOURCE_INPUT, SHORT_BEATS, 0, 1);
-        begin
-          while (sink_frames_done < 1) @(negedge clk);
-          clk_stop = 1'b1;
-        end
-      join
+      short_frame_stop(index, 0);
       forever begin
         ring_settle(5);
         read_counts_framed(frames_read, range_read, azimuth_read, agreed);
